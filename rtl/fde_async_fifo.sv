@@ -29,6 +29,10 @@ module fde_async_fifo #(
   logic [3:0] wr_gray_late;
   logic pop;
 
+  localparam int SLICES = (WIDTH + 12) / 13;
+
+  logic [SLICES-1:0][7:0] rd_select;
+
   function automatic logic [3:0] gray_to_bin(logic [3:0] gray);
     logic [3:0] bin;
     bin[3] = gray[3];
@@ -95,8 +99,31 @@ module fde_async_fifo #(
   assign rd_bin = gray_to_bin(rd_gray);
   assign rd_bin_next = rd_bin + 4'd1;
   assign rd_valid = ~rd_clear & (wr_gray_late != rd_gray);
-  assign rd_data = words[rd_bin[2:0]];
   assign pop = rd_pop & rd_valid;
+
+  // Select the read word with a one-hot copy of the read address a slice of
+  // 13 bits. The keep attribute stops synthesis from merging the copies.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_select
+    (* keep *)
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        rd_select[slice] <= 8'd1;
+      end else if (rd_clear) begin
+        rd_select[slice] <= 8'd1;
+      end else if (pop) begin
+        rd_select[slice] <= {rd_select[slice][6:0], rd_select[slice][7]};
+      end
+    end
+  end
+
+  always_comb begin
+    rd_data = '0;
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      for (int row = 0; row < 8; row++) begin
+        rd_data[bit_index] = rd_data[bit_index] | (words[row][bit_index] & rd_select[bit_index / 13][row]);
+      end
+    end
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin

@@ -96,62 +96,55 @@ module fde_lane (
   assign partner_point = pair_alone ? '0 : held[partner];
 
   // Step register
-  logic              step_valid;
-  logic              step_first;
-  logic        [2:0] step_radix;
-  logic        [1:0] step_pair;
   logic        [1:0][16:0] step_sum;
   logic        [1:0][16:0] step_diff;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      step_valid <= 1'b0;
-    end else begin
-      step_valid <= pair_valid;
-    end
-  end
-
   always_ff @(posedge gclk) begin
-    step_first <= {1'b0, x_index} == ({1'b0, x_radix} + 4'd1) >> 1;
-    step_radix <= x_radix;
-    step_pair <= partner;
     for (int c = 0; c < 2; c++) begin
       step_sum[c] <= 17'(signed'(partner_point[c])) + 17'(signed'(x_point[c]));
       step_diff[c] <= 17'(signed'(partner_point[c])) - 17'(signed'(x_point[c]));
     end
   end
 
-  // Select the constant of each slot for the radix and the pair
-  logic step_start;
-  logic step_r7;
-  logic step_r5;
-  logic step_r4;
-  logic step_r3;
-  logic cos1_r4;
-  logic sin1_r4;
-  logic sin1_negate;
-  logic sin3_negate;
-  logic acc_r7;
+  // Decode the constant selects of the next step. Each slot's select,
+  // negate, start and rotate registers are kept apart per half of the
+  // accumulator, so that no register loads more than about 16 gates.
+  logic       next_start;
+  logic       next_r7;
+  logic       next_r5;
+  logic       next_r4;
+  logic       next_r3;
+  logic [5:0][3:0] next_select;
+  logic [5:0] next_negate;
 
-  assign step_start = step_valid && step_first;
-  assign step_r7 = step_valid && step_radix == 3'd7;
-  assign step_r5 = step_valid && step_radix == 3'd5;
-  assign step_r4 = step_valid && step_radix == 3'd4;
-  assign step_r3 = step_valid && step_radix == 3'd3;
-  assign cos1_r4 = step_r4 && step_pair == 2'd2;
-  assign sin1_r4 = step_r4 && step_pair == 2'd1;
-  assign sin1_negate = step_radix == 3'd7 ? step_pair != 2'd1 : step_pair == 2'd2;
-  assign sin3_negate = step_pair == 2'd2;
+  assign next_start = pair_valid && {1'b0, x_index} == ({1'b0, x_radix} + 4'd1) >> 1;
+  assign next_r7 = pair_valid && x_radix == 3'd7;
+  assign next_r5 = pair_valid && x_radix == 3'd5;
+  assign next_r4 = pair_valid && x_radix == 3'd4;
+  assign next_r3 = pair_valid && x_radix == 3'd3;
 
-  always_ff @(posedge gclk) begin
-    if (step_start) begin
-      acc_r7 <= step_radix == 3'd7;
-    end
-  end
+  // Slots 0 to 2 are the cosine slots 1 to 3, slots 3 to 5 the sine slots
+  assign next_select[0] = {next_r3, next_r4 && partner == 2'd2, next_r5, next_r7};
+  assign next_select[1] = {1'b0, next_r4, next_r5, next_r7};
+  assign next_select[2] = {3'b000, next_r7};
+  assign next_select[3] = {next_r3, next_r4 && partner == 2'd1, next_r5, next_r7};
+  assign next_select[4] = {2'b00, next_r5, next_r7};
+  assign next_select[5] = {3'b000, next_r7};
+  assign next_negate[0] = next_r3;
+  assign next_negate[1] = 1'b1;
+  assign next_negate[2] = 1'b1;
+  assign next_negate[3] = x_radix == 3'd7 ? partner != 2'd1 : partner == 2'd2;
+  assign next_negate[4] = 1'b0;
+  assign next_negate[5] = partner == 2'd2;
 
   // Slot m accumulates the pair whose next constant has index m. The slots
   // rotate every cycle, so that each slot keeps its constants and the
   // combine stage always reads slot 1.
+  localparam logic [23:0] SELECT_LIVE = 24'b0001_0011_1111_0001_0111_1111;
+  localparam logic [5:0]      NEGATE_LIVE = 6'b101001;
+  localparam logic [5:0]      NEGATE_FIXED = 6'b000110;
+
+  logic [1:0][5:0][29:0] acc;
   logic [1:0][3:1][29:0] cos_acc;
   logic [1:0][3:1][29:0] sin_acc;
 
@@ -175,10 +168,7 @@ module fde_lane (
     logic signed [29:0] v889;
     logic signed [29:0] v1601;
     logic signed [29:0] v1997;
-    logic [3:1][29:0] cos_term;
-    logic [3:1][29:0] sin_term;
-    logic [3:1][29:0] cos_base;
-    logic [3:1][29:0] sin_base;
+    logic [5:0][3:0][29:0] candidate;
     logic signed [29:0] init;
 
     // Multiply the pair sum by the cosines (real part from I, imaginary from Q)
@@ -204,43 +194,112 @@ module fde_lane (
     assign v1601 = v1 + (v25 <<< 6);
     assign v1997 = (v99 <<< 2) + v1601;
 
-    // Select the cosine terms. Slots 2 and 3 subtract, and so does radix 3.
-    assign cos_term[1] = ({30{step_r7}} & u1277)
-                       | ({30{step_r5}} & u633)
-                       | ({30{cos1_r4}} & (u1 <<< 11))
-                       | ({30{step_r3}} & (u1 <<< 10));
-    assign cos_term[2] = ({30{step_r7}} & (u57 <<< 3))
-                       | ({30{step_r5}} & u1657)
-                       | ({30{step_r4}} & (u1 <<< 11));
-    assign cos_term[3] = {30{step_r7}} & u1845;
+    // Cosine candidates by radix 7, 5, 4 and 3. Slots 2 and 3 subtract, and so does radix 3.
+    assign candidate[0] = {u1 <<< 10, u1 <<< 11, u633, u1277};
+    assign candidate[1] = {30'd0, u1 <<< 11, u1657, u57 <<< 3};
+    assign candidate[2] = {90'd0, u1845};
 
-    // Select the sine terms, signed by the pair's index
-    assign sin_term[1] = ({30{step_r7}} & v1601)
-                       | ({30{step_r5}} & (v487 <<< 2))
-                       | ({30{sin1_r4}} & (v1 <<< 11))
-                       | ({30{step_r3}} & (v887 <<< 1));
-    assign sin_term[2] = ({30{step_r7}} & v1997)
-                       | ({30{step_r5}} & (v301 <<< 2));
-    assign sin_term[3] = {30{step_r7}} & v889;
+    // Sine candidates, signed by the pair's index
+    assign candidate[3] = {v887 <<< 1, v1 <<< 11, v487 <<< 2, v1601};
+    assign candidate[4] = {60'd0, v301 <<< 2, v1997};
+    assign candidate[5] = {90'd0, v889};
 
     // Start from 2048 x0 plus the rounding half, else take the rotated slot
     assign init = 30'(signed'({signed'(held[0][c]) + 17'sd1, 11'd0}));
-    assign cos_base[1] = step_start ? init : cos_acc[c][2];
-    assign cos_base[2] = step_start ? init : (acc_r7 ? cos_acc[c][3] : cos_acc[c][1]);
-    assign cos_base[3] = step_start ? init : cos_acc[c][1];
-    assign sin_base[1] = step_start ? 30'sd0 : sin_acc[c][2];
-    assign sin_base[2] = step_start ? 30'sd0 : (acc_r7 ? sin_acc[c][3] : sin_acc[c][1]);
-    assign sin_base[3] = step_start ? 30'sd0 : sin_acc[c][1];
 
-    // Subtract as the complement plus one, so that each slot has one adder
-    always_ff @(posedge gclk) begin
-      cos_acc[c][1] <= cos_base[1] + (cos_term[1] ^ {30{step_r3}}) + 30'(step_r3);
-      cos_acc[c][2] <= cos_base[2] - cos_term[2];
-      cos_acc[c][3] <= cos_base[3] - cos_term[3];
-      sin_acc[c][1] <= sin_base[1] + (sin_term[1] ^ {30{sin1_negate}}) + 30'(sin1_negate);
-      sin_acc[c][2] <= sin_base[2] + sin_term[2];
-      sin_acc[c][3] <= sin_base[3] + (sin_term[3] ^ {30{sin3_negate}}) + 30'(sin3_negate);
+    for (genvar m = 0; m < 6; m++) begin : g_slot
+      wire  [1:0]       start;
+      wire  [1:0]       rotate;
+      wire  [1:0][3:0]  select;
+      wire  [1:0]       negate;
+      logic [29:0]      term;
+      logic [29:0]      base;
+
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        logic start_copy;
+
+        (* keep *) always_ff @(posedge gclk) begin
+          start_copy <= next_start;
+        end
+
+        assign start[h] = start_copy;
+
+        for (genvar k = 0; k < 4; k++) begin : g_select
+          if (SELECT_LIVE[4*m+k]) begin : g_live
+            logic select_copy;
+
+            (* keep *) always_ff @(posedge gclk) begin
+              select_copy <= next_select[m][k];
+            end
+
+            assign select[h][k] = select_copy;
+          end else begin : g_dead
+            assign select[h][k] = 1'b0;
+          end
+        end
+
+        if (NEGATE_LIVE[m]) begin : g_negate
+          logic negate_copy;
+
+          (* keep *) always_ff @(posedge gclk) begin
+            negate_copy <= next_negate[m];
+          end
+
+          assign negate[h] = negate_copy;
+        end else begin : g_fixed
+          assign negate[h] = NEGATE_FIXED[m];
+        end
+
+        // Only the middle slot rotates by radix: from slot 3 for radix 7, else from slot 1
+        if (m == 1 || m == 4) begin : g_rotate
+          logic rotate_copy;
+
+          (* keep *) always_ff @(posedge gclk) begin
+            if (start_copy) begin
+              rotate_copy <= select[h][0];
+            end
+          end
+
+          assign rotate[h] = rotate_copy;
+        end else begin : g_fixed_rotate
+          assign rotate[h] = 1'b0;
+        end
+
+        // Select the term and the base of this half
+        logic [14:0] term_half;
+        logic [14:0] base_half;
+        logic [14:0] rotated;
+
+        assign term_half = ({15{select[h][0]}} & candidate[m][0][15*h +: 15])
+                         | ({15{select[h][1]}} & candidate[m][1][15*h +: 15])
+                         | ({15{select[h][2]}} & candidate[m][2][15*h +: 15])
+                         | ({15{select[h][3]}} & candidate[m][3][15*h +: 15]);
+
+        if (m == 0) begin : g_from_next
+          assign rotated = acc[c][1][15*h +: 15];
+        end else if (m == 3) begin : g_from_next
+          assign rotated = acc[c][4][15*h +: 15];
+        end else if (m == 1) begin : g_from_either
+          assign rotated = rotate[h] ? acc[c][2][15*h +: 15] : acc[c][0][15*h +: 15];
+        end else if (m == 4) begin : g_from_either
+          assign rotated = rotate[h] ? acc[c][5][15*h +: 15] : acc[c][3][15*h +: 15];
+        end else begin : g_from_first
+          assign rotated = acc[c][m - 2][15*h +: 15];
+        end
+
+        assign base_half = start[h] ? (m < 3 ? init[15*h +: 15] : '0) : rotated;
+        assign term[15*h +: 15] = term_half ^ {15{negate[h]}};
+        assign base[15*h +: 15] = base_half;
+      end
+
+      // Subtract as the complement plus one, so that each slot has one adder
+      always_ff @(posedge gclk) begin
+        acc[c][m] <= base + term + 30'(negate[0]);
+      end
     end
+
+    assign cos_acc[c] = {acc[c][2], acc[c][1], acc[c][0]};
+    assign sin_acc[c] = {acc[c][5], acc[c][4], acc[c][3]};
   end
 
   // Output 0 follows the last point, the pairs one a cycle after it
@@ -312,6 +371,7 @@ module fde_lane (
   // cycle t0 + k + 11, so the smaller radices wait here longer.
   logic [SLOTS-1:0]            slot_valid;
   logic [SLOTS-1:0][1:0][15:0] slot_word;
+  logic [SLOTS-1:0][1:0][15:0] slot_next;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     localparam bit TAKES_LOW = s == 0 || s == 2 || s == 3 || s == 4;
@@ -340,14 +400,18 @@ module fde_lane (
       end
     end
 
-    always_ff @(posedge gclk) begin
+    always_comb begin
       if (load_low) begin
-        slot_word[s] <= low_word;
+        slot_next[s] = low_word;
       end else if (load_high) begin
-        slot_word[s] <= high_word;
+        slot_next[s] = high_word;
       end else begin
-        slot_word[s] <= next_word;
+        slot_next[s] = next_word;
       end
+    end
+
+    always_ff @(posedge gclk) begin
+      slot_word[s] <= slot_next[s];
     end
 
     // Every output has its own cycle, so a loaded slot is never also shifted into
@@ -358,13 +422,46 @@ module fde_lane (
     end
   end
 
+  // Recode the word entering slot 0 in radix 4, a cycle ahead of its multiply
+  logic [1:0][7:0] digit_one;
+  logic [1:0][7:0] digit_two;
+  logic [1:0][7:0] digit_negative;
+  logic [1:0][7:0] next_one;
+  logic [1:0][7:0] next_two;
+  logic [1:0][7:0] next_negative;
+
+  for (genvar c = 0; c < 2; c++) begin : g_recode
+    logic [16:0] extended;
+
+    assign extended = {slot_next[0][c], 1'b0};
+
+    for (genvar j = 0; j < 8; j++) begin : g_digit
+      logic [2:0] bits;
+
+      assign bits = extended[2*j+2 -: 3];
+      assign next_one[c][j] = bits[1] ^ bits[0];
+      assign next_two[c][j] = bits == 3'b011 || bits == 3'b100;
+      assign next_negative[c][j] = bits[2];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    digit_one <= next_one;
+    digit_two <= next_two;
+    digit_negative <= next_negative;
+  end
+
   // Multiply by the coefficient, exact, then round and saturate
   logic signed [15:0] product_i;
   logic signed [15:0] product_q;
 
   fde_lane_cmul u_cmul (
-    .b_i(slot_word[0][0]),
-    .b_q(slot_word[0][1]),
+    .one_i(digit_one[0]),
+    .two_i(digit_two[0]),
+    .negative_i(digit_negative[0]),
+    .one_q(digit_one[1]),
+    .two_q(digit_two[1]),
+    .negative_q(digit_negative[1]),
     .coef_i(coef_i),
     .coef_q(coef_q),
     .coef_shift(coef_shift),

@@ -100,6 +100,11 @@ module fde_output
   logic pop;
   logic out_last;
   logic [23:0] packet_data;
+  logic show_word;
+  logic show_packet;
+  logic [23:0] next_word;
+  logic [3:0] credit_up;
+  logic [2:0] queue_up;
   logic [7:0] packet_frame;
 
   function automatic logic [11:0] saturate(logic signed [23:0] sum);
@@ -197,6 +202,8 @@ module fde_output
     end
   end
 
+  assign queue_up = queue_count + {2'd0, status_req};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_wptr <= '0;
@@ -209,7 +216,7 @@ module fde_output
       if (queue_pop) begin
         queue_rptr <= queue_rptr + 2'd1;
       end
-      queue_count <= queue_count + {2'd0, status_req} - {2'd0, queue_pop};
+      queue_count <= queue_pop ? queue_up - 3'd1 : queue_up;
     end
   end
 
@@ -283,13 +290,15 @@ module fde_output
     end
   end
 
-  // Count reads in flight and symbols waiting
+  // Count reads in flight and symbols waiting. The late pop only picks the result.
+  assign credit_up = credit + {3'd0, issue};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= '0;
       q_rptr <= '0;
     end else begin
-      credit <= credit + {3'd0, issue} - {3'd0, pop};
+      credit <= pop ? credit_up - 4'd1 : credit_up;
       if (pop) begin
         q_rptr <= q_rptr + 4'd1;
       end
@@ -317,7 +326,12 @@ module fde_output
     end
   end
 
-  // South link registers, loaded only when the word shown is taken or none is shown
+  // South link registers, loaded only when the word shown is taken or none is shown.
+  // Choose the next word before s_sym_ready arrives, which is late in the cycle.
+  assign show_packet = job == JOB_PACKET;
+  assign show_word = show_packet | q_nonempty;
+  assign next_word = show_packet ? packet_data : symbols[q_rptr[2:0]];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_sym_valid <= 1'b0;
@@ -326,18 +340,13 @@ module fde_output
       out_last <= 1'b0;
       output_done <= 1'b0;
     end else begin
-      if (packet_load) begin
-        s_sym_valid <= 1'b1;
-        s_sym_data <= packet_data;
-        s_sym_status <= 1'b1;
-        out_last <= (packet_word == 3'd4) & (packet_code == ST_DONE[1:0]);
-      end else if (pop) begin
-        s_sym_valid <= 1'b1;
-        s_sym_data <= symbols[q_rptr[2:0]];
-        s_sym_status <= 1'b0;
-        out_last <= 1'b0;
-      end else if (out_free) begin
-        s_sym_valid <= 1'b0;
+      if (out_free) begin
+        s_sym_valid <= show_word;
+        if (show_word) begin
+          s_sym_data <= next_word;
+          s_sym_status <= show_packet;
+          out_last <= show_packet & (packet_word == 3'd4) & (packet_code == ST_DONE[1:0]);
+        end
       end
       output_done <= s_sym_valid & s_sym_ready & out_last;
     end

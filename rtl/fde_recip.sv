@@ -2,12 +2,15 @@
 
 module fde_recip (
   input  logic        clk,
-  input  logic        first,
+  input  logic [60:0] first,
   input  logic [24:0] divisor,
   output logic [23:0] quotient
 );
 
   localparam int UNITS = 12;
+
+  // Copies of first a unit, two for the divisor, two for the remainder and one for the bits
+  localparam int COPIES = 5;
 
   logic [24:0] unit_divisor [UNITS+1];
   logic [24:0] unit_rest [UNITS+1];
@@ -31,9 +34,23 @@ module fde_recip (
     logic bit_set;
     logic [SW-1:0] rest;
     logic [23:LOW] kept;
+    logic [COPIES-1:0] unit_first;
+    logic [RW-1:0] rest_in;
+    logic [RW-1:0] rest_own;
 
-    assign use_divisor = first ? unit_divisor[u+1] : held_divisor;
-    assign remainder = first ? RW'({unit_rest[u+1], 1'b0}) : RW'({rest, 1'b0});
+    assign unit_first = first[COPIES*u +: COPIES];
+    assign rest_in = RW'({unit_rest[u+1], 1'b0});
+    assign rest_own = RW'({rest, 1'b0});
+
+    // Select each slice of the operands with its own copy of first
+    for (genvar b = 0; b < 25; b++) begin : g_divisor
+      assign use_divisor[b] = unit_first[b < 13 ? 0 : 1] ? unit_divisor[u+1][b] : held_divisor[b];
+    end
+
+    for (genvar b = 0; b < RW; b++) begin : g_remainder
+      assign remainder[b] = unit_first[b < RW / 2 ? 2 : 3] ? rest_in[b] : rest_own[b];
+    end
+
     assign difference = 26'(remainder) - {1'b0, use_divisor};
     assign bit_set = !difference[25];
 
@@ -46,14 +63,14 @@ module fde_recip (
     always_ff @(posedge clk) begin
       for (int b = LOW; b < 24; b++) begin
         if (b == 2 * u + 1) begin
-          if (first) begin
+          if (unit_first[4]) begin
             kept[b] <= bit_set;
           end
         end else if (b == 2 * u) begin
-          if (!first) begin
+          if (!unit_first[4]) begin
             kept[b] <= bit_set;
           end
-        end else if (first) begin
+        end else if (unit_first[4]) begin
           kept[b] <= unit_bits[u+1][b];
         end
       end
@@ -65,7 +82,7 @@ module fde_recip (
 
     if (u == 0) begin : g_last
       always_ff @(posedge clk) begin
-        if (!first) begin
+        if (!first[COPIES*UNITS]) begin
           quotient <= {kept[23:1], bit_set};
         end
       end

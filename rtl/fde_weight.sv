@@ -57,10 +57,9 @@ module fde_weight #(
 
   state_t state;
   logic [12:0] step;
-  logic odd;
+  logic [12:0] step_next;
+  state_t state_next;
   logic gclk;
-
-  assign odd = step[0];
 
   fde_clock_gate u_gate (
     .clk(clk),
@@ -68,6 +67,57 @@ module fde_weight #(
     .scan_en(scan_en),
     .gclk(gclk)
   );
+
+  // Advance the state at the end of each division and of the bin pass
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (weight_start) begin
+          state_next = IV0;
+        end
+      end
+      IV0: begin
+        if (step == 13'(IV_STEPS - 1)) begin
+          state_next = IV1;
+        end
+      end
+      IV1: begin
+        if (step == 13'(IV_STEPS - 1)) begin
+          state_next = BINS;
+        end
+      end
+      BINS: begin
+        if (step == 13'(WRITE_LAST)) begin
+          state_next = IB;
+        end
+      end
+      default: begin
+        if (step == 13'(IB_STEPS - 1)) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  // Count steps, restarting at every state change but the last
+  always_comb begin
+    step_next = step + 13'd1;
+    case (state)
+      IDLE: step_next = '0;
+      IV0, IV1: begin
+        if (step == 13'(IV_STEPS - 1)) begin
+          step_next = '0;
+        end
+      end
+      BINS: begin
+        if (step == 13'(WRITE_LAST)) begin
+          step_next = '0;
+        end
+      end
+      default: ;
+    endcase
+  end
 
   // Sequence the divisions and the bin pass
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,44 +127,79 @@ module fde_weight #(
       weight_near <= 1'b0;
       weight_done <= 1'b0;
     end else begin
-      weight_done <= 1'b0;
-      step <= step + 13'd1;
-      case (state)
-        IDLE: begin
-          step <= '0;
-          if (weight_start) begin
-            state <= IV0;
-            weight_near <= 1'b0;
-          end
-        end
-        IV0: begin
-          if (step == 13'(IV_STEPS - 1)) begin
-            state <= IV1;
-            step <= '0;
-          end
-        end
-        IV1: begin
-          if (step == 13'(IV_STEPS - 1)) begin
-            state <= BINS;
-            step <= '0;
-          end
-        end
-        BINS: begin
-          if (step == 13'(NEAR_STEP)) begin
-            weight_near <= 1'b1;
-          end
-          if (step == 13'(WRITE_LAST)) begin
-            state <= IB;
-            step <= '0;
-          end
-        end
-        default: begin
-          if (step == 13'(IB_STEPS - 1)) begin
-            state <= IDLE;
-            weight_done <= 1'b1;
-          end
-        end
-      endcase
+      state <= state_next;
+      step <= step_next;
+      weight_done <= !(state inside {IDLE, IV0, IV1, BINS}) && step == 13'(IB_STEPS - 1);
+      if (state == IDLE && weight_start) begin
+        weight_near <= 1'b0;
+      end
+      if (state == BINS && step == 13'(NEAR_STEP)) begin
+        weight_near <= 1'b1;
+      end
+    end
+  end
+
+  // Copy the step parity and the capture bank, so that no copy drives more than
+  // about 16 loads. The keep attribute stops synthesis from merging the copies.
+  localparam int ODD_COPIES = 21;
+  localparam int FIRST_COPIES = 61;
+  localparam int BANK_COPIES = 4;
+  localparam int DIVIDE_COPIES = 3;
+
+  logic [ODD_COPIES-1:0] odd;
+  logic [FIRST_COPIES-1:0] first;
+  logic [BANK_COPIES-1:0][1:0] capture_bank;
+
+  for (genvar c = 0; c < ODD_COPIES; c++) begin : g_odd
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        odd[c] <= 1'b0;
+      end else begin
+        odd[c] <= step_next[0];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < FIRST_COPIES; c++) begin : g_first
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first[c] <= 1'b0;
+      end else begin
+        first[c] <= step_next[0];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < BANK_COPIES; c++) begin : g_bank
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_bank[c] <= 2'd3;
+      end else begin
+        capture_bank[c] <= step_next[2:1] - 2'd1;
+      end
+    end
+  end
+
+  // Decode the divider's start and divisor a cycle early, in copies alike
+  logic [DIVIDE_COPIES-1:0] restart;
+  logic [DIVIDE_COPIES-1:0] use_noise0;
+  logic [DIVIDE_COPIES-1:0] use_noise1;
+
+  for (genvar c = 0; c < DIVIDE_COPIES; c++) begin : g_divide
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        restart[c] <= 1'b1;
+        use_noise0[c] <= 1'b0;
+        use_noise1[c] <= 1'b0;
+      end else begin
+        restart[c] <= step_next == '0;
+        use_noise0[c] <= state_next == IV0;
+        use_noise1[c] <= state_next == IV1;
+      end
     end
   end
 
@@ -128,16 +213,22 @@ module fde_weight #(
   logic quotient_bit;
   logic [35:0] bias_sum;
 
-  always_comb begin
-    case (state)
-      IV0: divisor = 36'(noise0);
-      IV1: divisor = 36'(noise1);
-      default: divisor = bias_sum;
-    endcase
-  end
+  logic [35:0] noise0_wide;
+  logic [35:0] noise1_wide;
+  logic [36:0] remainder_start;
+
+  assign noise0_wide = 36'(noise0);
+  assign noise1_wide = 36'(noise1);
 
   // Start iv from 2**36 >> 36 and ib from 2**49 >> 16, whose first bit is the overflow
-  assign remainder_in = step == '0 ? (state == IB ? 37'd1 << 33 : 37'd1) : remainder;
+  assign remainder_start = state == IB ? 37'd1 << 33 : 37'd1;
+
+  for (genvar b = 0; b < 37; b++) begin : g_divide_in
+    if (b < 36) begin : g_divisor
+      assign divisor[b] = use_noise0[b / 13] ? noise0_wide[b] : use_noise1[b / 13] ? noise1_wide[b] : bias_sum[b];
+    end
+    assign remainder_in[b] = restart[b / 13] ? remainder_start[b] : remainder[b];
+  end
   assign difference = {1'b0, remainder_in} - {2'b0, divisor};
   assign quotient_bit = !difference[37];
 
@@ -155,28 +246,31 @@ module fde_weight #(
   assign weight_ib = iv1[16] ? 16'hffff : iv1[15:0];
 
   // Capture read data, the spectrum on odd steps and the re-read on even ones
-  logic [1:0] capture_bank;
+  logic [47:0] read_word;
   logic [47:0] captured;
   logic [23:0] held;
 
-  assign capture_bank = step[2:1] - 2'd1;
+  for (genvar b = 0; b < 48; b++) begin : g_read
+    assign read_word[b] = cs_rdata[capture_bank[b / 12]][b];
+  end
 
   always_ff @(posedge gclk) begin
-    captured <= cs_rdata[capture_bank][47:0];
+    captured <= read_word;
     held <= captured[47:24];
   end
 
-  // Sum the squares of one antenna a step
-  logic [11:0] square_i;
-  logic [11:0] square_q;
+  // Sum the squares of one antenna a step. Pick the antenna a cycle early,
+  // so the squares start from a register.
+  logic [23:0] square_word;
   logic [23:0] power;
 
-  assign square_i = odd ? held[11:0] : captured[11:0];
-  assign square_q = odd ? held[23:12] : captured[23:12];
+  always_ff @(posedge gclk) begin
+    square_word <= step_next[0] ? captured[47:24] : read_word[23:0];
+  end
 
   fde_square_sum u_square (
-    .a(square_i),
-    .b(square_q),
+    .a(square_word[11:0]),
+    .b(square_word[23:12]),
     .sum(power)
   );
 
@@ -187,16 +281,24 @@ module fde_weight #(
   end
 
   // Accumulate power times iv of both antennas in carry-save form, biased by 2**36
-  logic [36:0] iv_sel;
+  logic [36:0] iv_snr;
+  logic [36:0] iv_scale;
   logic [1:0][60:0] snr_extra;
   logic [60:0] snr_sum;
   logic [60:0] snr_carry;
   logic [60:0] snr_sum_q;
   logic [60:0] snr_carry_q;
 
-  assign iv_sel = odd ? iv0 : iv1;
-  assign snr_extra[0] = odd ? 61'd1 << 36 : snr_sum_q;
-  assign snr_extra[1] = odd ? '0 : snr_carry_q;
+  // Give every multiplier operand slice its own parity copy
+  for (genvar b = 0; b < 37; b++) begin : g_iv
+    assign iv_snr[b] = odd[b / 13] ? iv0[b] : iv1[b];
+    assign iv_scale[b] = odd[3 + b / 13] ? iv0[b] : iv1[b];
+  end
+
+  for (genvar b = 0; b < 61; b++) begin : g_extra
+    assign snr_extra[0][b] = odd[6 + b / 13] ? b == 36 : snr_sum_q[b];
+    assign snr_extra[1][b] = odd[11 + b / 13] ? 1'b0 : snr_carry_q[b];
+  end
 
   fde_booth_mult #(
     .XW(37),
@@ -205,7 +307,7 @@ module fde_weight #(
     .EXTRA(2),
     .EXTRA_LIVE('1)
   ) u_snr (
-    .x(iv_sel),
+    .x(iv_snr),
     .y(power_q),
     .extra(snr_extra),
     .sum(snr_sum),
@@ -226,7 +328,7 @@ module fde_weight #(
   assign snr_limit = |snr_total[60:53] || (snr_total[52] && |snr_total[51:36]);
 
   always_ff @(posedge gclk) begin
-    if (odd) begin
+    if (odd[16]) begin
       snr_divisor <= snr_limit ? 25'h10000ff : snr_total[52:28];
     end
   end
@@ -236,7 +338,7 @@ module fde_weight #(
 
   fde_recip u_recip (
     .clk(gclk),
-    .first(odd),
+    .first(first),
     .divisor(snr_divisor),
     .quotient(recip)
   );
@@ -244,7 +346,7 @@ module fde_weight #(
   // Sum B = 2**24 - Rc over the bins
   logic sum_bin;
 
-  assign sum_bin = state == BINS && odd && step >= 13'(SUM_OFFSET) && step <= 13'(SUM_LAST);
+  assign sum_bin = state == BINS && odd[17] && step >= 13'(SUM_OFFSET) && step <= 13'(SUM_LAST);
 
   always_ff @(posedge gclk) begin
     if (state == IV0) begin
@@ -268,7 +370,7 @@ module fde_weight #(
     .WIDTH(61),
     .ADDEND(61'd1 << 27)
   ) u_scale (
-    .x(iv_sel),
+    .x(iv_scale),
     .y(recip),
     .extra('0),
     .sum(scale_sum),
@@ -297,8 +399,8 @@ module fde_weight #(
   logic [11:0] spectrum_i;
   logic [11:0] spectrum_q;
 
-  assign spectrum_i = odd ? captured[11:0] : held[11:0];
-  assign spectrum_q = odd ? captured[23:12] : held[23:12];
+  assign spectrum_i = odd[18] ? captured[11:0] : held[11:0];
+  assign spectrum_q = odd[19] ? captured[23:12] : held[23:12];
 
   logic [15:0] weight_i;
   logic [15:0] weight_q;
@@ -325,7 +427,7 @@ module fde_weight #(
   logic [31:0] weight0;
   logic write_step;
 
-  assign write_step = state == BINS && odd && step >= 13'(WRITE_OFFSET);
+  assign write_step = state == BINS && odd[20] && step >= 13'(WRITE_OFFSET);
 
   always_ff @(posedge gclk) begin
     weight0 <= {weight_q, weight_i};
@@ -342,8 +444,8 @@ module fde_weight #(
   assign bin = step[12:1];
   assign reread_bin = bin - 12'((REREAD_OFFSET - 1) / 2);
   assign write_bin = bin - 12'((WRITE_OFFSET - 1) / 2);
-  assign read_step = state == BINS && !odd && step <= 13'(READ_LAST);
-  assign reread_step = state == BINS && odd && step >= 13'(REREAD_OFFSET) && step <= 13'(REREAD_LAST);
+  assign read_step = state == BINS && !odd[20] && step <= 13'(READ_LAST);
+  assign reread_step = state == BINS && odd[20] && step >= 13'(REREAD_OFFSET) && step <= 13'(REREAD_LAST);
 
   logic [63:0] write_data;
 
