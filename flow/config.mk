@@ -98,8 +98,25 @@ export GPL_TIMING_DRIVEN = 0
 # Overfix hold slightly, which left no miss at sign-off
 export HOLD_SLACK_MARGIN = 0.03
 
-# Stitch the chains by place once the cells have one
-export POST_GLOBAL_PLACE_TCL = $(FDE_FLOW)/scan_stitch.tcl
+# Lock each bank's read registers just outside its keep-out, facing their
+# data pins, so that global placement draws their cones toward the bank.
+# After it, release them and stitch the chains by place.
+export PRE_GLOBAL_PLACE_TCL = $(FDE_FLOW)/place_read_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FDE_FLOW)/place_global.tcl
+
+# Buffer the nets of over 16 loads by place before repair_design, which
+# otherwise spends most of an hour re-extracting them buffer by buffer
+export PRE_RESIZE_TCL = $(FDE_FLOW)/place_fanout.tcl
+export FDE_PLACE_TREE_MIN_LOADS = 16
+export FDE_PLACE_TREE_FANOUT = 8
+export FDE_PLACE_TREE_BUFFER = sg13g2_buf_4
+
+# Repair setup after legal placement, on the worst path only. A share of
+# the failing endpoints costs about 5 s an iteration here, and leaves the
+# worst slack where it was; the later stages repair the rest.
+export POST_DETAIL_PLACE_TCL = $(FDE_FLOW)/place_repair.tcl
+export FDE_PLACE_TNS_END_PERCENT = 0
+export FDE_PLACE_REPAIR_PASSES = 1
 
 #-----------------------------------------------------------------------------
 # Clock tree
@@ -109,3 +126,48 @@ export POST_GLOBAL_PLACE_TCL = $(FDE_FLOW)/scan_stitch.tcl
 # free slots each, for flops that a later change adds.
 export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 100
+
+# Build the tree without repair, then repair with the constraints read again
+# once the clocks are propagated
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FDE_FLOW)/cts_macro_clock.tcl
+export POST_CTS_TCL = $(FDE_FLOW)/cts_repair.tcl
+export FDE_SDC = $(FDE_ROOT)/constraints/medano.sdc
+
+# Setup repair reaches the worst 1% of endpoints, twice each. The placed
+# design misses by over 6 ns, which repair cannot close.
+export FDE_SETUP_TNS_PERCENT = 1
+export FDE_SETUP_PASSES = 2
+
+#-----------------------------------------------------------------------------
+# Routing
+#-----------------------------------------------------------------------------
+
+# Layer adjustments and bank antenna diodes come before global routing, fill
+# before detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FDE_FLOW)/route_global.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FDE_FLOW)/route_fill.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Repair from global-route parasitics is slow at this size and cannot close
+# the RTL's misses, so the tree's repair stands
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Bound the search for overflow, and let detailed routing take what is left
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+
+# Antenna repair runs at global route only, since each round after detailed
+# routing routes again
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Bound the router's search and repair
+export DETAILED_ROUTE_END_ITERATION = 2
+
+#-----------------------------------------------------------------------------
+# Finishing
+#-----------------------------------------------------------------------------
+
+# Sign-off analyses the supply drop itself
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -71,3 +71,30 @@ check-floorplan-test:
 
 flow-times:
 	$(ORFS) elapsed
+
+#-----------------------------------------------------------------------------
+# Clock tree, routing, finish and sign-off
+#-----------------------------------------------------------------------------
+
+.PHONY: cts route final gds signoff-run
+
+# Run each stage on the stored result of the one before. The do- steps skip
+# make's dependencies, which would otherwise start synthesis again on any
+# RTL change. Stage figures come from the hooks and from sign-off, so the
+# stock metrics are left out.
+cts:
+	$(ORFS) SKIP_REPORT_METRICS=1 do-cts
+
+route:
+	$(ORFS) SKIP_REPORT_METRICS=1 do-route
+
+final:
+	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
+
+gds:
+	$(ORFS) do-gds
+
+# Judge the final layout, in every mode of the configuration
+SIGNOFF_OUT ?=
+signoff-run:
+	signoff run signoff/medano.toml $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))

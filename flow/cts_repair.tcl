@@ -1,0 +1,29 @@
+# Repair after the clock tree
+
+source [file join [file dirname [info script]] route_figures.tcl]
+
+# Put the bank clocks back on the tree
+fde_reconnect_macro_clocks
+
+# Read the constraints again with the tree built, so that port budgets count
+# from the clock arrival. The flow mode leaves scan_en and test_mode free, so
+# that shift paths get hold repair as well.
+set ::clock_tree_built 1
+source $::env(FDE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+fde_report_figures cts_tree
+
+# Repair setup on the worst endpoints only. The RTL misses by several ns, and
+# a full repair would run for hours without closing it.
+repair_timing -setup -repair_tns $::env(FDE_SETUP_TNS_PERCENT) -max_passes $::env(FDE_SETUP_PASSES) \
+  -setup_margin 0 -skip_last_gasp -verbose
+fde_report_figures cts_setup
+
+# Repair hold at both corners, despite the setup misses
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+fde_report_figures cts_hold

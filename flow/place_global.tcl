@@ -1,0 +1,17 @@
+# After global placement
+
+# Release the read registers, so that legalization can space them out
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "place: released $released fixed registers"
+
+# Stitch the scan chains by place
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,0 +1,76 @@
+# Before global routing
+
+# Spare Metal2 and Metal3 near the cells. Adjustments of 0.65 and 0.5 there
+# left overflow that the router's extra iterations took 2 minutes each on.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Place an antenna diode beside each bank input and each gate that a bank
+# drives. The banks' abstracts carry no antenna areas, so the router's own
+# check cannot see these nets.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set clearance [expr {round(($::env(FDE_MACRO_KEEPOUT) + 2.0) * $dbu)}]
+set ::fde_diode_count 0
+
+proc fde_place_diode {block diode net x y} {
+  set inst [odb::dbInst_create $block $diode "bank_antenna_$::fde_diode_count"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ::fde_diode_count
+}
+
+foreach bank [$block getInsts] {
+  if {![[$bank getMaster] isBlock]} {
+    continue
+  }
+  set box [$bank getBBox]
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      # Put the diode just outside the keep-out, off the nearest bank edge
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set gaps [list \
+        [expr {$x - [$box xMin]}] W [expr {[$box xMax] - $x}] E \
+        [expr {$y - [$box yMin]}] S [expr {[$box yMax] - $y}] N]
+      set side W
+      set least [lindex $gaps 0]
+      foreach {gap edge} $gaps {
+        if {$gap < $least} {
+          set least $gap
+          set side $edge
+        }
+      }
+      switch $side {
+        W { set x [expr {[$box xMin] - $clearance}] }
+        E { set x [expr {[$box xMax] + $clearance}] }
+        S { set y [expr {[$box yMin] - $clearance}] }
+        N { set y [expr {[$box yMax] + $clearance}] }
+      }
+      fde_place_diode $block $diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && [$sink getInst] ne $bank} {
+          lassign [[$sink getInst] getLocation] x y
+          fde_place_diode $block $diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "route: $::fde_diode_count antenna diodes at the banks"
+
+# Legalize the diodes
+global_connect
+detailed_placement
+check_placement
