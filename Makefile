@@ -6,7 +6,7 @@ LANES ?= 3
 BUILD := build
 SIGNOFF := signoff run signoff/medano.toml
 
-.PHONY: all check vectors model-check trace clean
+.PHONY: all check vectors model-check trace signoff clean
 
 all: check
 
@@ -29,6 +29,21 @@ check:
 	bash scripts/check.sh
 
 include flow/flow.mk
+include scripts/signoff_checks.mk
+
+# Clean checkout to GDS, then the sign-off command and the project's own
+# checks. Every step runs, so that one report lists every miss.
+signoff:
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) route
+	$(MAKE) final
+	$(MAKE) gds
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) trace || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/medano $(BUILD)/signoff $(BUILD)/sim

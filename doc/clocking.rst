@@ -45,6 +45,30 @@ straight into a capture register, every north and south output comes straight
 from a register, and ``s_sym_ready`` goes straight into the formatter's skid
 register.
 
+Clock tree
+----------
+
+The tree is built by the flow with leaves of at most six sinks, so every leaf
+keeps two of the kit's eight fanout slots for registers that a later revision
+adds. The banks' clock pins are taken off the tree while it is built and then
+joined to an inner net of their own branch, which clocks each bank ahead of
+its wrapper registers. The project holds the tree to these targets, measured
+at the slow corner with propagated clocks from the late arrival at every
+register's clock pin:
+
+============================== ============ ==================================
+Measure                        Target       Check
+============================== ============ ==================================
+Arrival spread, per clock      0.5 ns       ``make check-clock-tree``
+Mean insertion delay           3.0 ns       ``make check-clock-tree``
+Sinks on a sequencer leaf      6 at most    ``make check-leaves``
+============================== ============ ==================================
+
+The spread bounds the hold repair to about one delay cell a path at the fast
+corner. The insertion bound keeps the 5% derate on the tree under 0.15 ns of
+the setup margin. The banks' clock pins are reported apart from the registers
+and are not counted in either figure.
+
 Resets
 ------
 

@@ -45,8 +45,13 @@ reason = "Gray-coded read pointers into the link clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_smp_rx.u_fifo.mem*", "u_chn_rx.u_fifo.mem*"]
+from = ["u_smp_rx.u_fifo.words", "u_chn_rx.u_fifo.words"]
 reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core.stage2", "u_rst_link.stage2"]
+reason = "each domain's released reset reaches the other domain as a synchronous clear through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
