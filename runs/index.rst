@@ -11,4 +11,6 @@ r01_synthesis, 4 lanes      synthesis  n/a       n/a       n/a      n/a        n
 r01_synthesis, 3 lanes      synthesis  n/a       n/a       n/a      n/a        n/a      133,668 cells
 r02_placement               placement  -6.67     -6,040    not run  not run    not run  6,365,166 um2
 r02_placement, repair trial placement  -1.52     -1,400    not run  not run    not run  not read
+r03_placement               placement  -2.75     -662      not run  not run    not run  6,428,250 um2
+r04_clock_tree (RTL of r02) clock tree -5.50     -31,538   +0.03    not ended  not run  6,596,365 um2
 =========================== ========== ========= ========= ======== ========== ======== ===============
