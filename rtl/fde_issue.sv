@@ -44,8 +44,8 @@ module fde_issue
   // Taps in cycles after the read is presented
   localparam int DATA_TAP = READ_LATENCY - 1;
   localparam int WEIGHT_TAP = WRITE_DELAY - READ_LATENCY - 2;
-  localparam int SHARED_TAP = WRITE_DELAY - 4;
-  localparam int LANE_TAP = WRITE_DELAY - 3;
+  localparam int SHARED_TAP = WRITE_DELAY - 5;
+  localparam int LANE_TAP = WRITE_DELAY - 4;
   localparam int COEF_TAP = WRITE_DELAY - 2;
   localparam int WRITE_TAP = WRITE_DELAY - 1;
   localparam int DEPTH = WRITE_DELAY;

@@ -9,23 +9,6 @@ module fde_twiddle
   output logic signed [15:0] coef_q
 );
 
-  // Select by a multiplexer tree on the index bits. Synthesis folds the
-  // constant leaves into small logic, where an indexed part-select of the
-  // flat table would become a wide shifter.
-  function automatic logic [ENTRY_BITS-1:0] lookup(input logic [OCTANT*ENTRY_BITS-1:0] entries,
-                                                   input logic [8:0] index);
-    logic [ENTRY_BITS-1:0] node [512];
-    for (int f = 0; f < 512; f++) begin
-      node[f] = f < OCTANT ? entries[ENTRY_BITS*(OCTANT-1-f) +: ENTRY_BITS] : '0;
-    end
-    for (int level = 0; level < 9; level++) begin
-      for (int f = 0; f < (256 >> level); f++) begin
-        node[f] = index[level] ? node[2*f+1] : node[2*f];
-      end
-    end
-    return node[0];
-  endfunction
-
   // Find the octant and the table index. With exponent = 945 quadrant + offset,
   // the index is the offset, or 945 - offset above 472. All candidates are
   // formed at once to keep the path short.
@@ -69,8 +52,8 @@ module fde_twiddle
   logic                  sin_negative;
   logic                  coef_q_negative;
 
-  assign table_cos = lookup(TC, index);
-  assign table_sin = lookup(TS, index);
+  assign table_cos = index[8] ? cos_high(index[7:0]) : cos_low(index[7:0]);
+  assign table_sin = index[8] ? sin_high(index[7:0]) : sin_low(index[7:0]);
   assign swap = octant[0] ^ octant[1];
   assign cos_magnitude = swap ? table_sin : table_cos;
   assign sin_magnitude = swap ? table_cos : table_sin;

@@ -3,97 +3,977 @@
 
 package fde_twiddle_table;
 
-  localparam int OCTANT = 473;
   localparam int ENTRY_BITS = 11;
 
   // cos and sin of 2 pi f / 3780, times 2048, for f = 0 to 472
-  // The tables are flat vectors, because Icarus reads no array parameter.
-  // The list starts with f = 0, so entry f sits in bits
-  // [ENTRY_BITS (OCTANT - 1 - f) +: ENTRY_BITS].
-  localparam logic [OCTANT*ENTRY_BITS-1:0] TC = {
-    11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047,
-    11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047, 11'd2047,
-    11'd2046, 11'd2046, 11'd2046, 11'd2046, 11'd2046, 11'd2046, 11'd2045, 11'd2045, 11'd2045, 11'd2045, 11'd2045, 11'd2045,
-    11'd2044, 11'd2044, 11'd2044, 11'd2044, 11'd2043, 11'd2043, 11'd2043, 11'd2043, 11'd2043, 11'd2042, 11'd2042, 11'd2042,
-    11'd2041, 11'd2041, 11'd2041, 11'd2041, 11'd2040, 11'd2040, 11'd2040, 11'd2039, 11'd2039, 11'd2039, 11'd2038, 11'd2038,
-    11'd2038, 11'd2037, 11'd2037, 11'd2037, 11'd2036, 11'd2036, 11'd2036, 11'd2035, 11'd2035, 11'd2035, 11'd2034, 11'd2034,
-    11'd2033, 11'd2033, 11'd2033, 11'd2032, 11'd2032, 11'd2031, 11'd2031, 11'd2030, 11'd2030, 11'd2029, 11'd2029, 11'd2029,
-    11'd2028, 11'd2028, 11'd2027, 11'd2027, 11'd2026, 11'd2026, 11'd2025, 11'd2025, 11'd2024, 11'd2024, 11'd2023, 11'd2023,
-    11'd2022, 11'd2021, 11'd2021, 11'd2020, 11'd2020, 11'd2019, 11'd2019, 11'd2018, 11'd2017, 11'd2017, 11'd2016, 11'd2016,
-    11'd2015, 11'd2014, 11'd2014, 11'd2013, 11'd2013, 11'd2012, 11'd2011, 11'd2011, 11'd2010, 11'd2009, 11'd2009, 11'd2008,
-    11'd2007, 11'd2007, 11'd2006, 11'd2005, 11'd2005, 11'd2004, 11'd2003, 11'd2003, 11'd2002, 11'd2001, 11'd2000, 11'd2000,
-    11'd1999, 11'd1998, 11'd1997, 11'd1997, 11'd1996, 11'd1995, 11'd1994, 11'd1994, 11'd1993, 11'd1992, 11'd1991, 11'd1990,
-    11'd1990, 11'd1989, 11'd1988, 11'd1987, 11'd1986, 11'd1986, 11'd1985, 11'd1984, 11'd1983, 11'd1982, 11'd1981, 11'd1980,
-    11'd1980, 11'd1979, 11'd1978, 11'd1977, 11'd1976, 11'd1975, 11'd1974, 11'd1973, 11'd1972, 11'd1971, 11'd1971, 11'd1970,
-    11'd1969, 11'd1968, 11'd1967, 11'd1966, 11'd1965, 11'd1964, 11'd1963, 11'd1962, 11'd1961, 11'd1960, 11'd1959, 11'd1958,
-    11'd1957, 11'd1956, 11'd1955, 11'd1954, 11'd1953, 11'd1952, 11'd1951, 11'd1950, 11'd1949, 11'd1948, 11'd1947, 11'd1946,
-    11'd1945, 11'd1944, 11'd1942, 11'd1941, 11'd1940, 11'd1939, 11'd1938, 11'd1937, 11'd1936, 11'd1935, 11'd1934, 11'd1933,
-    11'd1931, 11'd1930, 11'd1929, 11'd1928, 11'd1927, 11'd1926, 11'd1924, 11'd1923, 11'd1922, 11'd1921, 11'd1920, 11'd1919,
-    11'd1917, 11'd1916, 11'd1915, 11'd1914, 11'd1913, 11'd1911, 11'd1910, 11'd1909, 11'd1908, 11'd1906, 11'd1905, 11'd1904,
-    11'd1903, 11'd1901, 11'd1900, 11'd1899, 11'd1898, 11'd1896, 11'd1895, 11'd1894, 11'd1892, 11'd1891, 11'd1890, 11'd1889,
-    11'd1887, 11'd1886, 11'd1885, 11'd1883, 11'd1882, 11'd1881, 11'd1879, 11'd1878, 11'd1876, 11'd1875, 11'd1874, 11'd1872,
-    11'd1871, 11'd1870, 11'd1868, 11'd1867, 11'd1865, 11'd1864, 11'd1863, 11'd1861, 11'd1860, 11'd1858, 11'd1857, 11'd1855,
-    11'd1854, 11'd1853, 11'd1851, 11'd1850, 11'd1848, 11'd1847, 11'd1845, 11'd1844, 11'd1842, 11'd1841, 11'd1839, 11'd1838,
-    11'd1836, 11'd1835, 11'd1833, 11'd1832, 11'd1830, 11'd1829, 11'd1827, 11'd1826, 11'd1824, 11'd1822, 11'd1821, 11'd1819,
-    11'd1818, 11'd1816, 11'd1815, 11'd1813, 11'd1811, 11'd1810, 11'd1808, 11'd1807, 11'd1805, 11'd1803, 11'd1802, 11'd1800,
-    11'd1799, 11'd1797, 11'd1795, 11'd1794, 11'd1792, 11'd1790, 11'd1789, 11'd1787, 11'd1785, 11'd1784, 11'd1782, 11'd1780,
-    11'd1779, 11'd1777, 11'd1775, 11'd1774, 11'd1772, 11'd1770, 11'd1768, 11'd1767, 11'd1765, 11'd1763, 11'd1762, 11'd1760,
-    11'd1758, 11'd1756, 11'd1755, 11'd1753, 11'd1751, 11'd1749, 11'd1748, 11'd1746, 11'd1744, 11'd1742, 11'd1740, 11'd1739,
-    11'd1737, 11'd1735, 11'd1733, 11'd1731, 11'd1730, 11'd1728, 11'd1726, 11'd1724, 11'd1722, 11'd1720, 11'd1719, 11'd1717,
-    11'd1715, 11'd1713, 11'd1711, 11'd1709, 11'd1707, 11'd1705, 11'd1704, 11'd1702, 11'd1700, 11'd1698, 11'd1696, 11'd1694,
-    11'd1692, 11'd1690, 11'd1688, 11'd1686, 11'd1684, 11'd1682, 11'd1681, 11'd1679, 11'd1677, 11'd1675, 11'd1673, 11'd1671,
-    11'd1669, 11'd1667, 11'd1665, 11'd1663, 11'd1661, 11'd1659, 11'd1657, 11'd1655, 11'd1653, 11'd1651, 11'd1649, 11'd1647,
-    11'd1645, 11'd1643, 11'd1641, 11'd1639, 11'd1637, 11'd1635, 11'd1633, 11'd1630, 11'd1628, 11'd1626, 11'd1624, 11'd1622,
-    11'd1620, 11'd1618, 11'd1616, 11'd1614, 11'd1612, 11'd1610, 11'd1608, 11'd1605, 11'd1603, 11'd1601, 11'd1599, 11'd1597,
-    11'd1595, 11'd1593, 11'd1591, 11'd1588, 11'd1586, 11'd1584, 11'd1582, 11'd1580, 11'd1578, 11'd1575, 11'd1573, 11'd1571,
-    11'd1569, 11'd1567, 11'd1564, 11'd1562, 11'd1560, 11'd1558, 11'd1556, 11'd1553, 11'd1551, 11'd1549, 11'd1547, 11'd1545,
-    11'd1542, 11'd1540, 11'd1538, 11'd1536, 11'd1533, 11'd1531, 11'd1529, 11'd1527, 11'd1524, 11'd1522, 11'd1520, 11'd1517,
-    11'd1515, 11'd1513, 11'd1511, 11'd1508, 11'd1506, 11'd1504, 11'd1501, 11'd1499, 11'd1497, 11'd1494, 11'd1492, 11'd1490,
-    11'd1487, 11'd1485, 11'd1483, 11'd1480, 11'd1478, 11'd1476, 11'd1473, 11'd1471, 11'd1468, 11'd1466, 11'd1464, 11'd1461,
-    11'd1459, 11'd1457, 11'd1454, 11'd1452, 11'd1449
-  };
+  // Each table is split at f = 256 into two case ROMs, because synthesis
+  // maps a case into a ROM and the flow takes none above 4096 bits.
+  function automatic logic [ENTRY_BITS-1:0] cos_low(input logic [7:0] f);
+    case (f)
+      8'd0: return 11'd2047;
+      8'd1: return 11'd2047;
+      8'd2: return 11'd2047;
+      8'd3: return 11'd2047;
+      8'd4: return 11'd2047;
+      8'd5: return 11'd2047;
+      8'd6: return 11'd2047;
+      8'd7: return 11'd2047;
+      8'd8: return 11'd2047;
+      8'd9: return 11'd2047;
+      8'd10: return 11'd2047;
+      8'd11: return 11'd2047;
+      8'd12: return 11'd2047;
+      8'd13: return 11'd2047;
+      8'd14: return 11'd2047;
+      8'd15: return 11'd2047;
+      8'd16: return 11'd2047;
+      8'd17: return 11'd2047;
+      8'd18: return 11'd2047;
+      8'd19: return 11'd2047;
+      8'd20: return 11'd2047;
+      8'd21: return 11'd2047;
+      8'd22: return 11'd2047;
+      8'd23: return 11'd2047;
+      8'd24: return 11'd2046;
+      8'd25: return 11'd2046;
+      8'd26: return 11'd2046;
+      8'd27: return 11'd2046;
+      8'd28: return 11'd2046;
+      8'd29: return 11'd2046;
+      8'd30: return 11'd2045;
+      8'd31: return 11'd2045;
+      8'd32: return 11'd2045;
+      8'd33: return 11'd2045;
+      8'd34: return 11'd2045;
+      8'd35: return 11'd2045;
+      8'd36: return 11'd2044;
+      8'd37: return 11'd2044;
+      8'd38: return 11'd2044;
+      8'd39: return 11'd2044;
+      8'd40: return 11'd2043;
+      8'd41: return 11'd2043;
+      8'd42: return 11'd2043;
+      8'd43: return 11'd2043;
+      8'd44: return 11'd2043;
+      8'd45: return 11'd2042;
+      8'd46: return 11'd2042;
+      8'd47: return 11'd2042;
+      8'd48: return 11'd2041;
+      8'd49: return 11'd2041;
+      8'd50: return 11'd2041;
+      8'd51: return 11'd2041;
+      8'd52: return 11'd2040;
+      8'd53: return 11'd2040;
+      8'd54: return 11'd2040;
+      8'd55: return 11'd2039;
+      8'd56: return 11'd2039;
+      8'd57: return 11'd2039;
+      8'd58: return 11'd2038;
+      8'd59: return 11'd2038;
+      8'd60: return 11'd2038;
+      8'd61: return 11'd2037;
+      8'd62: return 11'd2037;
+      8'd63: return 11'd2037;
+      8'd64: return 11'd2036;
+      8'd65: return 11'd2036;
+      8'd66: return 11'd2036;
+      8'd67: return 11'd2035;
+      8'd68: return 11'd2035;
+      8'd69: return 11'd2035;
+      8'd70: return 11'd2034;
+      8'd71: return 11'd2034;
+      8'd72: return 11'd2033;
+      8'd73: return 11'd2033;
+      8'd74: return 11'd2033;
+      8'd75: return 11'd2032;
+      8'd76: return 11'd2032;
+      8'd77: return 11'd2031;
+      8'd78: return 11'd2031;
+      8'd79: return 11'd2030;
+      8'd80: return 11'd2030;
+      8'd81: return 11'd2029;
+      8'd82: return 11'd2029;
+      8'd83: return 11'd2029;
+      8'd84: return 11'd2028;
+      8'd85: return 11'd2028;
+      8'd86: return 11'd2027;
+      8'd87: return 11'd2027;
+      8'd88: return 11'd2026;
+      8'd89: return 11'd2026;
+      8'd90: return 11'd2025;
+      8'd91: return 11'd2025;
+      8'd92: return 11'd2024;
+      8'd93: return 11'd2024;
+      8'd94: return 11'd2023;
+      8'd95: return 11'd2023;
+      8'd96: return 11'd2022;
+      8'd97: return 11'd2021;
+      8'd98: return 11'd2021;
+      8'd99: return 11'd2020;
+      8'd100: return 11'd2020;
+      8'd101: return 11'd2019;
+      8'd102: return 11'd2019;
+      8'd103: return 11'd2018;
+      8'd104: return 11'd2017;
+      8'd105: return 11'd2017;
+      8'd106: return 11'd2016;
+      8'd107: return 11'd2016;
+      8'd108: return 11'd2015;
+      8'd109: return 11'd2014;
+      8'd110: return 11'd2014;
+      8'd111: return 11'd2013;
+      8'd112: return 11'd2013;
+      8'd113: return 11'd2012;
+      8'd114: return 11'd2011;
+      8'd115: return 11'd2011;
+      8'd116: return 11'd2010;
+      8'd117: return 11'd2009;
+      8'd118: return 11'd2009;
+      8'd119: return 11'd2008;
+      8'd120: return 11'd2007;
+      8'd121: return 11'd2007;
+      8'd122: return 11'd2006;
+      8'd123: return 11'd2005;
+      8'd124: return 11'd2005;
+      8'd125: return 11'd2004;
+      8'd126: return 11'd2003;
+      8'd127: return 11'd2003;
+      8'd128: return 11'd2002;
+      8'd129: return 11'd2001;
+      8'd130: return 11'd2000;
+      8'd131: return 11'd2000;
+      8'd132: return 11'd1999;
+      8'd133: return 11'd1998;
+      8'd134: return 11'd1997;
+      8'd135: return 11'd1997;
+      8'd136: return 11'd1996;
+      8'd137: return 11'd1995;
+      8'd138: return 11'd1994;
+      8'd139: return 11'd1994;
+      8'd140: return 11'd1993;
+      8'd141: return 11'd1992;
+      8'd142: return 11'd1991;
+      8'd143: return 11'd1990;
+      8'd144: return 11'd1990;
+      8'd145: return 11'd1989;
+      8'd146: return 11'd1988;
+      8'd147: return 11'd1987;
+      8'd148: return 11'd1986;
+      8'd149: return 11'd1986;
+      8'd150: return 11'd1985;
+      8'd151: return 11'd1984;
+      8'd152: return 11'd1983;
+      8'd153: return 11'd1982;
+      8'd154: return 11'd1981;
+      8'd155: return 11'd1980;
+      8'd156: return 11'd1980;
+      8'd157: return 11'd1979;
+      8'd158: return 11'd1978;
+      8'd159: return 11'd1977;
+      8'd160: return 11'd1976;
+      8'd161: return 11'd1975;
+      8'd162: return 11'd1974;
+      8'd163: return 11'd1973;
+      8'd164: return 11'd1972;
+      8'd165: return 11'd1971;
+      8'd166: return 11'd1971;
+      8'd167: return 11'd1970;
+      8'd168: return 11'd1969;
+      8'd169: return 11'd1968;
+      8'd170: return 11'd1967;
+      8'd171: return 11'd1966;
+      8'd172: return 11'd1965;
+      8'd173: return 11'd1964;
+      8'd174: return 11'd1963;
+      8'd175: return 11'd1962;
+      8'd176: return 11'd1961;
+      8'd177: return 11'd1960;
+      8'd178: return 11'd1959;
+      8'd179: return 11'd1958;
+      8'd180: return 11'd1957;
+      8'd181: return 11'd1956;
+      8'd182: return 11'd1955;
+      8'd183: return 11'd1954;
+      8'd184: return 11'd1953;
+      8'd185: return 11'd1952;
+      8'd186: return 11'd1951;
+      8'd187: return 11'd1950;
+      8'd188: return 11'd1949;
+      8'd189: return 11'd1948;
+      8'd190: return 11'd1947;
+      8'd191: return 11'd1946;
+      8'd192: return 11'd1945;
+      8'd193: return 11'd1944;
+      8'd194: return 11'd1942;
+      8'd195: return 11'd1941;
+      8'd196: return 11'd1940;
+      8'd197: return 11'd1939;
+      8'd198: return 11'd1938;
+      8'd199: return 11'd1937;
+      8'd200: return 11'd1936;
+      8'd201: return 11'd1935;
+      8'd202: return 11'd1934;
+      8'd203: return 11'd1933;
+      8'd204: return 11'd1931;
+      8'd205: return 11'd1930;
+      8'd206: return 11'd1929;
+      8'd207: return 11'd1928;
+      8'd208: return 11'd1927;
+      8'd209: return 11'd1926;
+      8'd210: return 11'd1924;
+      8'd211: return 11'd1923;
+      8'd212: return 11'd1922;
+      8'd213: return 11'd1921;
+      8'd214: return 11'd1920;
+      8'd215: return 11'd1919;
+      8'd216: return 11'd1917;
+      8'd217: return 11'd1916;
+      8'd218: return 11'd1915;
+      8'd219: return 11'd1914;
+      8'd220: return 11'd1913;
+      8'd221: return 11'd1911;
+      8'd222: return 11'd1910;
+      8'd223: return 11'd1909;
+      8'd224: return 11'd1908;
+      8'd225: return 11'd1906;
+      8'd226: return 11'd1905;
+      8'd227: return 11'd1904;
+      8'd228: return 11'd1903;
+      8'd229: return 11'd1901;
+      8'd230: return 11'd1900;
+      8'd231: return 11'd1899;
+      8'd232: return 11'd1898;
+      8'd233: return 11'd1896;
+      8'd234: return 11'd1895;
+      8'd235: return 11'd1894;
+      8'd236: return 11'd1892;
+      8'd237: return 11'd1891;
+      8'd238: return 11'd1890;
+      8'd239: return 11'd1889;
+      8'd240: return 11'd1887;
+      8'd241: return 11'd1886;
+      8'd242: return 11'd1885;
+      8'd243: return 11'd1883;
+      8'd244: return 11'd1882;
+      8'd245: return 11'd1881;
+      8'd246: return 11'd1879;
+      8'd247: return 11'd1878;
+      8'd248: return 11'd1876;
+      8'd249: return 11'd1875;
+      8'd250: return 11'd1874;
+      8'd251: return 11'd1872;
+      8'd252: return 11'd1871;
+      8'd253: return 11'd1870;
+      8'd254: return 11'd1868;
+      8'd255: return 11'd1867;
+    endcase
+  endfunction
 
-  localparam logic [OCTANT*ENTRY_BITS-1:0] TS = {
-    11'd0, 11'd3, 11'd7, 11'd10, 11'd14, 11'd17, 11'd20, 11'd24, 11'd27, 11'd31, 11'd34, 11'd37,
-    11'd41, 11'd44, 11'd48, 11'd51, 11'd54, 11'd58, 11'd61, 11'd65, 11'd68, 11'd71, 11'd75, 11'd78,
-    11'd82, 11'd85, 11'd88, 11'd92, 11'd95, 11'd99, 11'd102, 11'd105, 11'd109, 11'd112, 11'd116, 11'd119,
-    11'd122, 11'd126, 11'd129, 11'd133, 11'd136, 11'd139, 11'd143, 11'd146, 11'd150, 11'd153, 11'd156, 11'd160,
-    11'd163, 11'd167, 11'd170, 11'd173, 11'd177, 11'd180, 11'd184, 11'd187, 11'd190, 11'd194, 11'd197, 11'd201,
-    11'd204, 11'd207, 11'd211, 11'd214, 11'd217, 11'd221, 11'd224, 11'd228, 11'd231, 11'd234, 11'd238, 11'd241,
-    11'd245, 11'd248, 11'd251, 11'd255, 11'd258, 11'd261, 11'd265, 11'd268, 11'd272, 11'd275, 11'd278, 11'd282,
-    11'd285, 11'd288, 11'd292, 11'd295, 11'd299, 11'd302, 11'd305, 11'd309, 11'd312, 11'd315, 11'd319, 11'd322,
-    11'd325, 11'd329, 11'd332, 11'd335, 11'd339, 11'd342, 11'd346, 11'd349, 11'd352, 11'd356, 11'd359, 11'd362,
-    11'd366, 11'd369, 11'd372, 11'd376, 11'd379, 11'd382, 11'd386, 11'd389, 11'd392, 11'd396, 11'd399, 11'd402,
-    11'd406, 11'd409, 11'd412, 11'd416, 11'd419, 11'd422, 11'd426, 11'd429, 11'd432, 11'd436, 11'd439, 11'd442,
-    11'd446, 11'd449, 11'd452, 11'd456, 11'd459, 11'd462, 11'd466, 11'd469, 11'd472, 11'd476, 11'd479, 11'd482,
-    11'd486, 11'd489, 11'd492, 11'd495, 11'd499, 11'd502, 11'd505, 11'd509, 11'd512, 11'd515, 11'd519, 11'd522,
-    11'd525, 11'd528, 11'd532, 11'd535, 11'd538, 11'd542, 11'd545, 11'd548, 11'd551, 11'd555, 11'd558, 11'd561,
-    11'd565, 11'd568, 11'd571, 11'd574, 11'd578, 11'd581, 11'd584, 11'd587, 11'd591, 11'd594, 11'd597, 11'd600,
-    11'd604, 11'd607, 11'd610, 11'd613, 11'd617, 11'd620, 11'd623, 11'd626, 11'd630, 11'd633, 11'd636, 11'd639,
-    11'd643, 11'd646, 11'd649, 11'd652, 11'd655, 11'd659, 11'd662, 11'd665, 11'd668, 11'd672, 11'd675, 11'd678,
-    11'd681, 11'd684, 11'd688, 11'd691, 11'd694, 11'd697, 11'd700, 11'd704, 11'd707, 11'd710, 11'd713, 11'd716,
-    11'd720, 11'd723, 11'd726, 11'd729, 11'd732, 11'd736, 11'd739, 11'd742, 11'd745, 11'd748, 11'd751, 11'd755,
-    11'd758, 11'd761, 11'd764, 11'd767, 11'd770, 11'd774, 11'd777, 11'd780, 11'd783, 11'd786, 11'd789, 11'd792,
-    11'd796, 11'd799, 11'd802, 11'd805, 11'd808, 11'd811, 11'd814, 11'd817, 11'd821, 11'd824, 11'd827, 11'd830,
-    11'd833, 11'd836, 11'd839, 11'd842, 11'd845, 11'd849, 11'd852, 11'd855, 11'd858, 11'd861, 11'd864, 11'd867,
-    11'd870, 11'd873, 11'd876, 11'd879, 11'd882, 11'd886, 11'd889, 11'd892, 11'd895, 11'd898, 11'd901, 11'd904,
-    11'd907, 11'd910, 11'd913, 11'd916, 11'd919, 11'd922, 11'd925, 11'd928, 11'd931, 11'd934, 11'd937, 11'd940,
-    11'd943, 11'd946, 11'd949, 11'd952, 11'd955, 11'd958, 11'd961, 11'd964, 11'd967, 11'd970, 11'd973, 11'd976,
-    11'd979, 11'd982, 11'd985, 11'd988, 11'd991, 11'd994, 11'd997, 11'd1000, 11'd1003, 11'd1006, 11'd1009, 11'd1012,
-    11'd1015, 11'd1018, 11'd1021, 11'd1024, 11'd1027, 11'd1030, 11'd1033, 11'd1036, 11'd1039, 11'd1042, 11'd1045, 11'd1047,
-    11'd1050, 11'd1053, 11'd1056, 11'd1059, 11'd1062, 11'd1065, 11'd1068, 11'd1071, 11'd1074, 11'd1077, 11'd1079, 11'd1082,
-    11'd1085, 11'd1088, 11'd1091, 11'd1094, 11'd1097, 11'd1100, 11'd1103, 11'd1105, 11'd1108, 11'd1111, 11'd1114, 11'd1117,
-    11'd1120, 11'd1123, 11'd1125, 11'd1128, 11'd1131, 11'd1134, 11'd1137, 11'd1140, 11'd1142, 11'd1145, 11'd1148, 11'd1151,
-    11'd1154, 11'd1156, 11'd1159, 11'd1162, 11'd1165, 11'd1168, 11'd1170, 11'd1173, 11'd1176, 11'd1179, 11'd1182, 11'd1184,
-    11'd1187, 11'd1190, 11'd1193, 11'd1196, 11'd1198, 11'd1201, 11'd1204, 11'd1207, 11'd1209, 11'd1212, 11'd1215, 11'd1218,
-    11'd1220, 11'd1223, 11'd1226, 11'd1228, 11'd1231, 11'd1234, 11'd1237, 11'd1239, 11'd1242, 11'd1245, 11'd1247, 11'd1250,
-    11'd1253, 11'd1256, 11'd1258, 11'd1261, 11'd1264, 11'd1266, 11'd1269, 11'd1272, 11'd1274, 11'd1277, 11'd1280, 11'd1282,
-    11'd1285, 11'd1288, 11'd1290, 11'd1293, 11'd1295, 11'd1298, 11'd1301, 11'd1303, 11'd1306, 11'd1309, 11'd1311, 11'd1314,
-    11'd1316, 11'd1319, 11'd1322, 11'd1324, 11'd1327, 11'd1329, 11'd1332, 11'd1335, 11'd1337, 11'd1340, 11'd1342, 11'd1345,
-    11'd1347, 11'd1350, 11'd1353, 11'd1355, 11'd1358, 11'd1360, 11'd1363, 11'd1365, 11'd1368, 11'd1370, 11'd1373, 11'd1375,
-    11'd1378, 11'd1380, 11'd1383, 11'd1385, 11'd1388, 11'd1390, 11'd1393, 11'd1395, 11'd1398, 11'd1400, 11'd1403, 11'd1405,
-    11'd1408, 11'd1410, 11'd1413, 11'd1415, 11'd1418, 11'd1420, 11'd1423, 11'd1425, 11'd1428, 11'd1430, 11'd1432, 11'd1435,
-    11'd1437, 11'd1440, 11'd1442, 11'd1445, 11'd1447
-  };
+  function automatic logic [ENTRY_BITS-1:0] cos_high(input logic [7:0] f);
+    case (f)
+      8'd0: return 11'd1865;
+      8'd1: return 11'd1864;
+      8'd2: return 11'd1863;
+      8'd3: return 11'd1861;
+      8'd4: return 11'd1860;
+      8'd5: return 11'd1858;
+      8'd6: return 11'd1857;
+      8'd7: return 11'd1855;
+      8'd8: return 11'd1854;
+      8'd9: return 11'd1853;
+      8'd10: return 11'd1851;
+      8'd11: return 11'd1850;
+      8'd12: return 11'd1848;
+      8'd13: return 11'd1847;
+      8'd14: return 11'd1845;
+      8'd15: return 11'd1844;
+      8'd16: return 11'd1842;
+      8'd17: return 11'd1841;
+      8'd18: return 11'd1839;
+      8'd19: return 11'd1838;
+      8'd20: return 11'd1836;
+      8'd21: return 11'd1835;
+      8'd22: return 11'd1833;
+      8'd23: return 11'd1832;
+      8'd24: return 11'd1830;
+      8'd25: return 11'd1829;
+      8'd26: return 11'd1827;
+      8'd27: return 11'd1826;
+      8'd28: return 11'd1824;
+      8'd29: return 11'd1822;
+      8'd30: return 11'd1821;
+      8'd31: return 11'd1819;
+      8'd32: return 11'd1818;
+      8'd33: return 11'd1816;
+      8'd34: return 11'd1815;
+      8'd35: return 11'd1813;
+      8'd36: return 11'd1811;
+      8'd37: return 11'd1810;
+      8'd38: return 11'd1808;
+      8'd39: return 11'd1807;
+      8'd40: return 11'd1805;
+      8'd41: return 11'd1803;
+      8'd42: return 11'd1802;
+      8'd43: return 11'd1800;
+      8'd44: return 11'd1799;
+      8'd45: return 11'd1797;
+      8'd46: return 11'd1795;
+      8'd47: return 11'd1794;
+      8'd48: return 11'd1792;
+      8'd49: return 11'd1790;
+      8'd50: return 11'd1789;
+      8'd51: return 11'd1787;
+      8'd52: return 11'd1785;
+      8'd53: return 11'd1784;
+      8'd54: return 11'd1782;
+      8'd55: return 11'd1780;
+      8'd56: return 11'd1779;
+      8'd57: return 11'd1777;
+      8'd58: return 11'd1775;
+      8'd59: return 11'd1774;
+      8'd60: return 11'd1772;
+      8'd61: return 11'd1770;
+      8'd62: return 11'd1768;
+      8'd63: return 11'd1767;
+      8'd64: return 11'd1765;
+      8'd65: return 11'd1763;
+      8'd66: return 11'd1762;
+      8'd67: return 11'd1760;
+      8'd68: return 11'd1758;
+      8'd69: return 11'd1756;
+      8'd70: return 11'd1755;
+      8'd71: return 11'd1753;
+      8'd72: return 11'd1751;
+      8'd73: return 11'd1749;
+      8'd74: return 11'd1748;
+      8'd75: return 11'd1746;
+      8'd76: return 11'd1744;
+      8'd77: return 11'd1742;
+      8'd78: return 11'd1740;
+      8'd79: return 11'd1739;
+      8'd80: return 11'd1737;
+      8'd81: return 11'd1735;
+      8'd82: return 11'd1733;
+      8'd83: return 11'd1731;
+      8'd84: return 11'd1730;
+      8'd85: return 11'd1728;
+      8'd86: return 11'd1726;
+      8'd87: return 11'd1724;
+      8'd88: return 11'd1722;
+      8'd89: return 11'd1720;
+      8'd90: return 11'd1719;
+      8'd91: return 11'd1717;
+      8'd92: return 11'd1715;
+      8'd93: return 11'd1713;
+      8'd94: return 11'd1711;
+      8'd95: return 11'd1709;
+      8'd96: return 11'd1707;
+      8'd97: return 11'd1705;
+      8'd98: return 11'd1704;
+      8'd99: return 11'd1702;
+      8'd100: return 11'd1700;
+      8'd101: return 11'd1698;
+      8'd102: return 11'd1696;
+      8'd103: return 11'd1694;
+      8'd104: return 11'd1692;
+      8'd105: return 11'd1690;
+      8'd106: return 11'd1688;
+      8'd107: return 11'd1686;
+      8'd108: return 11'd1684;
+      8'd109: return 11'd1682;
+      8'd110: return 11'd1681;
+      8'd111: return 11'd1679;
+      8'd112: return 11'd1677;
+      8'd113: return 11'd1675;
+      8'd114: return 11'd1673;
+      8'd115: return 11'd1671;
+      8'd116: return 11'd1669;
+      8'd117: return 11'd1667;
+      8'd118: return 11'd1665;
+      8'd119: return 11'd1663;
+      8'd120: return 11'd1661;
+      8'd121: return 11'd1659;
+      8'd122: return 11'd1657;
+      8'd123: return 11'd1655;
+      8'd124: return 11'd1653;
+      8'd125: return 11'd1651;
+      8'd126: return 11'd1649;
+      8'd127: return 11'd1647;
+      8'd128: return 11'd1645;
+      8'd129: return 11'd1643;
+      8'd130: return 11'd1641;
+      8'd131: return 11'd1639;
+      8'd132: return 11'd1637;
+      8'd133: return 11'd1635;
+      8'd134: return 11'd1633;
+      8'd135: return 11'd1630;
+      8'd136: return 11'd1628;
+      8'd137: return 11'd1626;
+      8'd138: return 11'd1624;
+      8'd139: return 11'd1622;
+      8'd140: return 11'd1620;
+      8'd141: return 11'd1618;
+      8'd142: return 11'd1616;
+      8'd143: return 11'd1614;
+      8'd144: return 11'd1612;
+      8'd145: return 11'd1610;
+      8'd146: return 11'd1608;
+      8'd147: return 11'd1605;
+      8'd148: return 11'd1603;
+      8'd149: return 11'd1601;
+      8'd150: return 11'd1599;
+      8'd151: return 11'd1597;
+      8'd152: return 11'd1595;
+      8'd153: return 11'd1593;
+      8'd154: return 11'd1591;
+      8'd155: return 11'd1588;
+      8'd156: return 11'd1586;
+      8'd157: return 11'd1584;
+      8'd158: return 11'd1582;
+      8'd159: return 11'd1580;
+      8'd160: return 11'd1578;
+      8'd161: return 11'd1575;
+      8'd162: return 11'd1573;
+      8'd163: return 11'd1571;
+      8'd164: return 11'd1569;
+      8'd165: return 11'd1567;
+      8'd166: return 11'd1564;
+      8'd167: return 11'd1562;
+      8'd168: return 11'd1560;
+      8'd169: return 11'd1558;
+      8'd170: return 11'd1556;
+      8'd171: return 11'd1553;
+      8'd172: return 11'd1551;
+      8'd173: return 11'd1549;
+      8'd174: return 11'd1547;
+      8'd175: return 11'd1545;
+      8'd176: return 11'd1542;
+      8'd177: return 11'd1540;
+      8'd178: return 11'd1538;
+      8'd179: return 11'd1536;
+      8'd180: return 11'd1533;
+      8'd181: return 11'd1531;
+      8'd182: return 11'd1529;
+      8'd183: return 11'd1527;
+      8'd184: return 11'd1524;
+      8'd185: return 11'd1522;
+      8'd186: return 11'd1520;
+      8'd187: return 11'd1517;
+      8'd188: return 11'd1515;
+      8'd189: return 11'd1513;
+      8'd190: return 11'd1511;
+      8'd191: return 11'd1508;
+      8'd192: return 11'd1506;
+      8'd193: return 11'd1504;
+      8'd194: return 11'd1501;
+      8'd195: return 11'd1499;
+      8'd196: return 11'd1497;
+      8'd197: return 11'd1494;
+      8'd198: return 11'd1492;
+      8'd199: return 11'd1490;
+      8'd200: return 11'd1487;
+      8'd201: return 11'd1485;
+      8'd202: return 11'd1483;
+      8'd203: return 11'd1480;
+      8'd204: return 11'd1478;
+      8'd205: return 11'd1476;
+      8'd206: return 11'd1473;
+      8'd207: return 11'd1471;
+      8'd208: return 11'd1468;
+      8'd209: return 11'd1466;
+      8'd210: return 11'd1464;
+      8'd211: return 11'd1461;
+      8'd212: return 11'd1459;
+      8'd213: return 11'd1457;
+      8'd214: return 11'd1454;
+      8'd215: return 11'd1452;
+      8'd216: return 11'd1449;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] sin_low(input logic [7:0] f);
+    case (f)
+      8'd0: return 11'd0;
+      8'd1: return 11'd3;
+      8'd2: return 11'd7;
+      8'd3: return 11'd10;
+      8'd4: return 11'd14;
+      8'd5: return 11'd17;
+      8'd6: return 11'd20;
+      8'd7: return 11'd24;
+      8'd8: return 11'd27;
+      8'd9: return 11'd31;
+      8'd10: return 11'd34;
+      8'd11: return 11'd37;
+      8'd12: return 11'd41;
+      8'd13: return 11'd44;
+      8'd14: return 11'd48;
+      8'd15: return 11'd51;
+      8'd16: return 11'd54;
+      8'd17: return 11'd58;
+      8'd18: return 11'd61;
+      8'd19: return 11'd65;
+      8'd20: return 11'd68;
+      8'd21: return 11'd71;
+      8'd22: return 11'd75;
+      8'd23: return 11'd78;
+      8'd24: return 11'd82;
+      8'd25: return 11'd85;
+      8'd26: return 11'd88;
+      8'd27: return 11'd92;
+      8'd28: return 11'd95;
+      8'd29: return 11'd99;
+      8'd30: return 11'd102;
+      8'd31: return 11'd105;
+      8'd32: return 11'd109;
+      8'd33: return 11'd112;
+      8'd34: return 11'd116;
+      8'd35: return 11'd119;
+      8'd36: return 11'd122;
+      8'd37: return 11'd126;
+      8'd38: return 11'd129;
+      8'd39: return 11'd133;
+      8'd40: return 11'd136;
+      8'd41: return 11'd139;
+      8'd42: return 11'd143;
+      8'd43: return 11'd146;
+      8'd44: return 11'd150;
+      8'd45: return 11'd153;
+      8'd46: return 11'd156;
+      8'd47: return 11'd160;
+      8'd48: return 11'd163;
+      8'd49: return 11'd167;
+      8'd50: return 11'd170;
+      8'd51: return 11'd173;
+      8'd52: return 11'd177;
+      8'd53: return 11'd180;
+      8'd54: return 11'd184;
+      8'd55: return 11'd187;
+      8'd56: return 11'd190;
+      8'd57: return 11'd194;
+      8'd58: return 11'd197;
+      8'd59: return 11'd201;
+      8'd60: return 11'd204;
+      8'd61: return 11'd207;
+      8'd62: return 11'd211;
+      8'd63: return 11'd214;
+      8'd64: return 11'd217;
+      8'd65: return 11'd221;
+      8'd66: return 11'd224;
+      8'd67: return 11'd228;
+      8'd68: return 11'd231;
+      8'd69: return 11'd234;
+      8'd70: return 11'd238;
+      8'd71: return 11'd241;
+      8'd72: return 11'd245;
+      8'd73: return 11'd248;
+      8'd74: return 11'd251;
+      8'd75: return 11'd255;
+      8'd76: return 11'd258;
+      8'd77: return 11'd261;
+      8'd78: return 11'd265;
+      8'd79: return 11'd268;
+      8'd80: return 11'd272;
+      8'd81: return 11'd275;
+      8'd82: return 11'd278;
+      8'd83: return 11'd282;
+      8'd84: return 11'd285;
+      8'd85: return 11'd288;
+      8'd86: return 11'd292;
+      8'd87: return 11'd295;
+      8'd88: return 11'd299;
+      8'd89: return 11'd302;
+      8'd90: return 11'd305;
+      8'd91: return 11'd309;
+      8'd92: return 11'd312;
+      8'd93: return 11'd315;
+      8'd94: return 11'd319;
+      8'd95: return 11'd322;
+      8'd96: return 11'd325;
+      8'd97: return 11'd329;
+      8'd98: return 11'd332;
+      8'd99: return 11'd335;
+      8'd100: return 11'd339;
+      8'd101: return 11'd342;
+      8'd102: return 11'd346;
+      8'd103: return 11'd349;
+      8'd104: return 11'd352;
+      8'd105: return 11'd356;
+      8'd106: return 11'd359;
+      8'd107: return 11'd362;
+      8'd108: return 11'd366;
+      8'd109: return 11'd369;
+      8'd110: return 11'd372;
+      8'd111: return 11'd376;
+      8'd112: return 11'd379;
+      8'd113: return 11'd382;
+      8'd114: return 11'd386;
+      8'd115: return 11'd389;
+      8'd116: return 11'd392;
+      8'd117: return 11'd396;
+      8'd118: return 11'd399;
+      8'd119: return 11'd402;
+      8'd120: return 11'd406;
+      8'd121: return 11'd409;
+      8'd122: return 11'd412;
+      8'd123: return 11'd416;
+      8'd124: return 11'd419;
+      8'd125: return 11'd422;
+      8'd126: return 11'd426;
+      8'd127: return 11'd429;
+      8'd128: return 11'd432;
+      8'd129: return 11'd436;
+      8'd130: return 11'd439;
+      8'd131: return 11'd442;
+      8'd132: return 11'd446;
+      8'd133: return 11'd449;
+      8'd134: return 11'd452;
+      8'd135: return 11'd456;
+      8'd136: return 11'd459;
+      8'd137: return 11'd462;
+      8'd138: return 11'd466;
+      8'd139: return 11'd469;
+      8'd140: return 11'd472;
+      8'd141: return 11'd476;
+      8'd142: return 11'd479;
+      8'd143: return 11'd482;
+      8'd144: return 11'd486;
+      8'd145: return 11'd489;
+      8'd146: return 11'd492;
+      8'd147: return 11'd495;
+      8'd148: return 11'd499;
+      8'd149: return 11'd502;
+      8'd150: return 11'd505;
+      8'd151: return 11'd509;
+      8'd152: return 11'd512;
+      8'd153: return 11'd515;
+      8'd154: return 11'd519;
+      8'd155: return 11'd522;
+      8'd156: return 11'd525;
+      8'd157: return 11'd528;
+      8'd158: return 11'd532;
+      8'd159: return 11'd535;
+      8'd160: return 11'd538;
+      8'd161: return 11'd542;
+      8'd162: return 11'd545;
+      8'd163: return 11'd548;
+      8'd164: return 11'd551;
+      8'd165: return 11'd555;
+      8'd166: return 11'd558;
+      8'd167: return 11'd561;
+      8'd168: return 11'd565;
+      8'd169: return 11'd568;
+      8'd170: return 11'd571;
+      8'd171: return 11'd574;
+      8'd172: return 11'd578;
+      8'd173: return 11'd581;
+      8'd174: return 11'd584;
+      8'd175: return 11'd587;
+      8'd176: return 11'd591;
+      8'd177: return 11'd594;
+      8'd178: return 11'd597;
+      8'd179: return 11'd600;
+      8'd180: return 11'd604;
+      8'd181: return 11'd607;
+      8'd182: return 11'd610;
+      8'd183: return 11'd613;
+      8'd184: return 11'd617;
+      8'd185: return 11'd620;
+      8'd186: return 11'd623;
+      8'd187: return 11'd626;
+      8'd188: return 11'd630;
+      8'd189: return 11'd633;
+      8'd190: return 11'd636;
+      8'd191: return 11'd639;
+      8'd192: return 11'd643;
+      8'd193: return 11'd646;
+      8'd194: return 11'd649;
+      8'd195: return 11'd652;
+      8'd196: return 11'd655;
+      8'd197: return 11'd659;
+      8'd198: return 11'd662;
+      8'd199: return 11'd665;
+      8'd200: return 11'd668;
+      8'd201: return 11'd672;
+      8'd202: return 11'd675;
+      8'd203: return 11'd678;
+      8'd204: return 11'd681;
+      8'd205: return 11'd684;
+      8'd206: return 11'd688;
+      8'd207: return 11'd691;
+      8'd208: return 11'd694;
+      8'd209: return 11'd697;
+      8'd210: return 11'd700;
+      8'd211: return 11'd704;
+      8'd212: return 11'd707;
+      8'd213: return 11'd710;
+      8'd214: return 11'd713;
+      8'd215: return 11'd716;
+      8'd216: return 11'd720;
+      8'd217: return 11'd723;
+      8'd218: return 11'd726;
+      8'd219: return 11'd729;
+      8'd220: return 11'd732;
+      8'd221: return 11'd736;
+      8'd222: return 11'd739;
+      8'd223: return 11'd742;
+      8'd224: return 11'd745;
+      8'd225: return 11'd748;
+      8'd226: return 11'd751;
+      8'd227: return 11'd755;
+      8'd228: return 11'd758;
+      8'd229: return 11'd761;
+      8'd230: return 11'd764;
+      8'd231: return 11'd767;
+      8'd232: return 11'd770;
+      8'd233: return 11'd774;
+      8'd234: return 11'd777;
+      8'd235: return 11'd780;
+      8'd236: return 11'd783;
+      8'd237: return 11'd786;
+      8'd238: return 11'd789;
+      8'd239: return 11'd792;
+      8'd240: return 11'd796;
+      8'd241: return 11'd799;
+      8'd242: return 11'd802;
+      8'd243: return 11'd805;
+      8'd244: return 11'd808;
+      8'd245: return 11'd811;
+      8'd246: return 11'd814;
+      8'd247: return 11'd817;
+      8'd248: return 11'd821;
+      8'd249: return 11'd824;
+      8'd250: return 11'd827;
+      8'd251: return 11'd830;
+      8'd252: return 11'd833;
+      8'd253: return 11'd836;
+      8'd254: return 11'd839;
+      8'd255: return 11'd842;
+    endcase
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] sin_high(input logic [7:0] f);
+    case (f)
+      8'd0: return 11'd845;
+      8'd1: return 11'd849;
+      8'd2: return 11'd852;
+      8'd3: return 11'd855;
+      8'd4: return 11'd858;
+      8'd5: return 11'd861;
+      8'd6: return 11'd864;
+      8'd7: return 11'd867;
+      8'd8: return 11'd870;
+      8'd9: return 11'd873;
+      8'd10: return 11'd876;
+      8'd11: return 11'd879;
+      8'd12: return 11'd882;
+      8'd13: return 11'd886;
+      8'd14: return 11'd889;
+      8'd15: return 11'd892;
+      8'd16: return 11'd895;
+      8'd17: return 11'd898;
+      8'd18: return 11'd901;
+      8'd19: return 11'd904;
+      8'd20: return 11'd907;
+      8'd21: return 11'd910;
+      8'd22: return 11'd913;
+      8'd23: return 11'd916;
+      8'd24: return 11'd919;
+      8'd25: return 11'd922;
+      8'd26: return 11'd925;
+      8'd27: return 11'd928;
+      8'd28: return 11'd931;
+      8'd29: return 11'd934;
+      8'd30: return 11'd937;
+      8'd31: return 11'd940;
+      8'd32: return 11'd943;
+      8'd33: return 11'd946;
+      8'd34: return 11'd949;
+      8'd35: return 11'd952;
+      8'd36: return 11'd955;
+      8'd37: return 11'd958;
+      8'd38: return 11'd961;
+      8'd39: return 11'd964;
+      8'd40: return 11'd967;
+      8'd41: return 11'd970;
+      8'd42: return 11'd973;
+      8'd43: return 11'd976;
+      8'd44: return 11'd979;
+      8'd45: return 11'd982;
+      8'd46: return 11'd985;
+      8'd47: return 11'd988;
+      8'd48: return 11'd991;
+      8'd49: return 11'd994;
+      8'd50: return 11'd997;
+      8'd51: return 11'd1000;
+      8'd52: return 11'd1003;
+      8'd53: return 11'd1006;
+      8'd54: return 11'd1009;
+      8'd55: return 11'd1012;
+      8'd56: return 11'd1015;
+      8'd57: return 11'd1018;
+      8'd58: return 11'd1021;
+      8'd59: return 11'd1024;
+      8'd60: return 11'd1027;
+      8'd61: return 11'd1030;
+      8'd62: return 11'd1033;
+      8'd63: return 11'd1036;
+      8'd64: return 11'd1039;
+      8'd65: return 11'd1042;
+      8'd66: return 11'd1045;
+      8'd67: return 11'd1047;
+      8'd68: return 11'd1050;
+      8'd69: return 11'd1053;
+      8'd70: return 11'd1056;
+      8'd71: return 11'd1059;
+      8'd72: return 11'd1062;
+      8'd73: return 11'd1065;
+      8'd74: return 11'd1068;
+      8'd75: return 11'd1071;
+      8'd76: return 11'd1074;
+      8'd77: return 11'd1077;
+      8'd78: return 11'd1079;
+      8'd79: return 11'd1082;
+      8'd80: return 11'd1085;
+      8'd81: return 11'd1088;
+      8'd82: return 11'd1091;
+      8'd83: return 11'd1094;
+      8'd84: return 11'd1097;
+      8'd85: return 11'd1100;
+      8'd86: return 11'd1103;
+      8'd87: return 11'd1105;
+      8'd88: return 11'd1108;
+      8'd89: return 11'd1111;
+      8'd90: return 11'd1114;
+      8'd91: return 11'd1117;
+      8'd92: return 11'd1120;
+      8'd93: return 11'd1123;
+      8'd94: return 11'd1125;
+      8'd95: return 11'd1128;
+      8'd96: return 11'd1131;
+      8'd97: return 11'd1134;
+      8'd98: return 11'd1137;
+      8'd99: return 11'd1140;
+      8'd100: return 11'd1142;
+      8'd101: return 11'd1145;
+      8'd102: return 11'd1148;
+      8'd103: return 11'd1151;
+      8'd104: return 11'd1154;
+      8'd105: return 11'd1156;
+      8'd106: return 11'd1159;
+      8'd107: return 11'd1162;
+      8'd108: return 11'd1165;
+      8'd109: return 11'd1168;
+      8'd110: return 11'd1170;
+      8'd111: return 11'd1173;
+      8'd112: return 11'd1176;
+      8'd113: return 11'd1179;
+      8'd114: return 11'd1182;
+      8'd115: return 11'd1184;
+      8'd116: return 11'd1187;
+      8'd117: return 11'd1190;
+      8'd118: return 11'd1193;
+      8'd119: return 11'd1196;
+      8'd120: return 11'd1198;
+      8'd121: return 11'd1201;
+      8'd122: return 11'd1204;
+      8'd123: return 11'd1207;
+      8'd124: return 11'd1209;
+      8'd125: return 11'd1212;
+      8'd126: return 11'd1215;
+      8'd127: return 11'd1218;
+      8'd128: return 11'd1220;
+      8'd129: return 11'd1223;
+      8'd130: return 11'd1226;
+      8'd131: return 11'd1228;
+      8'd132: return 11'd1231;
+      8'd133: return 11'd1234;
+      8'd134: return 11'd1237;
+      8'd135: return 11'd1239;
+      8'd136: return 11'd1242;
+      8'd137: return 11'd1245;
+      8'd138: return 11'd1247;
+      8'd139: return 11'd1250;
+      8'd140: return 11'd1253;
+      8'd141: return 11'd1256;
+      8'd142: return 11'd1258;
+      8'd143: return 11'd1261;
+      8'd144: return 11'd1264;
+      8'd145: return 11'd1266;
+      8'd146: return 11'd1269;
+      8'd147: return 11'd1272;
+      8'd148: return 11'd1274;
+      8'd149: return 11'd1277;
+      8'd150: return 11'd1280;
+      8'd151: return 11'd1282;
+      8'd152: return 11'd1285;
+      8'd153: return 11'd1288;
+      8'd154: return 11'd1290;
+      8'd155: return 11'd1293;
+      8'd156: return 11'd1295;
+      8'd157: return 11'd1298;
+      8'd158: return 11'd1301;
+      8'd159: return 11'd1303;
+      8'd160: return 11'd1306;
+      8'd161: return 11'd1309;
+      8'd162: return 11'd1311;
+      8'd163: return 11'd1314;
+      8'd164: return 11'd1316;
+      8'd165: return 11'd1319;
+      8'd166: return 11'd1322;
+      8'd167: return 11'd1324;
+      8'd168: return 11'd1327;
+      8'd169: return 11'd1329;
+      8'd170: return 11'd1332;
+      8'd171: return 11'd1335;
+      8'd172: return 11'd1337;
+      8'd173: return 11'd1340;
+      8'd174: return 11'd1342;
+      8'd175: return 11'd1345;
+      8'd176: return 11'd1347;
+      8'd177: return 11'd1350;
+      8'd178: return 11'd1353;
+      8'd179: return 11'd1355;
+      8'd180: return 11'd1358;
+      8'd181: return 11'd1360;
+      8'd182: return 11'd1363;
+      8'd183: return 11'd1365;
+      8'd184: return 11'd1368;
+      8'd185: return 11'd1370;
+      8'd186: return 11'd1373;
+      8'd187: return 11'd1375;
+      8'd188: return 11'd1378;
+      8'd189: return 11'd1380;
+      8'd190: return 11'd1383;
+      8'd191: return 11'd1385;
+      8'd192: return 11'd1388;
+      8'd193: return 11'd1390;
+      8'd194: return 11'd1393;
+      8'd195: return 11'd1395;
+      8'd196: return 11'd1398;
+      8'd197: return 11'd1400;
+      8'd198: return 11'd1403;
+      8'd199: return 11'd1405;
+      8'd200: return 11'd1408;
+      8'd201: return 11'd1410;
+      8'd202: return 11'd1413;
+      8'd203: return 11'd1415;
+      8'd204: return 11'd1418;
+      8'd205: return 11'd1420;
+      8'd206: return 11'd1423;
+      8'd207: return 11'd1425;
+      8'd208: return 11'd1428;
+      8'd209: return 11'd1430;
+      8'd210: return 11'd1432;
+      8'd211: return 11'd1435;
+      8'd212: return 11'd1437;
+      8'd213: return 11'd1440;
+      8'd214: return 11'd1442;
+      8'd215: return 11'd1445;
+      8'd216: return 11'd1447;
+      default: return '0;
+    endcase
+  endfunction
 
 endpackage

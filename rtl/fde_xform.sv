@@ -220,6 +220,8 @@ module fde_xform
     logic        [31:0] weight;
     logic signed [15:0] twiddle_i;
     logic signed [15:0] twiddle_q;
+    logic signed [15:0] twiddle_held_i;
+    logic signed [15:0] twiddle_held_q;
 
     fde_twiddle u_twiddle (
       .exponent(exponent[l]),
@@ -228,12 +230,19 @@ module fde_xform
       .coef_q(twiddle_q)
     );
 
+    // Register the twiddle a cycle ahead, because the lookup alone takes
+    // most of a cycle. The issue loop derives the exponent a cycle early.
+    always_ff @(posedge clk) begin
+      twiddle_held_i <= twiddle_i;
+      twiddle_held_q <= twiddle_q;
+    end
+
     // Take the weight of the antenna from the lane's bank
     assign weight = second ? cs_rdata[coef_bank[l]][63:32] : cs_rdata[coef_bank[l]][31:0];
 
     always_ff @(posedge clk) begin
-      coef_i[l] <= coef_weight ? weight[15:0] : twiddle_i;
-      coef_q[l] <= coef_weight ? weight[31:16] : twiddle_q;
+      coef_i[l] <= coef_weight ? weight[15:0] : twiddle_held_i;
+      coef_q[l] <= coef_weight ? weight[31:16] : twiddle_held_q;
     end
 
     fde_lane u_lane (

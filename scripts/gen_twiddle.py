@@ -13,7 +13,7 @@ import sys
 N = 3780
 OCTANT = 473
 SCALE = 2048
-PER_LINE = 12
+HALF = 256
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 TARGET = os.path.join("rtl", "fde_twiddle_table.sv")
@@ -29,13 +29,13 @@ def table():
     return cos_part, sin_part
 
 
-def array(name, values):
-    lines = ["  localparam logic [OCTANT*ENTRY_BITS-1:0] %s = {" % name]
-    for start in range(0, len(values), PER_LINE):
-        chunk = ", ".join("11'd%d" % v for v in values[start:start + PER_LINE])
-        last = start + PER_LINE >= len(values)
-        lines.append("    " + chunk + ("" if last else ","))
-    lines.append("  };")
+def rom(name, values, start):
+    lines = ["  function automatic logic [ENTRY_BITS-1:0] %s(input logic [7:0] f);" % name, "    case (f)"]
+    for f, value in enumerate(values[start:start + HALF]):
+        lines.append("      8'd%d: return 11'd%d;" % (f, value))
+    if len(values[start:start + HALF]) < HALF:
+        lines.append("      default: return '0;")
+    lines += ["    endcase", "  endfunction"]
     return lines
 
 
@@ -48,17 +48,18 @@ def main():
         "",
         "package fde_twiddle_table;",
         "",
-        "  localparam int OCTANT = %d;" % OCTANT,
         "  localparam int ENTRY_BITS = 11;",
         "",
         "  // cos and sin of 2 pi f / %d, times %d, for f = 0 to %d" % (N, SCALE, OCTANT - 1),
-        "  // The tables are flat vectors, because Icarus reads no array parameter.",
-        "  // The list starts with f = 0, so entry f sits in bits",
-        "  // [ENTRY_BITS (OCTANT - 1 - f) +: ENTRY_BITS].",
+        "  // Each table is split at f = %d into two case ROMs, because synthesis" % HALF,
+        "  // maps a case into a ROM and the flow takes none above 4096 bits.",
     ]
-    text += array("TC", cos_part)
-    text += [""]
-    text += array("TS", sin_part)
+    for name, values in (("cos", cos_part), ("sin", sin_part)):
+        text += rom(name + "_low", values, 0)
+        text += [""]
+        text += rom(name + "_high", values, HALF)
+        text += [""]
+    text.pop()
     text += ["", "endpackage", ""]
     target = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, TARGET)
     print("gen_twiddle: writing %s" % target)

@@ -86,17 +86,17 @@ if run_bench "$build/obj_lane_broken" lane_tb "$build/lane_broken.log" LANE > /d
 fi
 grep 'errors$' "$build/lane_broken.log" | tail -n 1
 
-echo "== negative check: TS[300] made one larger"
+echo "== negative check: sine entry 300 made one larger"
 mkdir -p "$build/broken"
 python3 - "$root/rtl/fde_twiddle_table.sv" "$build/broken/fde_twiddle_table.sv" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-head, tail = text.split("] TS =")
-entries = list(re.finditer(r"11'd([0-9]+)", tail))
-hit = entries[300]
-tail = tail[:hit.start()] + "11'd%d" % (int(hit.group(1)) + 1) + tail[hit.end():]
-open(sys.argv[2], "w").write(head + "] TS =" + tail)
-print("TS[300]: %s made %d" % (hit.group(1), int(hit.group(1)) + 1))
+head, tail = text.split(" sin_high(")
+hit = re.search(r"8'd44: return 11'd([0-9]+);", tail)
+value = int(hit.group(1))
+tail = tail[:hit.start(1)] + str(value + 1) + tail[hit.end(1):]
+open(sys.argv[2], "w").write(head + " sin_high(" + tail)
+print("sine entry 300: %d made %d" % (value, value + 1))
 PY
 # shellcheck disable=SC2046
 build_bench twiddle_tb "$build/obj_twiddle_broken" $(twiddle_files "$build/broken/fde_twiddle_table.sv")
