@@ -70,24 +70,50 @@ module fde_tail
   logic [7:0] cycle;
   logic [6:0] head_steps;
 
+  // Next operation state
+  logic busy_next;
+  logic running_next;
+  logic flushing_next;
+  logic first_next;
+  logic header_next;
+  logic regen_next;
+  logic [4:0] group_next;
+  logic [7:0] cycle_next;
+  logic done_next;
+
   // Sweep position
   logic final_group;
   logic [3:0] previous;
-  logic [6:0] base;
   logic [6:0] previous_base;
   logic signed [9:0] tap_index;
   logic signed [9:0] tap_count;
   logic tap_ok;
   logic tap_read;
-  logic [7:0] span;
   logic group_end;
+
+  // Next sweep position
+  logic final_next;
+  logic [6:0] base_next;
+  logic restart;
+  logic signed [9:0] tap_index_next;
+  logic tap_ok_next;
+  logic tap_read_next;
+  logic [7:0] span_next;
+  logic group_end_next;
+
+  // Drain position
   logic slot_cycle;
   logic [2:0] slot;
   logic drain;
+  logic [2:0] unit_next;
+  logic [6:0] n_next;
+  logic event_next;
   logic [2:0] drain_unit;
   logic [6:0] drain_n;
   logic event_now;
+  logic [4:0] shift_decisions;
   logic [EVENTS:1] events;
+  logic quiet;
 
   // Drained sample index, two cycles at each stage
   logic [6:0] n_stage [5];
@@ -99,6 +125,8 @@ module fde_tail
   logic [17:0] pn_window;
   logic [4:0] decision [HEAD];
   logic [4:0] decision_window [16];
+  logic [4:0] decision_pick [8];
+  logic [4:0] decision_ahead [8];
   logic [4:0] decision_code;
   logic [4:0] decision_read;
 
@@ -117,6 +145,12 @@ module fde_tail
   logic signed [21:0] sum_q [2];
 
   // Output path, one lane per antenna, I then Q
+  logic [1:0] take_samples;
+  logic [1:0] take_rows;
+  logic [63:0] samples;
+  logic [1:0] sample_bank;
+  logic [1:0] is_bank;
+  logic [1:0] cs_bank;
   logic [63:0] is_word;
   logic [63:0] cs_word;
   logic signed [19:0] rounded [2];
@@ -174,55 +208,111 @@ module fde_tail
 
   // Group bases 0, 1, 16, 17, ..., 113
   assign final_group = group == 5'(FINAL_GROUP);
-  assign previous = group[3:0] - 4'd1;
-  assign base = {group[3:1], 3'b000, group[0]};
-  assign previous_base = {previous[3:1], 3'b000, previous[0]};
   assign tap_count = 10'(taps);
 
-  // Prepare sweeps take one tap a cycle, the regeneration one every second cycle
+  // Step the operation and the sweeps
   always_comb begin
-    if (sweep_first) begin
-      tap_index = 10'(base) + 10'sd14 - 10'(cycle);
-    end else if (sweep_header) begin
-      tap_index = 10'(base) + 10'sd1 + 10'(cycle);
-    end else begin
-      tap_index = 10'(base) + 10'sd1 + 10'(cycle[7:1]);
+    busy_next = busy;
+    running_next = running;
+    flushing_next = flushing;
+    first_next = sweep_first;
+    header_next = sweep_header;
+    regen_next = sweep_regen;
+    group_next = group;
+    cycle_next = cycle;
+    done_next = 1'b0;
+    if (tail_start) begin
+      busy_next = 1'b1;
+      running_next = 1'b1;
+      first_next = !tail_op;
+      header_next = 1'b0;
+      regen_next = tail_op;
+      group_next = '0;
+      cycle_next = '0;
+    end else if (running) begin
+      if (!group_end) begin
+        cycle_next = cycle + 8'd1;
+      end else begin
+        cycle_next = '0;
+        if (!final_group) begin
+          group_next = group + 5'd1;
+        end else begin
+          running_next = 1'b0;
+          flushing_next = 1'b1;
+        end
+      end
+    end else if (flushing && quiet) begin
+      flushing_next = 1'b0;
+      if (sweep_first) begin
+        running_next = 1'b1;
+        first_next = 1'b0;
+        header_next = 1'b1;
+        group_next = '0;
+      end else begin
+        busy_next = 1'b0;
+        done_next = 1'b1;
+      end
     end
   end
 
-  assign tap_ok = running & ~final_group & (tap_index >= 0) & (tap_index < tap_count);
-  assign tap_read = tap_ok & ~(sweep_regen & cycle[0]);
+  // Position the sweep a cycle ahead, so that the store requests start from
+  // registers. Prepare sweeps take one tap a cycle, the regeneration one every
+  // second cycle. The cycle count only stands still at 0, when idle or
+  // flushing, and every restart at 0 takes the base of the next group.
+  // The tap count is compared a cycle early, so it must hold while busy, as
+  // the loader takes no new descriptor before the energy is measured.
+  assign final_next = group_next == 5'(FINAL_GROUP);
+  assign base_next = {group_next[3:1], 3'b000, group_next[0]};
+  assign restart = tail_start || !running || group_end || cycle == 8'hff;
+
+  always_comb begin
+    if (restart) begin
+      tap_index_next = 10'(base_next) + (first_next ? 10'sd14 : 10'sd1);
+    end else if (sweep_first) begin
+      tap_index_next = tap_index - 10'sd1;
+    end else if (sweep_header) begin
+      tap_index_next = tap_index + 10'sd1;
+    end else begin
+      tap_index_next = tap_index + 10'(cycle[0]);
+    end
+  end
+
+  assign tap_ok_next = running_next & ~final_next & (tap_index_next >= 0) & (tap_index_next < tap_count);
+  assign tap_read_next = tap_ok_next & ~(regen_next & cycle_next[0]);
 
   // End a group after its last tap and its span
-  assign span = sweep_regen ? 8'(REGEN_SPAN) : 8'(PREPARE_SPAN);
+  assign span_next = regen_next ? 8'(REGEN_SPAN) : 8'(PREPARE_SPAN);
 
   always_comb begin
-    if (final_group) begin
-      group_end = sweep_regen ? cycle == 8'd31 : cycle == 8'd15;
-    end else if (sweep_first) begin
-      group_end = cycle >= span - 8'd1 && tap_index <= 0;
-    end else if (sweep_header) begin
-      group_end = cycle >= span - 8'd1 && tap_index >= tap_count - 10'sd1;
+    if (final_next) begin
+      group_end_next = regen_next ? cycle_next == 8'd31 : cycle_next == 8'd15;
+    end else if (first_next) begin
+      group_end_next = cycle_next >= span_next - 8'd1 && tap_index_next <= 0;
+    end else if (header_next) begin
+      group_end_next = cycle_next >= span_next - 8'd1 && tap_index_next >= tap_count - 10'sd1;
     end else begin
-      group_end = cycle[0] && cycle >= span - 8'd1 && tap_index >= tap_count - 10'sd1;
+      group_end_next = cycle_next[0] && cycle_next >= span_next - 8'd1 && tap_index_next >= tap_count - 10'sd1;
     end
   end
 
-  // Drain the previous group's units, every second cycle, every fourth when regenerating
+  // Drain the previous group's units, every second cycle, every fourth when
+  // regenerating. The drain is found a cycle ahead as well.
   always_comb begin
-    if (sweep_regen) begin
-      slot_cycle = cycle[7:5] == 3'd0 && cycle[1:0] == 2'd0;
-      slot = cycle[4:2];
+    if (regen_next) begin
+      slot_cycle = cycle_next[7:5] == 3'd0 && cycle_next[1:0] == 2'd0;
+      slot = cycle_next[4:2];
     end else begin
-      slot_cycle = cycle[7:4] == 4'd0 && !cycle[0];
-      slot = cycle[3:1];
+      slot_cycle = cycle_next[7:4] == 4'd0 && !cycle_next[0];
+      slot = cycle_next[3:1];
     end
   end
 
-  assign drain = running && group != 5'd0 && slot_cycle;
-  assign drain_unit = sweep_first ? ~slot : slot;
-  assign drain_n = previous_base + {3'b000, drain_unit, 1'b0};
-  assign event_now = drain && drain_n != 7'(HEAD);
+  assign previous = group_next[3:0] - 4'd1;
+  assign previous_base = {previous[3:1], 3'b000, previous[0]};
+  assign drain = running_next && group_next != 5'd0 && slot_cycle;
+  assign unit_next = first_next ? ~slot : slot;
+  assign n_next = previous_base + {3'b000, unit_next, 1'b0};
+  assign event_next = drain && n_next != 7'(HEAD);
 
   // Operation and sweep control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,51 +328,61 @@ module fde_tail
       group <= '0;
       cycle <= '0;
       tail_done <= 1'b0;
+      tap_index <= 10'sd1;
+      tap_ok <= 1'b0;
+      tap_read <= 1'b0;
+      group_end <= 1'b0;
+      event_now <= 1'b0;
     end else begin
       starting <= tail_start;
-      tail_done <= 1'b0;
       if (tail_start) begin
-        busy <= 1'b1;
-        running <= 1'b1;
         head <= tail_head;
-        sweep_first <= !tail_op;
-        sweep_header <= 1'b0;
-        sweep_regen <= tail_op;
-        group <= '0;
-        cycle <= '0;
-      end else if (running) begin
-        if (!group_end) begin
-          cycle <= cycle + 8'd1;
-        end else begin
-          cycle <= '0;
-          if (!final_group) begin
-            group <= group + 5'd1;
-          end else begin
-            running <= 1'b0;
-            flushing <= 1'b1;
-          end
-        end
-      end else if (flushing && events == '0) begin
-        flushing <= 1'b0;
-        if (sweep_first) begin
-          running <= 1'b1;
-          sweep_first <= 1'b0;
-          sweep_header <= 1'b1;
-          group <= '0;
-        end else begin
-          busy <= 1'b0;
-          tail_done <= 1'b1;
-        end
+      end
+      busy <= busy_next;
+      running <= running_next;
+      flushing <= flushing_next;
+      sweep_first <= first_next;
+      sweep_header <= header_next;
+      sweep_regen <= regen_next;
+      group <= group_next;
+      cycle <= cycle_next;
+      tail_done <= done_next;
+      tap_index <= tap_index_next;
+      tap_ok <= tap_ok_next;
+      tap_read <= tap_read_next;
+      group_end <= group_end_next;
+      event_now <= event_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_unit <= unit_next;
+    drain_n <= n_next;
+  end
+
+  // Shift the decision window on every even regeneration cycle. Each decision
+  // bit has its own copy of the enable, which then drives 16 registers.
+  for (genvar i = 0; i < 5; i++) begin : g_shift
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_decisions[i] <= 1'b0;
+      end else begin
+        shift_decisions[i] <= running_next && regen_next && !cycle_next[0];
       end
     end
   end
 
-  // Track each drain through reads, output path and writes
+  // Track each drain through reads, output path and writes. Keep stops
+  // synthesis from merging these flags with their copies in the lanes.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       events <= '0;
+      quiet <= 1'b1;
     end else begin
       events <= {events[EVENTS-1:1], event_now};
+      quiet <= {events[EVENTS-1:1], event_now} == '0;
     end
   end
 
@@ -359,17 +459,46 @@ module fde_tail
     end
   end
 
-  // Read d[126 - m] for tap m of the group
-  assign decision_read = cycle[7:1] < 7'(HEAD) ? decision[cycle[7:1]] : '0;
+  // Read d[126 - m] for tap m of the group. The eight entries after the
+  // current block of eight are taken a cycle ahead, so that the wide select
+  // has a cycle of its own. Entry 0 is read directly at the group's start.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      decision_pick[k] = '0;
+      for (int b = 0; b < 16; b++) begin
+        if (cycle[7:4] == 4'(b) && 8 * b + k + 1 < HEAD) begin
+          decision_pick[k] = decision[8 * b + k + 1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 8; k++) begin
+      decision_ahead[k] <= decision_pick[k];
+    end
+  end
+
+  always_comb begin
+    if (cycle[7:1] == 7'd0) begin
+      decision_read = decision[0];
+    end else if (cycle[3:1] == 3'd0) begin
+      decision_read = decision_ahead[7];
+    end else begin
+      decision_read = decision_ahead[cycle[3:1] - 3'd1];
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (running && !sweep_regen) begin
       pn_window <= {pn_window[16:0], pn_symbol};
     end
-    if (running && sweep_regen && !cycle[0]) begin
-      decision_window[0] <= decision_read;
-      for (int k = 1; k < 16; k++) begin
-        decision_window[k] <= decision_window[k-1];
+    for (int i = 0; i < 5; i++) begin
+      if (shift_decisions[i]) begin
+        decision_window[0][i] <= decision_read[i];
+        for (int k = 1; k < 16; k++) begin
+          decision_window[k][i] <= decision_window[k-1][i];
+        end
       end
     end
   end
@@ -475,15 +604,56 @@ module fde_tail
             {4{raw[23]}}, raw[23:12], {4{raw[11]}}, raw[11:0]};
   endfunction
 
-  // Load the read words: samples or head rows, and echo rows
+  // Decide the input word loads a cycle ahead, one copy for each half
+  for (genvar h = 0; h < 2; h++) begin : g_take
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_samples[h] <= 1'b0;
+        take_rows[h] <= 1'b0;
+      end else begin
+        take_samples[h] <= events[5] && !regen_next;
+        take_rows[h] <= events[7] && regen_next;
+      end
+    end
+  end
+
+  // Copy the banks of stages 2 and 3 for the read words, which keeps the wide
+  // data selects off the bank decodes of the store requests
+  (* keep *)
   always_ff @(posedge gclk) begin
-    if (events[6] && !sweep_regen) begin
-      is_word <= widen(is_rdata[n_stage[2][1:0]]);
-    end else if (events[8] && sweep_regen) begin
-      is_word <= is_rdata[n_stage[3][1:0]];
+    if (events[4]) begin
+      sample_bank <= n_stage[1][1:0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    if (events[6]) begin
+      is_bank <= n_stage[2][1:0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    if (events[6]) begin
+      cs_bank <= n_stage[2][1:0];
+    end
+  end
+
+  // Load the read words: samples or head rows, and echo rows
+  assign samples = widen(is_rdata[sample_bank]);
+
+  always_ff @(posedge gclk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (take_samples[h]) begin
+        is_word[32*h +: 32] <= samples[32*h +: 32];
+      end else if (take_rows[h]) begin
+        is_word[32*h +: 32] <= is_rdata[is_bank][32*h +: 32];
+      end
     end
     if (events[8]) begin
-      cs_word <= cs_rdata[n_stage[3][1:0]];
+      cs_word <= cs_rdata[cs_bank];
     end
   end
 
@@ -496,9 +666,42 @@ module fde_tail
     logic signed [15:0] addend;
     logic signed [15:0] echo_row;
     logic signed [16:0] head_sum;
+    logic drain_q;
+    logic sample_high;
+    logic [2:0] word_high;
+
+    // Copy the half selects for each lane and operand to keep their fanout low
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drain_q <= 1'b0;
+      end else begin
+        drain_q <= events[6];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_high <= 1'b0;
+      end else begin
+        sample_high <= events[7];
+      end
+    end
+
+    for (genvar c = 0; c < 3; c++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_high[c] <= 1'b0;
+        end else begin
+          word_high[c] <= events[9];
+        end
+      end
+    end
 
     // Scale by the symbol gain and round by 4, I then Q
-    assign drained = events[7] ? sum_q[a] : sum_i[a];
+    assign drained = drain_q ? sum_q[a] : sum_i[a];
 
     always_comb begin
       if (!sweep_regen || qam == 2'd0) begin
@@ -515,7 +718,7 @@ module fde_tail
     end
 
     // Subtract the echo from the sample, or take the echo alone
-    assign sample = events[8] ? is_word[32*a+16 +: 16] : is_word[32*a +: 16];
+    assign sample = sample_high ? is_word[32*a+16 +: 16] : is_word[32*a +: 16];
     assign combined = sweep_regen ? 21'(rounded[a]) : 21'(sample) - 21'(rounded[a]);
 
     always_ff @(posedge gclk) begin
@@ -528,10 +731,10 @@ module fde_tail
     end
 
     // Add the head row to the echo and measure the echo change
-    assign echo_part = events[10] ? echo[a][1] : echo[a][0];
-    assign echo_row = events[10] ? cs_word[32*a+16 +: 16] : cs_word[32*a +: 16];
+    assign echo_part = word_high[0] ? echo[a][1] : echo[a][0];
+    assign echo_row = word_high[1] ? cs_word[32*a+16 +: 16] : cs_word[32*a +: 16];
     assign addend = sweep_header ? echo_row
-                   : events[10] ? is_word[32*a+16 +: 16] : is_word[32*a +: 16];
+                   : word_high[2] ? is_word[32*a+16 +: 16] : is_word[32*a +: 16];
     assign head_sum = 17'(echo_part) + 17'(addend);
 
     always_ff @(posedge gclk) begin

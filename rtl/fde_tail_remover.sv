@@ -43,7 +43,10 @@ module fde_tail_remover (
   logic [7:0] unit_neg_q;
   logic [7:0][2:0] unit_sel_q;
   logic unit_capture;
-  logic [2:0] unit_select;
+  logic [7:0] pick_i;
+  logic [7:0] pick_q;
+  logic signed [21:0] held_i;
+  logic signed [21:0] held_q;
 
   logic signed [21:0] acc_i [8];
   logic signed [21:0] acc_q [8];
@@ -84,7 +87,6 @@ module fde_tail_remover (
     unit_load <= load;
     unit_en <= term_en;
     unit_capture <= capture;
-    unit_select <= select;
     if (phase) begin
       unit_neg_i <= ~unit_neg_q;
       unit_neg_q <= unit_neg_i;
@@ -127,11 +129,36 @@ module fde_tail_remover (
     end
   end
 
+  // Decode the unit to hold, one copy per sum to halve the fanout. Keep stops
+  // synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < 8; j++) begin
+      pick_i[j] <= select == 3'(j);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < 8; j++) begin
+      pick_q[j] <= select == 3'(j);
+    end
+  end
+
   // Hold a finished unit's sums for the output path
+  always_comb begin
+    held_i = '0;
+    held_q = '0;
+    for (int j = 0; j < 8; j++) begin
+      held_i = held_i | ({22{pick_i[j]}} & acc_i[j]);
+      held_q = held_q | ({22{pick_q[j]}} & acc_q[j]);
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (unit_capture) begin
-      sum_i <= acc_i[unit_select];
-      sum_q <= acc_q[unit_select];
+      sum_i <= held_i;
+      sum_q <= held_q;
     end
   end
 
