@@ -123,14 +123,29 @@ export FDE_PLACE_REPAIR_PASSES = 1
 #-----------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds the tree as well. Leaves of six keep two
-# free slots each, for flops that a later change adds.
+# free slots each, for flops that a later change adds, and without dummy
+# loads, which the builder would add to balance a leaf as a seventh sink.
+# A buf_16 stage is mostly its own delay, so segments of 300 um take 1 ns off
+# the insertion of 100 um ones. CTS_ARGS replaces the stock flags, which are
+# repeated here.
 export CTS_CLUSTER_SIZE = 6
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -dont_use_dummy_load
 
 # Build the tree without repair, then repair with the constraints read again
 # once the clocks are propagated
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FDE_FLOW)/cts_macro_clock.tcl
+
+# Clock each bank 1 ns ahead of its wrapper registers' mean, from the tree
+# net nearest the bank whose arrival allows it, through buffers of its own
+# every 400 um and from no further than 2.5 mm
+export FDE_BANK_LEAD = 1.0
+export FDE_BANK_LEAD_WINDOW = 0.25
+export FDE_BANK_STUB_STEP = 400
+export FDE_BANK_STUB_MAX = 2500
+export FDE_BANK_CLOCK_BUFFER = sg13g2_buf_16
 export POST_CTS_TCL = $(FDE_FLOW)/cts_repair.tcl
 export FDE_SDC = $(FDE_ROOT)/constraints/medano.sdc
 

@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 source $::env(FDE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+fde_report_macro_leads
 fde_report_figures cts_tree
 
 # Repair setup on the worst endpoints only. The RTL misses by several ns, and
@@ -26,4 +27,5 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violatio
 detailed_placement
 check_placement
 estimate_parasitics -placement
+fde_report_macro_leads
 fde_report_figures cts_hold
