@@ -83,7 +83,10 @@ export PDN_TCL = $(FDE_FLOW)/pdn.tcl
 # Placement
 #-----------------------------------------------------------------------------
 
-export PLACE_DENSITY = 0.60
+# At 0.60 the logic packed into the middle 2.5 mm of the band, and global
+# routing overflowed there by 113,000 tracks. Spread at 0.40 it filled
+# 4.5 mm and overflowed by about a thousand.
+export PLACE_DENSITY = 0.40
 
 # Routability mode reads the store buses that cross the banks as overflow it
 # cannot remove, and spends a thousand iterations on it. The logic band is
