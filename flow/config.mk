@@ -107,6 +107,12 @@ export HOLD_SLACK_MARGIN = 0.03
 export PRE_GLOBAL_PLACE_TCL = $(FDE_FLOW)/place_read_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FDE_FLOW)/place_global.tcl
 
+# Repair to 60% of the kit's slew limit and 80% of its capacitance limit.
+# At the full limits (2.5 ns, 0.3 pF) placed paths kept single-strength
+# gates driving 0.2 pF with slews near 2.4 ns, each costing 1 to 2 ns.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
+
 # Buffer the nets of over 16 loads by place before repair_design, which
 # otherwise spends most of an hour re-extracting them buffer by buffer
 export PRE_RESIZE_TCL = $(FDE_FLOW)/place_fanout.tcl
