@@ -332,10 +332,41 @@ module fde_output
   assign show_word = show_packet | q_nonempty;
   assign next_word = show_packet ? packet_data : symbols[q_rptr[2:0]];
 
+  // Copy s_sym_valid for each group of eight data registers, so that
+  // s_sym_ready meets one gate of its own per group before the registers.
+  // The keep attribute stops synthesis from merging the copies.
+  localparam int DATA_GROUPS = 3;
+
+  logic [DATA_GROUPS-1:0] data_valid;
+  logic [DATA_GROUPS-1:0] data_free;
+  logic [23:0] data_hold;
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_data
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_valid[g] <= 1'b0;
+      end else if (out_free) begin
+        data_valid[g] <= show_word;
+      end
+    end
+
+    assign data_free[g] = ~data_valid[g] | s_sym_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s_sym_data[8 * g +: 8] <= '0;
+      end else if (data_free[g]) begin
+        s_sym_data[8 * g +: 8] <= data_hold[8 * g +: 8];
+      end
+    end
+  end
+
+  assign data_hold = show_word ? next_word : s_sym_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_sym_valid <= 1'b0;
-      s_sym_data <= '0;
       s_sym_status <= 1'b0;
       out_last <= 1'b0;
       output_done <= 1'b0;
@@ -343,7 +374,6 @@ module fde_output
       if (out_free) begin
         s_sym_valid <= show_word;
         if (show_word) begin
-          s_sym_data <= next_word;
           s_sym_status <= show_packet;
           out_last <= show_packet & (packet_word == 3'd4) & (packet_code == ST_DONE[1:0]);
         end

@@ -357,11 +357,17 @@ module fde_weight #(
   end
 
   // Form M_a = rnd(iv_a * Rc, 28), antenna 0 on odd steps
+  localparam int SCALE_BLOCKS = 9;
+  localparam int SCALE_BLOCK = 4;
+
   logic [60:0] scale_sum;
   logic [60:0] scale_carry;
+  logic [63:0] scale_sum_wide;
+  logic [63:0] scale_carry_wide;
   logic [28:0] scale_low;
-  logic [32:0] scale_sum_q;
-  logic [32:0] scale_carry_q;
+  logic [SCALE_BLOCKS-1:0][SCALE_BLOCK:0] scale_block;
+  logic [SCALE_BLOCKS-1:0][SCALE_BLOCK:0] scale_block_q;
+  logic [SCALE_BLOCKS-1:0] scale_ones_q;
   logic scale_low_q;
 
   fde_booth_mult #(
@@ -377,19 +383,41 @@ module fde_weight #(
     .carry(scale_carry)
   );
 
+  // Add the bits below the rounding point, and alongside them the 33 above it
+  // in 4-bit blocks. Register each block's sum, carry and all-ones flag, so
+  // that the next cycle only passes the rounding carry on. The whole 33-bit
+  // add in that cycle was placed as a ripple 40 gates deep.
   assign scale_low = {1'b0, scale_sum[27:0]} + {1'b0, scale_carry[27:0]};
 
+  assign scale_sum_wide = 64'(scale_sum);
+  assign scale_carry_wide = 64'(scale_carry);
+
+  for (genvar k = 0; k < SCALE_BLOCKS; k++) begin : g_scale_block
+    assign scale_block[k] = {1'b0, scale_sum_wide[28 + k * SCALE_BLOCK +: SCALE_BLOCK]}
+                          + {1'b0, scale_carry_wide[28 + k * SCALE_BLOCK +: SCALE_BLOCK]};
+  end
+
   always_ff @(posedge gclk) begin
-    scale_sum_q <= scale_sum[60:28];
-    scale_carry_q <= scale_carry[60:28];
     scale_low_q <= scale_low[28];
+    for (int k = 0; k < SCALE_BLOCKS; k++) begin
+      scale_block_q[k] <= scale_block[k];
+      scale_ones_q[k] <= &scale_block[k][SCALE_BLOCK-1:0];
+    end
+  end
+
+  // Carry into each block, which then only increments
+  logic [SCALE_BLOCKS:0] block_carry;
+  logic [SCALE_BLOCKS*SCALE_BLOCK-1:0] scale_total;
+
+  assign block_carry[0] = scale_low_q;
+
+  for (genvar k = 0; k < SCALE_BLOCKS; k++) begin : g_scale_carry
+    assign block_carry[k + 1] = scale_block_q[k][SCALE_BLOCK] | block_carry[k] & scale_ones_q[k];
+    assign scale_total[k * SCALE_BLOCK +: SCALE_BLOCK] = scale_block_q[k][SCALE_BLOCK-1:0] + SCALE_BLOCK'(block_carry[k]);
   end
 
   // Clamp M to 30 bits, where every nonzero spectrum part already saturates
-  logic [32:0] scale_total;
   logic [29:0] scale;
-
-  assign scale_total = scale_sum_q + scale_carry_q + 33'(scale_low_q);
 
   always_ff @(posedge gclk) begin
     scale <= |scale_total[32:30] ? '1 : scale_total[29:0];
