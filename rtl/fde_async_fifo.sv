@@ -25,13 +25,19 @@ module fde_async_fifo #(
   logic [3:0] rd_gray;
   logic [3:0] rd_bin;
   logic [3:0] rd_bin_next;
+  logic [3:0] rd_gray_next;
   logic [3:0] wr_gray_sync;
   logic [3:0] wr_gray_late;
+  logic filled;
   logic pop;
 
   localparam int SLICES = (WIDTH + 12) / 13;
 
   logic [SLICES-1:0][7:0] rd_select;
+  logic [SLICES-1:0][7:0] stay_select;
+  logic [SLICES-1:0][7:0] step_select;
+  logic [WIDTH-1:0] stay_word;
+  logic [WIDTH-1:0] step_word;
 
   function automatic logic [3:0] gray_to_bin(logic [3:0] gray);
     logic [3:0] bin;
@@ -95,13 +101,29 @@ module fde_async_fifo #(
     end
   end
 
-  // Read side, first word fall-through
+  // Read side, first word fall-through from registers. The word and the
+  // fill flag for the next cycle are loaded from the synchronized write
+  // pointer, a cycle ahead of wr_gray_late, so rd_valid and rd_data match an
+  // unregistered read in every cycle and the pop meets only register outputs.
   assign rd_bin = gray_to_bin(rd_gray);
   assign rd_bin_next = rd_bin + 4'd1;
-  assign rd_valid = ~rd_clear & (wr_gray_late != rd_gray);
+  assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
+  assign rd_valid = ~rd_clear & filled;
   assign pop = rd_pop & rd_valid;
 
-  // Select the read word with a one-hot copy of the read address a slice of
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      filled <= 1'b0;
+    end else if (rd_clear) begin
+      filled <= wr_gray_sync != 4'd0;
+    end else if (pop) begin
+      filled <= wr_gray_sync != rd_gray_next;
+    end else begin
+      filled <= wr_gray_sync != rd_gray;
+    end
+  end
+
+  // Select the read words with a one-hot copy of the read address a slice of
   // 13 bits. The keep attribute stops synthesis from merging the copies.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_select
     (* keep *)
@@ -114,15 +136,26 @@ module fde_async_fifo #(
         rd_select[slice] <= {rd_select[slice][6:0], rd_select[slice][7]};
       end
     end
+
+    assign stay_select[slice] = rd_clear ? 8'd1 : rd_select[slice];
+    assign step_select[slice] = {rd_select[slice][6:0], rd_select[slice][7]};
   end
 
+  // Read the word at the current and at the next address
   always_comb begin
-    rd_data = '0;
+    stay_word = '0;
+    step_word = '0;
     for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
       for (int row = 0; row < 8; row++) begin
-        rd_data[bit_index] = rd_data[bit_index] | (words[row][bit_index] & rd_select[bit_index / 13][row]);
+        stay_word[bit_index] = stay_word[bit_index] | (words[row][bit_index] & stay_select[bit_index / 13][row]);
+        step_word[bit_index] = step_word[bit_index] | (words[row][bit_index] & step_select[bit_index / 13][row]);
       end
     end
+  end
+
+  // Load the next word, with the pop as the only late input
+  always_ff @(posedge rd_clk) begin
+    rd_data <= pop ? step_word : stay_word;
   end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -131,7 +164,7 @@ module fde_async_fifo #(
     end else if (rd_clear) begin
       rd_gray <= '0;
     end else if (pop) begin
-      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      rd_gray <= rd_gray_next;
     end
   end
 

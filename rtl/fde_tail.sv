@@ -93,12 +93,29 @@ module fde_tail
 
   // Next sweep position
   logic final_next;
-  logic [6:0] base_next;
-  logic restart;
+  logic [4:0] group_after;
+  logic signed [9:0] index_this;
+  logic signed [9:0] index_after;
+  logic signed [9:0] index_down;
+  logic signed [9:0] index_up;
+  logic signed [9:0] index_step;
+  logic signed [9:0] last_tap;
+  logic ok_one;
+  logic ok_fourteen;
+  logic ok_this;
+  logic ok_after;
+  logic ok_down;
+  logic ok_up;
+  logic ok_same;
+  logic ok_step;
+  logic after_final;
+  logic cycle_wrap;
+  logic [7:0] cycle_step;
+  logic [7:0] span;
+  logic step_end;
   logic signed [9:0] tap_index_next;
   logic tap_ok_next;
   logic tap_read_next;
-  logic [7:0] span_next;
   logic group_end_next;
 
   // Drain position
@@ -120,6 +137,7 @@ module fde_tail
   logic [2:0] unit_stage [2];
 
   // Symbol windows and generators
+  logic [7:0] window_cycle;
   logic pn_symbol;
   logic [9:0] head_state;
   logic [17:0] pn_window;
@@ -148,9 +166,9 @@ module fde_tail
   logic [1:0] take_samples;
   logic [1:0] take_rows;
   logic [63:0] samples;
-  logic [1:0] sample_bank;
-  logic [1:0] is_bank;
-  logic [1:0] cs_bank;
+  logic [5:0][1:0] sample_bank;
+  logic [7:0][1:0] is_bank;
+  logic [7:0][1:0] cs_bank;
   logic [63:0] is_word;
   logic [63:0] cs_word;
   logic signed [19:0] rounded [2];
@@ -167,6 +185,11 @@ module fde_tail
   logic [32:0] square_carry;
   logic [32:0] partial_sum;
   logic [32:0] partial_carry;
+  logic [32:0] energy_bits;
+  logic [32:0] energy_carries;
+  logic [16:0] energy_low;
+  logic [16:0] energy_high;
+  logic [16:0] energy_high_carry;
   logic [32:0] energy_sum;
 
   // Store requests
@@ -262,38 +285,85 @@ module fde_tail
   // The tap count is compared a cycle early, so it must hold while busy, as
   // the loader takes no new descriptor before the energy is measured.
   assign final_next = group_next == 5'(FINAL_GROUP);
-  assign base_next = {group_next[3:1], 3'b000, group_next[0]};
-  assign restart = tail_start || !running || group_end || cycle == 8'hff;
 
+  // Form every candidate position and its range check from registers, so
+  // that the late step decision only selects among finished results
+  function automatic logic signed [9:0] group_index(logic [4:0] number, logic first);
+    return 10'({number[3:1], 3'b000, number[0]}) + (first ? 10'sd14 : 10'sd1);
+  endfunction
+
+  function automatic logic in_range(logic signed [9:0] index, logic signed [9:0] count);
+    return index >= 0 && index < count;
+  endfunction
+
+  assign group_after = group + 5'd1;
+  assign index_this = group_index(group, sweep_first);
+  assign index_after = group_index(group_after, sweep_first);
+  assign index_down = tap_index - 10'sd1;
+  assign index_up = tap_index + 10'sd1;
+  assign index_step = sweep_first ? index_down
+                    : sweep_header || cycle[0] ? index_up : tap_index;
+  assign last_tap = tap_count - 10'sd1;
+
+  assign ok_one = tap_count > 10'sd1;
+  assign ok_fourteen = tap_count > 10'sd14;
+  assign ok_this = in_range(index_this, tap_count);
+  assign ok_after = in_range(index_after, tap_count);
+  assign after_final = group_after == 5'(FINAL_GROUP);
+
+  // Compare the neighbours of the tap index without adding to it first. A
+  // neighbour that wraps is out of range either way, as taps is below 256.
+  assign ok_down = tap_index >= 10'sd1 && tap_index <= tap_count;
+  assign ok_up = tap_index >= -10'sd1 && tap_index < last_tap;
+  assign ok_same = in_range(tap_index, tap_count);
+  assign ok_step = sweep_first ? ok_down
+                 : sweep_header || cycle[0] ? ok_up : ok_same;
+
+  assign cycle_wrap = cycle == 8'hff;
+
+  // Select the position in the order of the operation step above
   always_comb begin
-    if (restart) begin
-      tap_index_next = 10'(base_next) + (first_next ? 10'sd14 : 10'sd1);
-    end else if (sweep_first) begin
-      tap_index_next = tap_index - 10'sd1;
-    end else if (sweep_header) begin
-      tap_index_next = tap_index + 10'sd1;
+    if (tail_start) begin
+      tap_index_next = tail_op ? 10'sd1 : 10'sd14;
+      tap_ok_next = tail_op ? ok_one : ok_fourteen;
+    end else if (running && group_end) begin
+      tap_index_next = final_group ? index_this : index_after;
+      tap_ok_next = !final_group && !after_final && ok_after;
+    end else if (running && cycle_wrap) begin
+      tap_index_next = index_this;
+      tap_ok_next = !final_group && ok_this;
+    end else if (running) begin
+      tap_index_next = index_step;
+      tap_ok_next = !final_group && ok_step;
+    end else if (flushing && quiet && sweep_first) begin
+      tap_index_next = 10'sd1;
+      tap_ok_next = ok_one;
     end else begin
-      tap_index_next = tap_index + 10'(cycle[0]);
+      tap_index_next = index_this;
+      tap_ok_next = 1'b0;
     end
   end
 
-  assign tap_ok_next = running_next & ~final_next & (tap_index_next >= 0) & (tap_index_next < tap_count);
   assign tap_read_next = tap_ok_next & ~(regen_next & cycle_next[0]);
 
-  // End a group after its last tap and its span
-  assign span_next = regen_next ? 8'(REGEN_SPAN) : 8'(PREPARE_SPAN);
+  // End a group after its last tap and its span. Only a running step that
+  // keeps its group can end one: every other case leaves the cycle count at 0.
+  assign cycle_step = cycle + 8'd1;
+  assign span = sweep_regen ? 8'(REGEN_SPAN) : 8'(PREPARE_SPAN);
 
   always_comb begin
-    if (final_next) begin
-      group_end_next = regen_next ? cycle_next == 8'd31 : cycle_next == 8'd15;
-    end else if (first_next) begin
-      group_end_next = cycle_next >= span_next - 8'd1 && tap_index_next <= 0;
-    end else if (header_next) begin
-      group_end_next = cycle_next >= span_next - 8'd1 && tap_index_next >= tap_count - 10'sd1;
+    if (final_group) begin
+      step_end = sweep_regen ? cycle_step == 8'd31 : cycle_step == 8'd15;
+    end else if (sweep_first) begin
+      step_end = cycle_step >= span - 8'd1 && index_down <= 0;
+    end else if (sweep_header) begin
+      step_end = cycle_step >= span - 8'd1 && index_up >= last_tap;
     end else begin
-      group_end_next = cycle_next[0] && cycle_next >= span_next - 8'd1 && tap_index_next >= tap_count - 10'sd1;
+      step_end = !cycle[0] && cycle_step >= span - 8'd1 && tap_index >= last_tap;
     end
   end
+
+  assign group_end_next = !tail_start && running && !group_end && step_end;
 
   // Drain the previous group's units, every second cycle, every fourth when
   // regenerating. The drain is found a cycle ahead as well.
@@ -352,6 +422,17 @@ module fde_tail
       tap_read <= tap_read_next;
       group_end <= group_end_next;
       event_now <= event_next;
+    end
+  end
+
+  // Copy the cycle count for the symbol windows, whose wide selects would
+  // otherwise load the count that the sweep decisions start from
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_cycle <= '0;
+    end else begin
+      window_cycle <= cycle_next;
     end
   end
 
@@ -428,7 +509,7 @@ module fde_tail
   fde_pn_gen u_pn_window (
     .clk(gclk),
     .mode(pn_mode),
-    .load(cycle == '0),
+    .load(window_cycle == '0),
     .seed(sweep_first ? pn_next : head_state),
     .step(running),
     .reverse(sweep_header),
@@ -466,7 +547,7 @@ module fde_tail
     for (int k = 0; k < 8; k++) begin
       decision_pick[k] = '0;
       for (int b = 0; b < 16; b++) begin
-        if (cycle[7:4] == 4'(b) && 8 * b + k + 1 < HEAD) begin
+        if (window_cycle[7:4] == 4'(b) && 8 * b + k + 1 < HEAD) begin
           decision_pick[k] = decision[8 * b + k + 1];
         end
       end
@@ -480,12 +561,12 @@ module fde_tail
   end
 
   always_comb begin
-    if (cycle[7:1] == 7'd0) begin
+    if (window_cycle[7:1] == 7'd0) begin
       decision_read = decision[0];
-    end else if (cycle[3:1] == 3'd0) begin
+    end else if (window_cycle[3:1] == 3'd0) begin
       decision_read = decision_ahead[7];
     end else begin
-      decision_read = decision_ahead[cycle[3:1] - 3'd1];
+      decision_read = decision_ahead[window_cycle[3:1] - 3'd1];
     end
   end
 
@@ -619,41 +700,60 @@ module fde_tail
   end
 
   // Copy the banks of stages 2 and 3 for the read words, which keeps the wide
-  // data selects off the bank decodes of the store requests
-  (* keep *)
-  always_ff @(posedge gclk) begin
-    if (events[4]) begin
-      sample_bank <= n_stage[1][1:0];
+  // data selects off the bank decodes of the store requests. Each copy
+  // selects one byte, as the channel-store bank below does.
+  for (genvar slice = 0; slice < 6; slice++) begin : g_sample_bank
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      if (events[4]) begin
+        sample_bank[slice] <= n_stage[1][1:0];
+      end
     end
   end
 
-  (* keep *)
-  always_ff @(posedge gclk) begin
-    if (events[6]) begin
-      is_bank <= n_stage[2][1:0];
+  for (genvar slice = 0; slice < 8; slice++) begin : g_is_bank
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      if (events[6]) begin
+        is_bank[slice] <= n_stage[2][1:0];
+      end
     end
   end
 
-  (* keep *)
-  always_ff @(posedge gclk) begin
-    if (events[6]) begin
-      cs_bank <= n_stage[2][1:0];
+  // Copy the channel-store bank for each byte of the echo word, so that no
+  // copy drives more than an eight-bit slice of the 64-bit select
+  for (genvar slice = 0; slice < 8; slice++) begin : g_cs_bank
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      if (events[6]) begin
+        cs_bank[slice] <= n_stage[2][1:0];
+      end
     end
   end
 
   // Load the read words: samples or head rows, and echo rows
-  assign samples = widen(is_rdata[sample_bank]);
+  always_comb begin
+    logic [47:0] raw;
+    for (int slice = 0; slice < 6; slice++) begin
+      raw[8*slice +: 8] = is_rdata[sample_bank[slice]][8*slice +: 8];
+    end
+    samples = widen(64'(raw));
+  end
 
   always_ff @(posedge gclk) begin
     for (int h = 0; h < 2; h++) begin
       if (take_samples[h]) begin
         is_word[32*h +: 32] <= samples[32*h +: 32];
       end else if (take_rows[h]) begin
-        is_word[32*h +: 32] <= is_rdata[is_bank][32*h +: 32];
+        for (int slice = 4 * h; slice < 4 * h + 4; slice++) begin
+          is_word[8*slice +: 8] <= is_rdata[is_bank[slice]][8*slice +: 8];
+        end
       end
     end
     if (events[8]) begin
-      cs_word <= cs_rdata[cs_bank];
+      for (int slice = 0; slice < 8; slice++) begin
+        cs_word[8*slice +: 8] <= cs_rdata[cs_bank[slice]][8*slice +: 8];
+      end
     end
   end
 
@@ -807,8 +907,17 @@ module fde_tail
   end
 
   // Sum the energy, saturating at 2**32 - 1. The sum is below 2**33, so the
-  // carry-save square resolves modulo 2**33 without its own adder.
-  assign energy_sum = {1'b0, tail_energy} + partial_sum + partial_carry;
+  // carry-save square resolves modulo 2**33 without its own adder. The three
+  // terms are compressed to two, and the upper half is added for both carries
+  // out of the lower half, which halves the carry chain.
+  assign energy_bits = {1'b0, tail_energy} ^ partial_sum ^ partial_carry;
+  assign energy_carries = {(tail_energy & partial_sum[31:0])
+                         | (tail_energy & partial_carry[31:0])
+                         | (partial_sum[31:0] & partial_carry[31:0]), 1'b0};
+  assign energy_low = {1'b0, energy_bits[15:0]} + {1'b0, energy_carries[15:0]};
+  assign energy_high = energy_bits[32:16] + energy_carries[32:16];
+  assign energy_high_carry = energy_bits[32:16] + energy_carries[32:16] + 17'd1;
+  assign energy_sum = {energy_low[16] ? energy_high_carry : energy_high, energy_low[15:0]};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -889,6 +998,7 @@ module fde_tail
               && (is_read_a_sel & is_write_w_sel) == '0 && (is_read_b_sel & is_write_v_sel) == '0
               && (is_read_b_sel & is_write_w_sel) == '0 && (is_write_v_sel & is_write_w_sel) == '0);
       assert (!(tail_start && busy));
+      assert (running || cycle == '0);
       assert (!(dec_valid && busy && sweep_regen));
     end
   end

@@ -58,12 +58,38 @@ run_wrong() {
 }
 
 compile tb_link_rx "$rtl/fde_pkg.sv" "$rtl/fde_sync.sv" "$rtl/fde_reset_sync.sv" "$rtl/fde_async_fifo.sv" \
-  "$rtl/fde_link_rx.sv" "$here/link_agent.sv" "$here/tb_link_rx.sv" && {
+  "$rtl/fde_link_rx.sv" "$here/link_agent.sv" "$here/fifo_read_check.sv" "$here/tb_link_rx.sv" && {
   for seed in 1 2 3 4; do
     run tb_link_rx "$seed"
   done
   run_wrong tb_link_rx 1 +fault=700
 }
+
+# Load the fill flag from the late write pointer, which keeps the word order
+# but shows every word a cycle late; the read-side check must catch it
+echo "build: tb_link_rx on a FIFO that is a cycle late"
+mkdir -p "$build/late"
+sed 's/filled <= wr_gray_sync/filled <= wr_gray_late/' "$rtl/fde_async_fifo.sv" > "$build/late/fde_async_fifo.sv"
+if cmp -s "$rtl/fde_async_fifo.sv" "$build/late/fde_async_fifo.sv"; then
+  echo "build: the late FIFO is no different from the RTL"
+  failed=$((failed + 1))
+elif verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --x-assign unique --x-initial unique --assert --top-module tb_link_rx \
+    -Mdir "$build/late/obj" -o tb_link_rx "$rtl/fde_pkg.sv" "$rtl/fde_sync.sv" "$rtl/fde_reset_sync.sv" \
+    "$build/late/fde_async_fifo.sv" "$rtl/fde_link_rx.sv" "$here/link_agent.sv" "$here/fifo_read_check.sv" \
+    "$here/tb_link_rx.sv" > "$build/late/build.log" 2>&1; then
+  log="$build/late/tb_link_rx.log"
+  timeout 300 "$build/late/obj/tb_link_rx" +verilator+rand+reset+2 +verilator+seed+1 +seed=1 > "$log" 2>&1
+  if grep -q 'BENCH FAIL .* read side' "$log"; then
+    echo "wrong input: tb_link_rx on the late FIFO failed as it must ($(grep -m 1 'BENCH FAIL' "$log"))"
+  else
+    echo "wrong input: tb_link_rx on the late FIFO was not caught"
+    failed=$((failed + 1))
+  fi
+else
+  echo "build: tb_link_rx on the late FIFO FAILED, see $build/late/build.log"
+  failed=$((failed + 1))
+fi
 
 compile tb_loader "$rtl/fde_pkg.sv" "$rtl/fde_loader.sv" "$here/tb_loader.sv" && {
   run tb_loader 1 +test=good

@@ -150,6 +150,37 @@ module tb_link_rx;
     .link_down(chn_down)
   );
 
+  // Compare both read sides with an unregistered read, cycle for cycle
+  fifo_read_check #(
+    .WIDTH(52),
+    .NAME("smp")
+  ) u_smp_check (
+    .clk(clk),
+    .rst_n(rst_n),
+    .checking(checking),
+    .rd_clear(smp_down),
+    .wr_gray_late(u_smp.u_fifo.wr_gray_late),
+    .rd_gray(u_smp.u_fifo.rd_gray),
+    .words(u_smp.u_fifo.words),
+    .rd_valid(smp_rd_valid),
+    .rd_data(smp_rd_data)
+  );
+
+  fifo_read_check #(
+    .WIDTH(50),
+    .NAME("chn")
+  ) u_chn_check (
+    .clk(clk),
+    .rst_n(rst_n),
+    .checking(checking),
+    .rd_clear(chn_down),
+    .wr_gray_late(u_chn.u_fifo.wr_gray_late),
+    .rd_gray(u_chn.u_fifo.rd_gray),
+    .words(u_chn.u_fifo.words),
+    .rd_valid(chn_rd_valid),
+    .rd_data(chn_rd_data)
+  );
+
   // Measure words per link cycle with both sides always willing
   task automatic measure_rate();
     int sent_before;
@@ -279,7 +310,8 @@ module tb_link_rx;
       $display("BENCH FAIL words lost: %0d and %0d never arrived", u_smp_agent.expected.size(), u_chn_agent.expected.size());
       u_smp_agent.errors++;
     end
-    errors = u_smp_agent.errors + u_chn_agent.errors;
+    errors = u_smp_agent.errors + u_chn_agent.errors + u_smp_check.errors + u_chn_check.errors;
+    $display("read sides compared in %0d and %0d clk cycles", u_smp_check.compared, u_chn_check.compared);
     $display("sent %0d and %0d words, received %0d and %0d", u_smp_agent.sent, u_chn_agent.sent, u_smp_agent.received, u_chn_agent.received);
     if (errors == 0) begin
       $display("BENCH PASS");
