@@ -95,14 +95,30 @@ module fde_lane (
   assign pair_alone = x_radix == 3'd4 && x_index == 3'd2;
   assign partner_point = pair_alone ? '0 : held[partner];
 
-  // Step register
+  // Step register, with the first multiples of the pair sum and difference
+  // formed here, so that the accumulate cycle adds at most two deep
+  logic        [1:0][16:0] pair_sum;
+  logic        [1:0][16:0] pair_diff;
   logic        [1:0][16:0] step_sum;
   logic        [1:0][16:0] step_diff;
+  logic        [1:0][18:0] step_sum3;
+  logic        [1:0][20:0] step_sum9;
+  logic        [1:0][18:0] step_diff3;
+  logic        [1:0][21:0] step_diff25;
+
+  for (genvar c = 0; c < 2; c++) begin : g_pair
+    assign pair_sum[c] = 17'(signed'(partner_point[c])) + 17'(signed'(x_point[c]));
+    assign pair_diff[c] = 17'(signed'(partner_point[c])) - 17'(signed'(x_point[c]));
+  end
 
   always_ff @(posedge gclk) begin
     for (int c = 0; c < 2; c++) begin
-      step_sum[c] <= 17'(signed'(partner_point[c])) + 17'(signed'(x_point[c]));
-      step_diff[c] <= 17'(signed'(partner_point[c])) - 17'(signed'(x_point[c]));
+      step_sum[c] <= pair_sum[c];
+      step_diff[c] <= pair_diff[c];
+      step_sum3[c] <= 19'(signed'(pair_sum[c])) + (19'(signed'(pair_sum[c])) <<< 1);
+      step_sum9[c] <= 21'(signed'(pair_sum[c])) + (21'(signed'(pair_sum[c])) <<< 3);
+      step_diff3[c] <= 19'(signed'(pair_diff[c])) + (19'(signed'(pair_diff[c])) <<< 1);
+      step_diff25[c] <= 22'(signed'(pair_diff[c])) + (22'(signed'(pair_diff[c])) <<< 3) + (22'(signed'(pair_diff[c])) <<< 4);
     end
   end
 
@@ -139,19 +155,22 @@ module fde_lane (
 
   // Slot m accumulates the pair whose next constant has index m. The slots
   // rotate every cycle, so that each slot keeps its constants and the
-  // combine stage always reads slot 1.
+  // combine stage always reads slot 0.
   localparam logic [23:0] SELECT_LIVE = 24'b0001_0011_1111_0001_0111_1111;
   localparam logic [5:0]      NEGATE_LIVE = 6'b101001;
   localparam logic [5:0]      NEGATE_FIXED = 6'b000110;
 
-  logic [1:0][5:0][29:0] acc;
-  logic [1:0][3:1][29:0] cos_acc;
-  logic [1:0][3:1][29:0] sin_acc;
+  // Accumulate cos + sin and cos - sin of each output rather than the two
+  // parts, so that the combine stage needs no adder ahead of the recoding.
+  // The 31 bits hold either sum without overflow.
+  logic [1:0][2:0][30:0] acc_sum;
+  logic [1:0][2:0][30:0] acc_diff;
 
   for (genvar c = 0; c < 2; c++) begin : g_part
     logic signed [29:0] u1;
     logic signed [29:0] u3;
     logic signed [29:0] u9;
+    logic signed [29:0] u25;
     logic signed [29:0] u57;
     logic signed [29:0] u633;
     logic signed [29:0] u1277;
@@ -162,6 +181,7 @@ module fde_lane (
     logic signed [29:0] v3;
     logic signed [29:0] v25;
     logic signed [29:0] v99;
+    logic signed [29:0] v121;
     logic signed [29:0] v301;
     logic signed [29:0] v487;
     logic signed [29:0] v887;
@@ -169,29 +189,31 @@ module fde_lane (
     logic signed [29:0] v1601;
     logic signed [29:0] v1997;
     logic [5:0][3:0][29:0] candidate;
-    logic signed [29:0] init;
+    logic signed [30:0] init;
 
     // Multiply the pair sum by the cosines (real part from I, imaginary from Q)
     assign u1 = 30'(signed'(step_sum[c]));
-    assign u3 = u1 + (u1 <<< 1);
-    assign u9 = u1 + (u1 <<< 3);
+    assign u3 = 30'(signed'(step_sum3[c]));
+    assign u9 = 30'(signed'(step_sum9[c]));
+    assign u25 = u9 + (u1 <<< 4);
     assign u57 = (u3 <<< 4) + u9;
     assign u2301 = (u9 <<< 8) - u3;
     assign u633 = (u9 <<< 6) + u57;
     assign u1277 = u2301 - (u1 <<< 10);
-    assign u1657 = (u1 <<< 10) + u633;
+    assign u1657 = (u25 <<< 6) + u57;
     assign u1845 = u2301 - (u57 <<< 3);
 
     // Multiply the pair difference by the sines (real part from Q, imaginary from I)
     assign v1 = 30'(signed'(step_diff[1-c]));
-    assign v3 = v1 + (v1 <<< 1);
-    assign v25 = v1 + (v3 <<< 3);
+    assign v3 = 30'(signed'(step_diff3[1-c]));
+    assign v25 = 30'(signed'(step_diff25[1-c]));
     assign v99 = (v25 <<< 2) - v1;
-    assign v301 = (v25 <<< 4) - v99;
+    assign v121 = (v3 <<< 5) + v25;
     assign v487 = (v1 <<< 9) - v25;
-    assign v887 = (v25 <<< 4) + v487;
-    assign v889 = v887 + (v1 <<< 1);
     assign v1601 = v1 + (v25 <<< 6);
+    assign v301 = (v25 <<< 4) - v99;
+    assign v887 = (v25 <<< 4) + v487;
+    assign v889 = (v3 <<< 8) + v121;
     assign v1997 = (v99 <<< 2) + v1601;
 
     // Cosine candidates by radix 7, 5, 4 and 3. Slots 2 and 3 subtract, and so does radix 3.
@@ -205,101 +227,130 @@ module fde_lane (
     assign candidate[5] = {90'd0, v889};
 
     // Start from 2048 x0 plus the rounding half, else take the rotated slot
-    assign init = 30'(signed'({signed'(held[0][c]) + 17'sd1, 11'd0}));
+    assign init = 31'(signed'({signed'(held[0][c]) + 17'sd1, 11'd0}));
 
-    for (genvar m = 0; m < 6; m++) begin : g_slot
-      wire  [1:0]       start;
-      wire  [1:0]       rotate;
-      wire  [1:0][3:0]  select;
-      wire  [1:0]       negate;
-      logic [29:0]      term;
-      logic [29:0]      base;
+    for (genvar m = 0; m < 3; m++) begin : g_slot
+      wire  [1:0][1:0]  start;
+      wire  [1:0][1:0]  rotate;
+      wire  [1:0][1:0]  negate;
+      logic [1:0][30:0] term;
+      logic [30:0]      base_sum;
+      logic [30:0]      base_diff;
+      logic [30:0]      sum_bits;
+      logic [30:0]      sum_carry;
+      logic [30:0]      diff_bits;
+      logic [30:0]      diff_carry;
 
-      for (genvar h = 0; h < 2; h++) begin : g_half
-        logic start_copy;
+      // Kind 0 is the cosine slot m, kind 1 the sine slot m + 3
+      for (genvar n = 0; n < 2; n++) begin : g_kind
+        localparam int SLOT = m + 3 * n;
+        logic [3:0][30:0] wide;
 
-        (* keep *) always_ff @(posedge gclk) begin
-          start_copy <= next_start;
+        for (genvar k = 0; k < 4; k++) begin : g_wide
+          assign wide[k] = 31'(signed'(candidate[SLOT][k]));
         end
 
-        assign start[h] = start_copy;
+        for (genvar h = 0; h < 2; h++) begin : g_half
+          localparam int LOW = 15 * h;
+          localparam int BITS = 15 + h;
+          wire  [3:0]      select;
+          logic            start_copy;
+          logic [BITS-1:0] term_half;
 
-        for (genvar k = 0; k < 4; k++) begin : g_select
-          if (SELECT_LIVE[4*m+k]) begin : g_live
-            logic select_copy;
+          (* keep *) always_ff @(posedge gclk) begin
+            start_copy <= next_start;
+          end
+
+          assign start[n][h] = start_copy;
+
+          for (genvar k = 0; k < 4; k++) begin : g_select
+            if (SELECT_LIVE[4*SLOT+k]) begin : g_live
+              logic select_copy;
+
+              (* keep *) always_ff @(posedge gclk) begin
+                select_copy <= next_select[SLOT][k];
+              end
+
+              assign select[k] = select_copy;
+            end else begin : g_dead
+              assign select[k] = 1'b0;
+            end
+          end
+
+          if (NEGATE_LIVE[SLOT]) begin : g_negate
+            logic negate_copy;
 
             (* keep *) always_ff @(posedge gclk) begin
-              select_copy <= next_select[m][k];
+              negate_copy <= next_negate[SLOT];
             end
 
-            assign select[h][k] = select_copy;
-          end else begin : g_dead
-            assign select[h][k] = 1'b0;
-          end
-        end
-
-        if (NEGATE_LIVE[m]) begin : g_negate
-          logic negate_copy;
-
-          (* keep *) always_ff @(posedge gclk) begin
-            negate_copy <= next_negate[m];
+            assign negate[n][h] = negate_copy;
+          end else begin : g_fixed
+            assign negate[n][h] = NEGATE_FIXED[SLOT];
           end
 
-          assign negate[h] = negate_copy;
-        end else begin : g_fixed
-          assign negate[h] = NEGATE_FIXED[m];
-        end
+          // Only the middle slot rotates by radix: from slot 3 for radix 7, else from slot 1
+          if (m == 1) begin : g_rotate
+            logic rotate_copy;
 
-        // Only the middle slot rotates by radix: from slot 3 for radix 7, else from slot 1
-        if (m == 1 || m == 4) begin : g_rotate
-          logic rotate_copy;
-
-          (* keep *) always_ff @(posedge gclk) begin
-            if (start_copy) begin
-              rotate_copy <= select[h][0];
+            (* keep *) always_ff @(posedge gclk) begin
+              if (start_copy) begin
+                rotate_copy <= select[0];
+              end
             end
+
+            assign rotate[n][h] = rotate_copy;
+          end else begin : g_fixed_rotate
+            assign rotate[n][h] = 1'b0;
           end
 
-          assign rotate[h] = rotate_copy;
-        end else begin : g_fixed_rotate
-          assign rotate[h] = 1'b0;
+          // Select the term of this half
+          assign term_half = ({BITS{select[0]}} & wide[0][LOW +: BITS])
+                           | ({BITS{select[1]}} & wide[1][LOW +: BITS])
+                           | ({BITS{select[2]}} & wide[2][LOW +: BITS])
+                           | ({BITS{select[3]}} & wide[3][LOW +: BITS]);
+          assign term[n][LOW +: BITS] = term_half ^ {BITS{negate[n][h]}};
         end
+      end
 
-        // Select the term and the base of this half
-        logic [14:0] term_half;
-        logic [14:0] base_half;
-        logic [14:0] rotated;
-
-        assign term_half = ({15{select[h][0]}} & candidate[m][0][15*h +: 15])
-                         | ({15{select[h][1]}} & candidate[m][1][15*h +: 15])
-                         | ({15{select[h][2]}} & candidate[m][2][15*h +: 15])
-                         | ({15{select[h][3]}} & candidate[m][3][15*h +: 15]);
+      // Take the base of each half, the sums under the cosine slot's copies
+      // and the differences under the sine slot's
+      for (genvar h = 0; h < 2; h++) begin : g_base
+        localparam int LOW = 15 * h;
+        localparam int BITS = 15 + h;
+        logic [BITS-1:0] rotated_sum;
+        logic [BITS-1:0] rotated_diff;
 
         if (m == 0) begin : g_from_next
-          assign rotated = acc[c][1][15*h +: 15];
-        end else if (m == 3) begin : g_from_next
-          assign rotated = acc[c][4][15*h +: 15];
+          assign rotated_sum = acc_sum[c][1][LOW +: BITS];
+          assign rotated_diff = acc_diff[c][1][LOW +: BITS];
         end else if (m == 1) begin : g_from_either
-          assign rotated = rotate[h] ? acc[c][2][15*h +: 15] : acc[c][0][15*h +: 15];
-        end else if (m == 4) begin : g_from_either
-          assign rotated = rotate[h] ? acc[c][5][15*h +: 15] : acc[c][3][15*h +: 15];
+          assign rotated_sum = rotate[0][h] ? acc_sum[c][2][LOW +: BITS] : acc_sum[c][0][LOW +: BITS];
+          assign rotated_diff = rotate[1][h] ? acc_diff[c][2][LOW +: BITS] : acc_diff[c][0][LOW +: BITS];
         end else begin : g_from_first
-          assign rotated = acc[c][m - 2][15*h +: 15];
+          assign rotated_sum = acc_sum[c][0][LOW +: BITS];
+          assign rotated_diff = acc_diff[c][0][LOW +: BITS];
         end
 
-        assign base_half = start[h] ? (m < 3 ? init[15*h +: 15] : '0) : rotated;
-        assign term[15*h +: 15] = term_half ^ {15{negate[h]}};
-        assign base[15*h +: 15] = base_half;
+        assign base_sum[LOW +: BITS] = start[0][h] ? init[LOW +: BITS] : rotated_sum;
+        assign base_diff[LOW +: BITS] = start[1][h] ? init[LOW +: BITS] : rotated_diff;
       end
 
-      // Subtract as the complement plus one, so that each slot has one adder
+      // Reduce base and both terms to two rows, then add. The sine term is
+      // complemented for the difference. The two complement carries enter
+      // as the adder's carry and as bit 0 of the carry row.
+      assign sum_bits = base_sum ^ term[0] ^ term[1];
+      assign sum_carry = {(base_sum[29:0] & term[0][29:0]) | (base_sum[29:0] & term[1][29:0])
+                          | (term[0][29:0] & term[1][29:0]), negate[1][0]};
+      assign diff_bits = base_diff ^ term[0] ^ ~term[1];
+      assign diff_carry = {(base_diff[29:0] & term[0][29:0]) | (base_diff[29:0] & ~term[1][29:0])
+                           | (term[0][29:0] & ~term[1][29:0]), ~negate[1][0]};
+
       always_ff @(posedge gclk) begin
-        acc[c][m] <= base + term + 30'(negate[0]);
+        acc_sum[c][m] <= sum_bits + sum_carry + 31'(negate[0][0]);
+        acc_diff[c][m] <= diff_bits + diff_carry + 31'(negate[0][0]);
       end
     end
-
-    assign cos_acc[c] = {acc[c][2], acc[c][1], acc[c][0]};
-    assign sin_acc[c] = {acc[c][5], acc[c][4], acc[c][3]};
   end
 
   // Output 0 follows the last point, the pairs one a cycle after it
@@ -346,10 +397,10 @@ module fde_lane (
   logic        [2:0] low_slot;
   logic        [2:0] high_slot;
 
-  assign real_sum = 31'(signed'(cos_acc[0][1])) + 31'(signed'(sin_acc[0][1]));
-  assign real_diff = 31'(signed'(cos_acc[0][1])) - 31'(signed'(sin_acc[0][1]));
-  assign imag_sum = 31'(signed'(cos_acc[1][1])) + 31'(signed'(sin_acc[1][1]));
-  assign imag_diff = 31'(signed'(cos_acc[1][1])) - 31'(signed'(sin_acc[1][1]));
+  assign real_sum = acc_sum[0][0];
+  assign real_diff = acc_diff[0][0];
+  assign imag_sum = acc_sum[1][0];
+  assign imag_diff = acc_diff[1][0];
   assign plus_word = {sat16(24'(imag_diff >>> 12)), sat16(24'(real_sum >>> 12))};
   assign minus_word = {sat16(24'(imag_sum >>> 12)), sat16(24'(real_diff >>> 12))};
 
