@@ -1,5 +1,11 @@
 # Macro clock lead
 
+# Estimate clock wires as Metal4 and Metal5, the layers that global routing
+# gives the clock nets. The platform's clock estimate is a lower-layer wire
+# of four times the resistance, on which the tree builder spent about 2 ns of
+# insertion in buffers across the 6.8 mm band.
+set_wire_rc -clock -resistance 6.6e-04 -capacitance 1.26e-04
+
 # Take the banks' clock pins off their nets, so that the tree builder does not
 # balance them with the registers. They rejoin an inner net of their own tree
 # after it is built, which clocks each bank ahead of its wrapper registers.

@@ -8,6 +8,7 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock Metal4-Metal5
 
 # Let the flow's incremental global route after power recovery allow the
 # congestion that GLOBAL_ROUTE_ARGS allows. The stock step calls it without
