@@ -3,6 +3,8 @@
 module fde_twiddle
   import fde_twiddle_table::*;
 (
+  input  logic               clk,
+  input  logic               rst_n,
   input  logic        [11:0] exponent,
   input  logic               inverse,
   output logic signed [15:0] coef_i,
@@ -15,7 +17,6 @@ module fde_twiddle
   logic [6:0] above;
   logic [2:0] octant;
   logic [7:0][9:0] candidate;
-  logic [8:0] index;
 
   assign above[0] = exponent >= 12'd473;
   assign above[1] = exponent >= 12'd945;
@@ -40,28 +41,42 @@ module fde_twiddle
   assign candidate[5] = 10'(12'd2835 - exponent);
   assign candidate[6] = 10'(exponent - 12'd2835);
   assign candidate[7] = 10'(12'd3780 - exponent);
-  assign index = 9'(candidate[octant]);
 
-  // Look up, swap in odd quadrant halves, then apply the quadrant's signs
+  // Register the index, the swap and the signs. The coefficient follows the
+  // exponent by a cycle.
+  logic [8:0] index;
+  logic       swap;
+  logic       cos_negative;
+  logic       coef_q_negative;
+
+  // Reset the index, because synthesis would otherwise merge a plain
+  // register into the ROMs' read ports and move it behind the lookup.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index <= '0;
+    end else begin
+      index <= 9'(candidate[octant]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    swap <= octant[0] ^ octant[1];
+    cos_negative <= octant[2] ^ octant[1];
+    coef_q_negative <= octant[2] ^ !inverse;
+  end
+
+  // Look up and swap in odd quadrant halves
   logic [ENTRY_BITS-1:0] table_cos;
   logic [ENTRY_BITS-1:0] table_sin;
-  logic                  swap;
   logic [ENTRY_BITS-1:0] cos_magnitude;
   logic [ENTRY_BITS-1:0] sin_magnitude;
-  logic                  cos_negative;
-  logic                  sin_negative;
-  logic                  coef_q_negative;
 
   assign table_cos = index[8] ? cos_high(index[7:0]) : cos_low(index[7:0]);
   assign table_sin = index[8] ? sin_high(index[7:0]) : sin_low(index[7:0]);
-  assign swap = octant[0] ^ octant[1];
   assign cos_magnitude = swap ? table_sin : table_cos;
   assign sin_magnitude = swap ? table_cos : table_sin;
-  assign cos_negative = octant[2] ^ octant[1];
-  assign sin_negative = octant[2];
 
-  // Form cos - i sin forward, cos + i sin inverse
-  assign coef_q_negative = sin_negative ^ !inverse;
+  // Apply the signs of cos - i sin forward, cos + i sin inverse
   assign coef_i = cos_negative ? -16'(cos_magnitude) : 16'(cos_magnitude);
   assign coef_q = coef_q_negative ? -16'(sin_magnitude) : 16'(sin_magnitude);
 

@@ -220,29 +220,24 @@ module fde_xform
     logic        [31:0] weight;
     logic signed [15:0] twiddle_i;
     logic signed [15:0] twiddle_q;
-    logic signed [15:0] twiddle_held_i;
-    logic signed [15:0] twiddle_held_q;
 
+    // The lookup registers its index and takes a cycle. The issue loop
+    // derives the exponent a cycle early to cover it.
     fde_twiddle u_twiddle (
+      .clk(clk),
+      .rst_n(rst_n),
       .exponent(exponent[l]),
       .inverse(inverse),
       .coef_i(twiddle_i),
       .coef_q(twiddle_q)
     );
 
-    // Register the twiddle a cycle ahead, because the lookup alone takes
-    // most of a cycle. The issue loop derives the exponent a cycle early.
-    always_ff @(posedge clk) begin
-      twiddle_held_i <= twiddle_i;
-      twiddle_held_q <= twiddle_q;
-    end
-
     // Take the weight of the antenna from the lane's bank
     assign weight = second ? cs_rdata[coef_bank[l]][63:32] : cs_rdata[coef_bank[l]][31:0];
 
     always_ff @(posedge clk) begin
-      coef_i[l] <= coef_weight ? weight[15:0] : twiddle_held_i;
-      coef_q[l] <= coef_weight ? weight[31:16] : twiddle_held_q;
+      coef_i[l] <= coef_weight ? weight[15:0] : twiddle_i;
+      coef_q[l] <= coef_weight ? weight[31:16] : twiddle_q;
     end
 
     fde_lane u_lane (

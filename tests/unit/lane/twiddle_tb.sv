@@ -4,6 +4,8 @@
 
 module twiddle_tb;
 
+  logic               clk;
+  logic               rst_n;
   logic        [11:0] exponent;
   logic               inverse;
   logic signed [15:0] coef_i;
@@ -11,6 +13,8 @@ module twiddle_tb;
   logic        [47:0] lines [8192];
 
   fde_twiddle dut (
+    .clk(clk),
+    .rst_n(rst_n),
     .exponent(exponent),
     .inverse(inverse),
     .coef_i(coef_i),
@@ -34,11 +38,15 @@ module twiddle_tb;
     end
     count = int'(lines[0]);
 
+    clk = 1'b0;
+    rst_n = 1'b0;
+    #1 rst_n = 1'b1;
     errors = 0;
     for (int n = 1; n <= count; n++) begin
       inverse = lines[n][44];
       exponent = lines[n][43:32];
-      #1;
+      #1 clk = 1'b1;
+      #1 clk = 1'b0;
       if ({coef_q, coef_i} !== lines[n][31:0]) begin
         errors++;
         if (errors <= 10) begin

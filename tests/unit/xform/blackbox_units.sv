@@ -22,6 +22,8 @@ endmodule
 
 (* blackbox *)
 module fde_twiddle (
+  input  logic               clk,
+  input  logic               rst_n,
   input  logic        [11:0] exponent,
   input  logic               inverse,
   output logic signed [15:0] coef_i,
