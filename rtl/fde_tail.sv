@@ -92,7 +92,6 @@ module fde_tail
   logic group_end;
 
   // Next sweep position
-  logic final_next;
   logic [4:0] group_after;
   logic signed [9:0] index_this;
   logic signed [9:0] index_after;
@@ -283,11 +282,9 @@ module fde_tail
   // second cycle. The cycle count only stands still at 0, when idle or
   // flushing, and every restart at 0 takes the base of the next group.
   // The tap count is compared a cycle early, so it must hold while busy, as
-  // the loader takes no new descriptor before the energy is measured.
-  assign final_next = group_next == 5'(FINAL_GROUP);
-
-  // Form every candidate position and its range check from registers, so
-  // that the late step decision only selects among finished results
+  // the loader takes no new descriptor before the energy is measured. Every
+  // candidate position and its range check is formed from registers, so that
+  // the late step decision only selects among finished results.
   function automatic logic signed [9:0] group_index(logic [4:0] number, logic first);
     return 10'({number[3:1], 3'b000, number[0]}) + (first ? 10'sd14 : 10'sd1);
   endfunction
@@ -311,10 +308,10 @@ module fde_tail
   assign ok_after = in_range(index_after, tap_count);
   assign after_final = group_after == 5'(FINAL_GROUP);
 
-  // Compare the neighbours of the tap index without adding to it first. A
-  // neighbour that wraps is out of range either way, as taps is below 256.
+  // Compare the lower neighbour of the tap index without subtracting first.
+  // Its wrap at -512 is out of range either way, as taps is below 256.
   assign ok_down = tap_index >= 10'sd1 && tap_index <= tap_count;
-  assign ok_up = tap_index >= -10'sd1 && tap_index < last_tap;
+  assign ok_up = in_range(index_up, tap_count);
   assign ok_same = in_range(tap_index, tap_count);
   assign ok_step = sweep_first ? ok_down
                  : sweep_header || cycle[0] ? ok_up : ok_same;
@@ -396,7 +393,6 @@ module fde_tail
       sweep_header <= 1'b0;
       sweep_regen <= 1'b0;
       group <= '0;
-      cycle <= '0;
       tail_done <= 1'b0;
       tap_index <= 10'sd1;
       tap_ok <= 1'b0;
@@ -415,7 +411,6 @@ module fde_tail
       sweep_header <= header_next;
       sweep_regen <= regen_next;
       group <= group_next;
-      cycle <= cycle_next;
       tail_done <= done_next;
       tap_index <= tap_index_next;
       tap_ok <= tap_ok_next;
@@ -426,12 +421,15 @@ module fde_tail
   end
 
   // Copy the cycle count for the symbol windows, whose wide selects would
-  // otherwise load the count that the sweep decisions start from
+  // otherwise load the count that the sweep decisions start from. Keep stops
+  // synthesis from merging the copy back.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cycle <= '0;
       window_cycle <= '0;
     end else begin
+      cycle <= cycle_next;
       window_cycle <= cycle_next;
     end
   end
@@ -731,11 +729,21 @@ module fde_tail
     end
   end
 
+  // Pick one byte of a bank's read word as an AND-OR of the decoded bank
+  function automatic logic [7:0] bank_byte(logic [3:0][63:0] words, logic [1:0] bank, int slice);
+    logic [7:0] picked;
+    picked = '0;
+    for (int b = 0; b < 4; b++) begin
+      picked |= {8{bank == 2'(b)}} & words[b][8*slice +: 8];
+    end
+    return picked;
+  endfunction
+
   // Load the read words: samples or head rows, and echo rows
   always_comb begin
     logic [47:0] raw;
     for (int slice = 0; slice < 6; slice++) begin
-      raw[8*slice +: 8] = is_rdata[sample_bank[slice]][8*slice +: 8];
+      raw[8*slice +: 8] = bank_byte(is_rdata, sample_bank[slice], slice);
     end
     samples = widen(64'(raw));
   end
@@ -746,13 +754,13 @@ module fde_tail
         is_word[32*h +: 32] <= samples[32*h +: 32];
       end else if (take_rows[h]) begin
         for (int slice = 4 * h; slice < 4 * h + 4; slice++) begin
-          is_word[8*slice +: 8] <= is_rdata[is_bank[slice]][8*slice +: 8];
+          is_word[8*slice +: 8] <= bank_byte(is_rdata, is_bank[slice], slice);
         end
       end
     end
     if (events[8]) begin
       for (int slice = 0; slice < 8; slice++) begin
-        cs_word[8*slice +: 8] <= cs_rdata[cs_bank[slice]][8*slice +: 8];
+        cs_word[8*slice +: 8] <= bank_byte(cs_rdata, cs_bank[slice], slice);
       end
     end
   end
