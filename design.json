@@ -69,14 +69,9 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=modes +hold=16000",
+      "+case=modes +hold=16000 +gaps=1 +stall=1 +seed=3",
       "+case=malformed",
-      "+case=single +gaps=1 +stall=1 +seed=3",
-      "+case=single +test=core_reset +seed=5",
-      "+case=single +test=link_reset +seed=7",
-      "+case=single +test=both_reset +seed=11",
-      "+case=single +test=min_reset +seed=13",
-      "+case=single +test=sweep +seed=17"
+      "+case=single +test=resets +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

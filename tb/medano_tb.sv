@@ -1092,79 +1092,58 @@ module medano_tb;
     end
   endtask
 
-  // Test: core reset inside a frame's load, processing and output
-  task automatic test_core_reset();
-    int     frame;
-    int     tag;
-    int     target;
-    frame = single_frame();
-    if (frame < 0) begin
-      fail("the case has no well-formed frame");
-    end
-    initial_reset();
-
-    // Cut a frame inside its load
-    if (phase_name == "all" || phase_name == "load") begin
-      tag = queue_frame(frame);
-      target = 1 + int'(seq_rand(smp_total[tag] + chn_total[tag] - 1));
-      $display("core reset: in the load, after %0d words", target);
-      while (smp_taken[tag] + chn_taken[tag] < target) begin
-        @(posedge link_clk);
-      end
-      link_offset();
-      assert_resets(1'b1, 1'b0, 64);
-      release_resets(reset_min, 0);
-    end
-
-    // Cut the next frame inside its processing
-    if (phase_name == "all" || phase_name == "proc") begin
-      tag = queue_frame(frame);
-      while (!tag_loaded(tag)) begin
-        @(posedge clk);
-      end
-      target = 1 + int'(seq_rand(proc_window));
-      $display("core reset: in the processing, %0d cycles after the load", target);
-      wait_clk(target);
-      if (words_out[tag] > 0) begin
-        $display("core reset: note, the output had already started");
-      end
-      link_offset();
-      assert_resets(1'b1, 1'b0, 64);
-      release_resets(reset_min, 0);
-    end
-
-    // Cut the next one inside its output, with a further frame in the link
-    if (phase_name == "all" || phase_name == "out") begin
-      tag = queue_frame(frame);
-      void'(queue_frame(frame));
-      target = 1 + int'(seq_rand(SYMBOLS - 1));
-      $display("core reset: in the output, after %0d symbols", target);
-      while (words_out[tag] < target) begin
-        @(posedge clk);
-      end
-      link_offset();
-      assert_resets(1'b1, 1'b0, 64);
-      release_resets(reset_min, 0);
-    end
-
-    // Send a fresh frame after the last reset
+  // Cut a frame inside its load with a core reset
+  task automatic cut_load(int frame);
+    int tag;
+    int target;
     tag = queue_frame(frame);
-    $display("core reset: fresh frame queued");
-    finish_run();
+    target = 1 + int'(seq_rand(smp_total[tag] + chn_total[tag] - 1));
+    $display("core reset: in the load, after %0d words", target);
+    while (smp_taken[tag] + chn_taken[tag] < target) begin
+      @(posedge link_clk);
+    end
+    link_offset();
+    assert_resets(1'b1, 1'b0, 64);
+    release_resets(reset_min, 0);
   endtask
 
-  // Test: link reset while a frame loads behind a loaded one
-  task automatic test_link_reset();
-    int frame;
-    int first;
+  // Cut a frame inside its processing with a core reset
+  task automatic cut_processing(int frame);
+    int tag;
+    int target;
+    tag = queue_frame(frame);
+    while (!tag_loaded(tag)) begin
+      @(posedge clk);
+    end
+    target = 1 + int'(seq_rand(proc_window));
+    $display("core reset: in the processing, %0d cycles after the load", target);
+    wait_clk(target);
+    if (words_out[tag] > 0) begin
+      $display("core reset: note, the output had already started");
+    end
+    link_offset();
+    assert_resets(1'b1, 1'b0, 64);
+    release_resets(reset_min, 0);
+  endtask
+
+  // Cut a queued frame inside its output with a core reset, with a further frame in the link
+  task automatic cut_output(int frame, int tag);
+    int target;
+    void'(queue_frame(frame));
+    target = 1 + int'(seq_rand(SYMBOLS - 1));
+    $display("core reset: in the output, after %0d symbols", target);
+    while (words_out[tag] < target) begin
+      @(posedge clk);
+    end
+    link_offset();
+    assert_resets(1'b1, 1'b0, 64);
+    release_resets(reset_min, 0);
+  endtask
+
+  // Cut a second frame in its load with a link reset while the first is loaded, then queue a fresh one
+  task automatic link_cut(int frame, int first, output int fresh);
     int second;
     int target;
-    frame = single_frame();
-    if (frame < 0) begin
-      fail("the case has no well-formed frame");
-    end
-    initial_reset();
-    first = queue_frame(frame);
     second = queue_frame(frame);
 
     // Cut the second frame once its configuration word has left the link FIFO, and well before its last word
@@ -1178,21 +1157,15 @@ module medano_tb;
       fail("bench: the first frame is not loaded at the link reset");
     end
     assert_resets(1'b0, 1'b1, 64);
-    void'(queue_frame(frame));
+    fresh = queue_frame(frame);
     release_resets(0, reset_min);
     $display("link reset: released at %.3f ns, fresh frame queued", now_ns());
-    finish_run();
   endtask
 
-  // Test: both resets from a random start, with random link words before and during them
-  task automatic test_both_reset();
-    int     frame;
+  // Start with random link words, then apply both resets and queue a frame as the first is released
+  task automatic random_start(int frame, output int tag);
     longint core_length;
     longint link_length;
-    frame = single_frame();
-    if (frame < 0) begin
-      fail("the case has no well-formed frame");
-    end
     random_links = 1'b1;
     random_south = 1'b1;
     #((100 + longint'(seq_rand(1500))) * 1000 * TICKS_PER_PS);
@@ -1208,25 +1181,17 @@ module medano_tb;
         end
         random_links = 1'b0;
         random_south = 1'b0;
-        void'(queue_frame(frame));
+        tag = queue_frame(frame);
         $display("both resets: released first at %.3f ns (rst_n %0d, link_rst_n %0d), frame queued", now_ns(), rst_n,
                  link_rst_n);
       end
     join
     $display("both resets: both released at %.3f ns", now_ns());
-    finish_run();
   endtask
 
-  // Test: each reset at its minimum length, with a word offered in the first cycle after it
-  task automatic test_min_reset();
-    int frame;
+  // Apply each reset at its minimum length, with a word offered in the first cycle after it
+  task automatic min_resets(int frame);
     int head;
-    frame = single_frame();
-    if (frame < 0) begin
-      fail("the case has no well-formed frame");
-    end
-    initial_reset();
-    wait_clk(40 + seq_rand(40));
 
     // Offer a frame head through the core reset
     link_offset();
@@ -1244,25 +1209,19 @@ module medano_tb;
     void'(queue_frame(frame));
     release_resets(0, reset_min);
     $display("minimum resets: link_rst_n released at %.3f ns with frame %0d offered", now_ns(), frame_number(frame));
-    finish_run();
   endtask
 
-  // Test: resets swept across the phases of a transfer between the clocks
-  task automatic test_sweep();
-    int     frame;
+  // Sweep resets across the phases of a transfer between the clocks, ending with a fresh frame if asked
+  task automatic sweep_resets(int frame, bit end_fresh);
     int     tag;
     int     steps;
     int     rounds;
     int     kind;
     int     number;
+    bit     last;
     longint offset;
     longint spread;
     longint waited;
-    frame = single_frame();
-    if (frame < 0) begin
-      fail("the case has no well-formed frame");
-    end
-    initial_reset();
     steps = sweep_window_ps / sweep_step_ps;
     rounds = 3 * steps;
     number = frame_number(frame);
@@ -1273,6 +1232,7 @@ module medano_tb;
     for (int round = 0; round < rounds; round++) begin
       kind = round % 3;
       offset = longint'(round / 3) * sweep_step_ps * TICKS_PER_PS;
+      last = (round + 1 == rounds);
 
       // Take the edge of a sample transfer well inside the partial frame as the reference
       while (smp_taken[tag] < 24) begin
@@ -1284,9 +1244,9 @@ module medano_tb;
       @(smp_took);
       #(offset);
       assert_resets(kind != 1, kind != 0, (round % 2 == 1) ? 16 : 0);
-      if (round + 1 < rounds) begin
+      if (!last) begin
         tag = queue_partial(frame, (number + 2 + round) & 255, 200, 200);
-      end else begin
+      end else if (end_fresh) begin
         tag = queue_frame(frame);
       end
 
@@ -1302,7 +1262,7 @@ module medano_tb;
 
       // Wait for the reset or aborted packet
       waited = 0;
-      while (!expected_empty() && round + 1 < rounds) begin
+      while (!expected_empty() && !(last && end_fresh)) begin
         @(posedge clk);
         waited++;
         if (waited > 5000) begin
@@ -1313,7 +1273,99 @@ module medano_tb;
         $display("sweep: %0d resets done, offset now %.3f ns", round + 1, offset / 10000.0);
       end
     end
-    $display("sweep: all resets done; fresh frame queued");
+    verbose = 1'b1;
+    if (end_fresh) begin
+      $display("sweep: all resets done; fresh frame queued");
+    end else begin
+      $display("sweep: all resets done");
+    end
+  endtask
+
+  task automatic find_frame(output int frame);
+    frame = single_frame();
+    if (frame < 0) begin
+      fail("the case has no well-formed frame");
+    end
+  endtask
+
+  // Test: core reset inside a frame's load, processing and output
+  task automatic test_core_reset();
+    int frame;
+    int tag;
+    find_frame(frame);
+    initial_reset();
+    if (phase_name == "all" || phase_name == "load") begin
+      cut_load(frame);
+    end
+    if (phase_name == "all" || phase_name == "proc") begin
+      cut_processing(frame);
+    end
+    if (phase_name == "all" || phase_name == "out") begin
+      tag = queue_frame(frame);
+      cut_output(frame, tag);
+    end
+
+    // Send a fresh frame after the last reset
+    void'(queue_frame(frame));
+    $display("core reset: fresh frame queued");
+    finish_run();
+  endtask
+
+  // Test: link reset while a frame loads behind a loaded one
+  task automatic test_link_reset();
+    int frame;
+    int first;
+    int fresh;
+    find_frame(frame);
+    initial_reset();
+    first = queue_frame(frame);
+    link_cut(frame, first, fresh);
+    finish_run();
+  endtask
+
+  // Test: both resets from a random start, with random link words before and during them
+  task automatic test_both_reset();
+    int frame;
+    int tag;
+    find_frame(frame);
+    random_start(frame, tag);
+    finish_run();
+  endtask
+
+  // Test: each reset at its minimum length, with a word offered in the first cycle after it
+  task automatic test_min_reset();
+    int frame;
+    find_frame(frame);
+    initial_reset();
+    wait_clk(40 + seq_rand(40));
+    min_resets(frame);
+    finish_run();
+  endtask
+
+  // Test: resets swept across the phases of a transfer between the clocks
+  task automatic test_sweep();
+    int frame;
+    find_frame(frame);
+    initial_reset();
+    sweep_resets(frame, 1'b1);
+    finish_run();
+  endtask
+
+  // Test: every reset case in one run, ordered so that a frame which runs to the end serves several
+  // cases. The link reset's fresh frame is the one cut in its output.
+  task automatic test_resets();
+    int frame;
+    int first;
+    int fresh;
+    find_frame(frame);
+    random_start(frame, first);
+    link_cut(frame, first, fresh);
+    cut_output(frame, fresh);
+    cut_load(frame);
+    cut_processing(frame);
+    sweep_resets(frame, 1'b0);
+    wait_clk(40 + seq_rand(40));
+    min_resets(frame);
     finish_run();
   endtask
 
@@ -1332,6 +1384,7 @@ module medano_tb;
       "both_reset": test_both_reset();
       "min_reset": test_min_reset();
       "sweep": test_sweep();
+      "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
