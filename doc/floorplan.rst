@@ -6,16 +6,18 @@ Outline
 
 The outline is a 4:1 rectangle whose core holds the macros and the
 synthesized cells at 52% utilization. ``flow/size_die.tcl`` derives it from
-the first full synthesis:
+the synthesized netlist, and it is derived again while the RTL still grows
+and until the RTL is frozen. The figures below are from the synthesis of
+commit c9567f9:
 
 ============================== =====================================
 Quantity                       Value
 ============================== =====================================
 Macro area, 16 banks           4,224,904 um2 (8 x 263,946 + 8 x 264,167)
-Synthesized cell area          1,747,356 um2 at ``LANES = 3``
-Core area needed at 52%        11.485 mm2
-Die                            6,834.24 x 1,708.56 um
-Core                           11.52 11.34 to 6,822.72 1,697.22 um
+Synthesized cell area          1,895,856 um2 at ``LANES = 3``
+Core area needed at 52%        11.771 mm2
+Die                            6,924.96 x 1,731.24 um
+Core                           11.52 11.34 to 6,913.44 1,719.90 um
 ============================== =====================================
 
 The die has three rows and 24 sites of margin around the core. The height is

@@ -57,9 +57,9 @@ export REMOVE_ABC_BUFFERS = 1
 #-----------------------------------------------------------------------------
 
 # Outline of 4:1 at 52% utilization of macros and synthesized cells, written
-# by flow/size_die.tcl from the first full synthesis
-export DIE_AREA = 0 0 6834.24 1708.56
-export CORE_AREA = 11.52 11.34 6822.72 1697.22
+# by flow/size_die.tcl from the synthesis of commit c9567f9
+export DIE_AREA = 0 0 6924.96 1731.24
+export CORE_AREA = 11.52 11.34 6913.44 1719.90
 
 export MAKE_TRACKS = $(FDE_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(FDE_FLOW)/fastroute.tcl
