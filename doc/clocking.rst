@@ -52,7 +52,9 @@ The tree is built by the flow with leaves of at most six sinks, so every leaf
 keeps two of the kit's eight fanout slots for registers that a later revision
 adds. The banks' clock pins are taken off the tree while it is built and then
 joined to an inner net of their own branch, which clocks each bank ahead of
-its wrapper registers. The project holds the tree to these targets, measured
+its wrapper registers. The clock nets are routed on Metal4 and Metal5, whose
+resistance is a quarter of the lower layers', and the tree is built with its
+wires estimated on those layers. The project holds the tree to these targets, measured
 at the slow corner with propagated clocks from the late arrival at every
 register's clock pin:
 

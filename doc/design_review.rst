@@ -92,16 +92,18 @@ rows C1 to C6 from a second one.
      - Link clock hold needed about 1,800 unbudgeted delay cells.
      - Moderate
      - Budgeted in the link receivers and stated for chain 7.
-     - Hold slack in both modes at the fast corner. Run 04 repaired hold at
-       both corners after the tree (+0.03 ns in the flow's mode). The
-       sign-off run in each mode has not been made.
+     - Hold slack in both modes at the fast corner. Runs 04 and 05
+       repaired hold at both corners after the tree (+0.03 ns in the flow's
+       mode). The sign-off run in each mode has not been made, since no
+       design has been routed.
    * - R12
      - Revision B's new flops could find no free clock leaf.
      - Moderate
      - The leaves that serve the sequencer keep two free fanout slots each.
      - ``make check-leaves`` on the clock-tree database, then the revision B
-       ECO run and its frozen clock-tree check. Run 04 left 2 of the 48
-       sequencer leaves with 7 sinks, so the check fails there.
+       ECO run and its frozen clock-tree check. Run 05 passes it (161
+       sequencer registers on 51 leaves of at most 6 sinks), where run 04
+       left 2 leaves with 7. The revision B run has not been made.
    * - C1
      - With early exit, a pass that ends the frame comes after the release
        points of the last pass, so the stores were never freed.

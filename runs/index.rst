@@ -13,4 +13,12 @@ r02_placement               placement  -6.67     -6,040    not run  not run    n
 r02_placement, repair trial placement  -1.52     -1,400    not run  not run    not run  not read
 r03_placement               placement  -2.75     -662      not run  not run    not run  6,428,250 um2
 r04_clock_tree (RTL of r02) clock tree -5.50     -31,538   +0.03    not ended  not run  6,596,365 um2
+r05_placement               placement  -3.58     -997      not run  not run    not run  6,663,127 um2
+r05b, no repair margins     placement  -2.81     -1,402    not run  not run    not run  6,554,764 um2
+r05 tree                    clock tree -2.45     -6,115    +0.028   479,299    not run  6,854,352 um2
+r05c, clock on Metal4-5     clock tree -2.36     -1,072    +0.030   478,516    not run  6,839,866 um2
 =========================== ========== ========= ========= ======== ========== ======== ===============
+
+Runs 05 and 05c went on into global routing, which ended with the overflow
+shown and was stopped during antenna repair. Their timing figures are from
+the tree's own repair, with placement parasitics.
