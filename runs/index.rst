@@ -17,8 +17,11 @@ r05_placement               placement  -3.58     -997      not run  not run    n
 r05b, no repair margins     placement  -2.81     -1,402    not run  not run    not run  6,554,764 um2
 r05 tree                    clock tree -2.45     -6,115    +0.028   479,299    not run  6,854,352 um2
 r05c, clock on Metal4-5     clock tree -2.36     -1,072    +0.030   478,516    not run  6,839,866 um2
+r06_placement               placement  -1.41     -106      not run  418,765    not run  6,756,451 um2
+r06 tree                    clock tree -1.71     -190      +0.029   not run    not run  6,940,231 um2
 =========================== ========== ========= ========= ======== ========== ======== ===============
 
-Runs 05 and 05c went on into global routing, which ended with the overflow
+Run 06's overflow is from a global route of its placement without the
+tree. Runs 05 and 05c went on into global routing, which ended with the overflow
 shown and was stopped during antenna repair. Their timing figures are from
 the tree's own repair, with placement parasitics.
