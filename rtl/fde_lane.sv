@@ -106,19 +106,67 @@ module fde_lane (
   logic        [1:0][18:0] step_diff3;
   logic        [1:0][21:0] step_diff25;
 
+  // Reduce three rows to a sum row and a carry row
+  function automatic logic [21:0] row_sum(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [21:0] row_carry(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic [1:0][21:0] sum3_bits;
+  logic [1:0][21:0] sum3_carry;
+  logic [1:0][21:0] sum9_bits;
+  logic [1:0][21:0] sum9_carry;
+  logic [1:0][21:0] diff3_bits;
+  logic [1:0][21:0] diff3_carry;
+  logic [1:0][21:0] diff25_bits;
+  logic [1:0][21:0] diff25_carry;
+
+  // Form the multiples from both points in carry-save form, so that the
+  // partner select meets one carry chain only. A difference adds the
+  // inverted point and the constant that completes its negation.
   for (genvar c = 0; c < 2; c++) begin : g_pair
-    assign pair_sum[c] = 17'(signed'(partner_point[c])) + 17'(signed'(x_point[c]));
-    assign pair_diff[c] = 17'(signed'(partner_point[c])) - 17'(signed'(x_point[c]));
+    wire [21:0] p = 22'(signed'(partner_point[c]));
+    wire [21:0] x = 22'(signed'(x_point[c]));
+    wire [21:0] sum3_s = row_sum(p, p << 1, x);
+    wire [21:0] sum3_c = row_carry(p, p << 1, x);
+    wire [21:0] sum9_s = row_sum(p, p << 3, x);
+    wire [21:0] sum9_c = row_carry(p, p << 3, x);
+    wire [21:0] diff3_s1 = row_sum(p, p << 1, ~x);
+    wire [21:0] diff3_c1 = row_carry(p, p << 1, ~x);
+    wire [21:0] diff3_s2 = row_sum(diff3_s1, diff3_c1, ~(x << 1));
+    wire [21:0] diff3_c2 = row_carry(diff3_s1, diff3_c1, ~(x << 1));
+    wire [21:0] diff25_ps = row_sum(p, p << 3, p << 4);
+    wire [21:0] diff25_pc = row_carry(p, p << 3, p << 4);
+    wire [21:0] diff25_xs = row_sum(~x, ~(x << 3), ~(x << 4));
+    wire [21:0] diff25_xc = row_carry(~x, ~(x << 3), ~(x << 4));
+    wire [21:0] diff25_s1 = row_sum(diff25_ps, diff25_pc, diff25_xs);
+    wire [21:0] diff25_c1 = row_carry(diff25_ps, diff25_pc, diff25_xs);
+    wire [21:0] diff25_s2 = row_sum(diff25_s1, diff25_c1, diff25_xc);
+    wire [21:0] diff25_c2 = row_carry(diff25_s1, diff25_c1, diff25_xc);
+
+    assign pair_sum[c] = 17'(p) + 17'(x);
+    assign pair_diff[c] = 17'(p) - 17'(x);
+    assign sum3_bits[c] = row_sum(sum3_s, sum3_c, x << 1);
+    assign sum3_carry[c] = row_carry(sum3_s, sum3_c, x << 1);
+    assign sum9_bits[c] = row_sum(sum9_s, sum9_c, x << 3);
+    assign sum9_carry[c] = row_carry(sum9_s, sum9_c, x << 3);
+    assign diff3_bits[c] = row_sum(diff3_s2, diff3_c2, 22'd2);
+    assign diff3_carry[c] = row_carry(diff3_s2, diff3_c2, 22'd2);
+    assign diff25_bits[c] = row_sum(diff25_s2, diff25_c2, 22'd3);
+    assign diff25_carry[c] = row_carry(diff25_s2, diff25_c2, 22'd3);
   end
 
   always_ff @(posedge gclk) begin
     for (int c = 0; c < 2; c++) begin
       step_sum[c] <= pair_sum[c];
       step_diff[c] <= pair_diff[c];
-      step_sum3[c] <= 19'(signed'(pair_sum[c])) + (19'(signed'(pair_sum[c])) <<< 1);
-      step_sum9[c] <= 21'(signed'(pair_sum[c])) + (21'(signed'(pair_sum[c])) <<< 3);
-      step_diff3[c] <= 19'(signed'(pair_diff[c])) + (19'(signed'(pair_diff[c])) <<< 1);
-      step_diff25[c] <= 22'(signed'(pair_diff[c])) + (22'(signed'(pair_diff[c])) <<< 3) + (22'(signed'(pair_diff[c])) <<< 4);
+      step_sum3[c] <= 19'(sum3_bits[c] + sum3_carry[c]);
+      step_sum9[c] <= 21'(sum9_bits[c] + sum9_carry[c]);
+      step_diff3[c] <= 19'(diff3_bits[c] + diff3_carry[c]);
+      step_diff25[c] <= diff25_bits[c] + diff25_carry[c];
     end
   end
 
