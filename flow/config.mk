@@ -83,14 +83,14 @@ export PDN_TCL = $(FDE_FLOW)/pdn.tcl
 # Placement
 #-----------------------------------------------------------------------------
 
-# Place at 0.60 first, which keeps each unit together, then spread the
-# result to 0.40 from where it stands. Left at 0.60, the logic packed into the
-# middle 2.5 mm of the band and global routing overflowed there by 113,000
-# tracks. Placed at 0.40 directly, the units stretched toward their banks,
-# detailed placement ended at 29.7 m of wire against 19.9 m, and global
-# routing overflowed by 479,000 on the horizontal layers.
-export PLACE_DENSITY = 0.60
-export FDE_SPREAD_DENSITY = 0.40
+# Fence the lanes, the tail removers, the weight unit, the link and the
+# output units apart along the band, each in a share of its zone by cell
+# area, then drop the fences for repair. Unfenced, the placer stretched
+# each unit along the band or split it in two, up to 7,200 nets crossed
+# the band's centre, and global routing overflowed by 419,000 tracks. With
+# the fences at most 2,300 nets cross anywhere.
+export PLACE_DENSITY = 0.45
+export FDE_FENCE_MARGIN = 30
 
 # Routability mode reads the store buses that cross the banks as overflow it
 # cannot remove, and spends a thousand iterations on it. The logic band is

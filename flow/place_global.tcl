@@ -1,10 +1,14 @@
 # After global placement
 
-# Spread the placement to the lower density from where it stands, with the
-# read registers still held at their banks
-global_placement -skip_initial_place -density $::env(FDE_SPREAD_DENSITY) \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+# Drop the fences once the units are placed. Repair and clock buffers join
+# no group, and legalization would push them out of a fenced unit.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Release the read registers, so that legalization can space them out
 set released 0

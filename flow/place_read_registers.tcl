@@ -70,3 +70,6 @@ foreach bank [$block getInsts] {
   }
 }
 puts "place: $moved read registers put against their banks' pin edges"
+
+# Fence the large units apart along the band
+source [file join [file dirname [info script]] place_fences.tcl]
