@@ -26,7 +26,8 @@ if {$scan_flops != [llength $flops(clk)] + [llength $flops(link_clk)]} {
   utl::error FLW 30 "$scan_flops scan flops, but [llength $flops(clk)] on clk and [llength $flops(link_clk)] on link_clk"
 }
 
-# Order flops in columns 50 um wide, up one column and down the next
+# Order flops in columns 50 um wide, up one column and down the next. The
+# last sort gives the primary key, so the column is sorted last.
 proc snake_order {insts} {
   set keyed {}
   foreach inst $insts {
@@ -35,7 +36,7 @@ proc snake_order {insts} {
     set along [expr {$column % 2 ? -$y : $y}]
     lappend keyed [list $column $along $inst]
   }
-  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
 # Keep the first stage of a synchronizer (meta in fde_sync, stage1 in
