@@ -59,7 +59,11 @@ if {$mode eq "func"} {
 # Port drive and load
 #-----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Leave the inputs undriven for the hand-off timing views, since a timing
+# model counts the driving cell into every arc and the top adds its own
+if {![info exists ::env(FDE_VIEW_CORNER)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 

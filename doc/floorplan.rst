@@ -44,6 +44,43 @@ Banks in a row touch only with their pinless sides and share one 20 um
 keep-out. A pin edge gets two keep-outs, 40 um, as a channel for its wires.
 The central band between the rows is about 900 um tall.
 
+Unit placement
+--------------
+
+The plan put the link units, loader and tail removers north of the centre,
+the transform engine south of it and the weight unit in the middle. Placed
+that way at 0.60, the logic packed into the middle 2.5 mm of the band and
+global routing overflowed there by 113,000 tracks. Unguided at 0.40, the
+placer stretched each unit along the band or split it in two, so that up to
+7,200 nets crossed the band's centre and global routing overflowed by
+419,000 tracks (run 06).
+
+Global placement now keeps the large units in fences, which
+``flow/place_fences.tcl`` derives from the banks' positions. The zones are
+the band west of the centre column, the centre column itself, and the band
+east of it. Each zone is shared out west to east among its units in
+proportion to their cell area, with 30 um between fences and along the
+banks' keep-outs for the wrappers, the steering and the small units, which
+are not fenced.
+
+=================== ==================================== ==========================
+Zone                Units, west to east                  Reason
+=================== ==================================== ==========================
+West band           lane 1, tail removers                tail removers under IS0
+                                                         and IS1
+Centre, north       link receivers, loader               input pins
+Centre, band        issue loop, lane 2                   shortest reach to all
+                                                         eight work banks
+Centre, south       output formatter                     output pins
+East band           weight unit, lane 0                  weight unit under IS2,
+                                                         IS3 and by CS2
+=================== ==================================== ==========================
+
+The fences are dropped once global placement ends, because repair and clock
+buffers belong to no fence and legalization would push them out. On run 06's
+netlist before repair, at most 2,279 nets cross any vertical line through
+the band with the fences, against 7,165 without them.
+
 Pins
 ----
 

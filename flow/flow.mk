@@ -76,7 +76,7 @@ flow-times:
 # Clock tree, routing, finish and sign-off
 #-----------------------------------------------------------------------------
 
-.PHONY: cts route final gds signoff-run
+.PHONY: cts route final gds views signoff-run
 
 # Run each stage on the stored result of the one before. The do- steps skip
 # make's dependencies, which would otherwise start synthesis again on any
@@ -93,6 +93,21 @@ final:
 
 gds:
 	$(ORFS) do-gds
+
+# Hand-off views of the final layout. Each corner's timing model is written
+# in a session of its own, since with several corners loaded a model takes
+# another corner's delays.
+VIEWS = $(MEDANO_BUILD)/views
+views:
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/medano.gds
+	for corner in slow typ fast; do \
+	  FDE_VIEW_CORNER=$$corner FDE_VIEW_FINAL=$(FLOW_RESULTS)/6_final FDE_VIEW_DIR=$(VIEWS) \
+	    FDE_SDC=$(abspath constraints/medano.sdc) \
+	    openroad -no_init -exit -threads 4 flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
+	  grep '^views:' $(VIEWS)/$$corner.log; \
+	done
 
 # Judge the final layout, in every mode of the configuration
 SIGNOFF_OUT ?=

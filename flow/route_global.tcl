@@ -1,12 +1,12 @@
 # Before global routing
 
-# Hold back less on the horizontal layers. East-west wiring is twice the
-# north-south one on this die, and with 0.3 on Metal3 and 0.15 on Metal5
-# they held 84% of the overflow while Metal2 and Metal4 stayed near 40%.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.15
+# Hold back most of Metal2 and half of Metal3 for the detailed router's pin
+# access, which crowding there slows most. The fenced placement leaves the
+# upper layers with room for the rest.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock Metal4-Metal5
 

@@ -1,0 +1,37 @@
+# Hand-off views
+
+set corner $::env(FDE_VIEW_CORNER)
+set final $::env(FDE_VIEW_FINAL)
+set out $::env(FDE_VIEW_DIR)
+set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set banks $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set bank_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+# Load one corner only, so that the model holds that corner's delays alone
+read_liberty $cells/sg13g2_stdcell_$cell_corner.lib
+foreach bank {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist} {
+  read_liberty $banks/${bank}_$bank_corner.lib
+}
+read_db $final.odb
+set ::env(MODE) func
+read_sdc $::env(FDE_SDC)
+if {![file exists $final.spef]} {
+  utl::error FLW 30 "No parasitics $final.spef to write the views from"
+}
+read_spef $final.spef
+set_propagated_clock [all_clocks]
+
+# Leave the source latency to the top, which balances its own tree
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name medano_$corner $out/medano_$corner.lib
+puts "views: wrote $out/medano_$corner.lib"
+
+# Write the corner-free views once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/medano.lef
+  write_verilog $out/medano.v
+  write_sdc -no_timestamp $out/medano.sdc
+  file copy -force $final.spef $out/medano.spef
+  puts "views: wrote medano.lef, medano.v, medano.sdc and medano.spef"
+}
