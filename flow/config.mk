@@ -181,7 +181,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # the RTL's misses, so the tree's repair stands
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Bound the search for overflow, and let detailed routing take what is left
+# Bound the search for overflow and let the step end with its report, which
+# make grt then reads. It stops there if any overflow is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 
@@ -189,8 +190,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 # routing routes again
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Bound the router's search and repair
-export DETAILED_ROUTE_END_ITERATION = 2
+# Bound the router's search and repair. The later iterations see only the
+# few violations left, so twelve cost little more than the first few.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 #-----------------------------------------------------------------------------
 # Finishing

@@ -76,7 +76,7 @@ flow-times:
 # Clock tree, routing, finish and sign-off
 #-----------------------------------------------------------------------------
 
-.PHONY: cts route final gds views signoff-run
+.PHONY: cts route grt grt-test droute final gds views signoff-run
 
 # Run each stage on the stored result of the one before. The do- steps skip
 # make's dependencies, which would otherwise start synthesis again on any
@@ -85,8 +85,24 @@ flow-times:
 cts:
 	$(ORFS) SKIP_REPORT_METRICS=1 do-cts
 
-route:
-	$(ORFS) SKIP_REPORT_METRICS=1 do-route
+route: grt droute
+
+# Global routing, stopping where it leaves overflow, since detailed routing
+# of an overflowed route runs for hours and ends with shorts
+FLOW_LOGS = $(MEDANO_BUILD)/logs/ihp-sg13g2/medano/base
+grt:
+	$(ORFS) SKIP_REPORT_METRICS=1 do-5_1_grt
+	scripts/route_overflow.sh $(FLOW_LOGS)/5_1_grt.log
+
+# Show that the overflow check fails on a report with overflow and on none
+grt-test:
+	scripts/route_overflow.sh tests/cases/route/clean.log
+	if scripts/route_overflow.sh tests/cases/route/overflow.log; then exit 1; fi
+	if scripts/route_overflow.sh flow/config.mk; then exit 1; fi
+	@echo "grt-test: the check failed on both bad inputs"
+
+droute:
+	$(ORFS) SKIP_REPORT_METRICS=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish

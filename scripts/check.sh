@@ -62,6 +62,12 @@ status=$?
 grep -E 'FAIL|passed|failed' build/check-floorplan.log
 record "floorplan rules" "$status"
 
+echo "check: global-route overflow check against bad reports"
+make -s grt-test > build/check-grt.log 2>&1
+status=$?
+tail -n 1 build/check-grt.log
+record "overflow check" "$status"
+
 echo "check: waiting for the function groups"
 wait "$function_pid"
 grep -E '^(PASS|FAIL|OPEN|SIGNOFF)|fail |note: survivor' build/check-function.log
