@@ -46,12 +46,24 @@ module fde_lane (
   logic              x_inverse;
   logic        [2:0] x_index;
   logic        [1:0][15:0] x_point;
+  logic        [2:0] next_index;
+
+  // Decode each point's pairing as it enters, so that the partner select
+  // starts the next cycle from registers. Point j pairs with point R - j,
+  // which shares its constants, and the middle point of radix 4 with zero.
+  logic        [1:0] partner;
+  logic              pair_valid;
+  logic              pair_alone;
+
+  assign next_index = in_first ? 3'd0 : x_index + 3'd1;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
       x_valid <= in_valid;
+      pair_valid <= in_valid && {next_index, 1'b0} >= {1'b0, in_radix};
     end
   end
 
@@ -59,8 +71,10 @@ module fde_lane (
     x_first <= in_first;
     x_radix <= in_radix;
     x_inverse <= in_inverse;
-    x_index <= in_first ? 3'd0 : x_index + 3'd1;
+    x_index <= next_index;
     x_point <= in_data;
+    partner <= 2'(in_radix - next_index);
+    pair_alone <= in_radix == 3'd4 && next_index == 3'd2;
   end
 
   // Keep the first half of the points until their partners arrive
@@ -83,16 +97,9 @@ module fde_lane (
     end
   end
 
-  // Pair point j with point R - j, which shares its constants. The middle
-  // point of radix 4 pairs with zero.
-  logic        [1:0] partner;
-  logic              pair_valid;
-  logic              pair_alone;
+  // Select the partner point
   logic        [1:0][15:0] partner_point;
 
-  assign partner = 2'(x_radix - x_index);
-  assign pair_valid = x_valid && {x_index, 1'b0} >= {1'b0, x_radix};
-  assign pair_alone = x_radix == 3'd4 && x_index == 3'd2;
   assign partner_point = pair_alone ? '0 : held[partner];
 
   // Step register, with the first multiples of the pair sum and difference
