@@ -66,15 +66,23 @@ are not fenced.
 =================== ==================================== ==========================
 Zone                Units, west to east                  Reason
 =================== ==================================== ==========================
-West band           lane 1, tail removers                tail removers under IS0
-                                                         and IS1
+West band           tail removers, lane 1                tail removers under CS1
+                                                         and IS0, lane 1 near the
+                                                         centre
 Centre, north       link receivers, loader               input pins
-Centre, band        issue loop, lane 2                   shortest reach to all
-                                                         eight work banks
+Centre, band        transform engine's own logic, with   shortest reach to all
+                    the issue loop and lane 2            eight work banks and to
+                                                         the other two lanes
 Centre, south       output formatter                     output pins
-East band           weight unit, lane 0                  weight unit under IS2,
-                                                         IS3 and by CS2
+East band           lane 0, weight unit                  lane 0 near the centre,
+                                                         weight unit by CS2 and
+                                                         CS3
 =================== ==================================== ==========================
+
+The lanes flank the centre because the transform engine's read-data select,
+coefficients and controls reach all three every cycle. With lanes 0 and 1 at
+the band's ends (run 07), those wires missed the 10 ns period by up to
+0.76 ns.
 
 The fences are dropped once global placement ends, because repair and clock
 buffers belong to no fence and legalization would push them out. On run 06's

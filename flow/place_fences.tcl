@@ -39,26 +39,29 @@ set core_y1 [expr {[$core yMax] / double($dbu) - $margin}]
 
 # Zones, each shared out west to east among its units by cell area. The
 # link receivers and loader sit by the input pins, the output formatter by
-# the output pins, the issue loop and one lane between them. The other
-# lanes, the tail removers and the weight unit take the band on either
-# side, so that no unit spans the centre.
+# the output pins, and the transform engine's own logic with one lane
+# between them. The other two lanes flank the centre, so that the read data
+# and coefficients reach every lane within about 2 mm, and the tail
+# removers and the weight unit take the band's ends. No unit spans the
+# centre. The centre zone comes last, since it takes whatever the transform
+# engine holds beside the two outer lanes.
 set zones [list \
   [list $west_x0 $band_y0 [expr {$centre_x0 - $gap}] $band_y1 \
-    {lane1 {u_xform/lane[1].}} {tail {u_tail/}}] \
+    {tail {u_tail/}} {lane1 {u_xform/lane[1].}}] \
   [list $centre_x0 [expr {$north_bottom + $margin}] $centre_x1 $core_y1 \
     {link {u_smp_rx/ u_chn_rx/ u_loader/}}] \
-  [list $centre_x0 $band_y0 $centre_x1 $band_y1 \
-    {transform {u_xform/u_issue/ u_xform/lane[2].}}] \
   [list $centre_x0 $core_y0 $centre_x1 [expr {$south_top - $margin}] \
     {output {u_output/}}] \
   [list [expr {$centre_x1 + $gap}] $band_y0 $east_x1 $band_y1 \
-    {weight {u_weight/}} {lane0 {u_xform/lane[0].}}]]
+    {lane0 {u_xform/lane[0].}} {weight {u_weight/}}] \
+  [list $centre_x0 $band_y0 $centre_x1 $band_y1 \
+    {transform {u_xform/}}]]
 
 # Gather each unit's movable cells by the prefix of their names
 proc unit_cells {prefixes} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] in {LOCKED FIRM}} {
+    if {[$inst getPlacementStatus] in {LOCKED FIRM} || [$inst getGroup] ne "NULL"} {
       continue
     }
     set name [string map {\\ {}} [$inst getName]]
