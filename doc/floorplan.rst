@@ -59,9 +59,10 @@ Global placement now keeps the large units in fences, which
 ``flow/place_fences.tcl`` derives from the banks' positions. The zones are
 the band west of the centre column, the centre column itself, and the band
 east of it. Each zone is shared out west to east among its units in
-proportion to their cell area, with 30 um between fences and along the
-banks' keep-outs for the wrappers, the steering and the small units, which
-are not fenced.
+proportion to their cell area, with 30 um between fences and 80 um along
+the banks' pin edges for the wrappers, the steering and the small units,
+which are not fenced. With 30 um along the pin edges too, global routing of
+run 07 overflowed at the inner corners of IS1, CS0 and CS3.
 
 =================== ==================================== ==========================
 Zone                Units, west to east                  Reason
@@ -70,8 +71,8 @@ West band           tail removers, lane 1                tail removers under CS1
                                                          and IS0, lane 1 near the
                                                          centre
 Centre, north       link receivers, loader               input pins
-Centre, band        transform engine's own logic, with   shortest reach to all
-                    the issue loop and lane 2            eight work banks and to
+Centre, band        issue loop, lane 2                   shortest reach to all
+                                                         eight work banks and to
                                                          the other two lanes
 Centre, south       output formatter                     output pins
 East band           lane 0, weight unit                  lane 0 near the centre,

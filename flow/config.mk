@@ -91,6 +91,7 @@ export PDN_TCL = $(FDE_FLOW)/pdn.tcl
 # the fences at most 2,300 nets cross anywhere.
 export PLACE_DENSITY = 0.45
 export FDE_FENCE_MARGIN = 30
+export FDE_FENCE_CHANNEL = 80
 
 # Routability mode reads the store buses that cross the banks as overflow it
 # cannot remove, and spends a thousand iterations on it. The logic band is

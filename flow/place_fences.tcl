@@ -28,10 +28,15 @@ foreach name {cs1 is0 is1 is2 is3 cs2} {
   set north_bottom [expr {min($north_bottom, [lindex [bank_box $name] 1])}]
 }
 set gap [expr {$keepout + $margin}]
-set band_y0 [expr {$south_top + $gap}]
-set band_y1 [expr {$north_bottom - $gap}]
-set west_x0 [expr {[lindex [bank_box cs0] 2] + $gap}]
-set east_x1 [expr {[lindex [bank_box cs3] 0] - $gap}]
+
+# Leave a wider channel along the banks' pin edges, where the steering and
+# the store buses run. With 30 um there, global routing overflowed at the
+# inner corners of IS1, CS0 and CS3 (run 07).
+set channel [expr {$keepout + $::env(FDE_FENCE_CHANNEL)}]
+set band_y0 [expr {$south_top + $channel}]
+set band_y1 [expr {$north_bottom - $channel}]
+set west_x0 [expr {[lindex [bank_box cs0] 2] + $channel}]
+set east_x1 [expr {[lindex [bank_box cs3] 0] - $channel}]
 set centre_x0 [expr {max([lindex [bank_box is1] 2], [lindex [bank_box wa3] 2]) + $gap}]
 set centre_x1 [expr {min([lindex [bank_box is2] 0], [lindex [bank_box wb0] 0]) - $gap}]
 set core_y0 [expr {[$core yMin] / double($dbu) + $margin}]
@@ -39,12 +44,10 @@ set core_y1 [expr {[$core yMax] / double($dbu) - $margin}]
 
 # Zones, each shared out west to east among its units by cell area. The
 # link receivers and loader sit by the input pins, the output formatter by
-# the output pins, and the transform engine's own logic with one lane
-# between them. The other two lanes flank the centre, so that the read data
-# and coefficients reach every lane within about 2 mm, and the tail
-# removers and the weight unit take the band's ends. No unit spans the
-# centre. The centre zone comes last, since it takes whatever the transform
-# engine holds beside the two outer lanes.
+# the output pins, and the issue loop with one lane between them. The other
+# two lanes flank the centre, so that the read data and coefficients reach
+# every lane within about 2 mm, and the tail removers and the weight unit
+# take the band's ends. No unit spans the centre.
 set zones [list \
   [list $west_x0 $band_y0 [expr {$centre_x0 - $gap}] $band_y1 \
     {tail {u_tail/}} {lane1 {u_xform/lane[1].}}] \
@@ -55,7 +58,7 @@ set zones [list \
   [list [expr {$centre_x1 + $gap}] $band_y0 $east_x1 $band_y1 \
     {lane0 {u_xform/lane[0].}} {weight {u_weight/}}] \
   [list $centre_x0 $band_y0 $centre_x1 $band_y1 \
-    {transform {u_xform/}}]]
+    {transform {u_xform/u_issue/ u_xform/lane[2].}}]]
 
 # Gather each unit's movable cells by the prefix of their names
 proc unit_cells {prefixes} {
