@@ -42,6 +42,9 @@ North           CS1 IS0 IS1, input pin gap, IS2 IS3 CS2    R0            south
 
 Banks in a row touch only with their pinless sides and share one 20 um
 keep-out. A pin edge gets two keep-outs, 40 um, as a channel for its wires.
+CS0 and CS3 stand a further 80 um higher, so that the pins of WA0 and WB3
+beneath them have a 120 um channel out to the band. With 40 um there,
+global routing of run 07 overflowed in those two corners.
 The central band between the rows is about 900 um tall.
 
 Unit placement

@@ -75,6 +75,7 @@ export MACRO_PLACEMENT_TCL = $(FDE_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FDE_FLOW)/pin_place.tcl
 export FDE_PIN_ORDER = $(FDE_FLOW)/pin_order.tcl
 export FDE_MACRO_KEEPOUT = 20
+export FDE_CORNER_CHANNEL = 80
 
 export TAPCELL_TCL = $(FDE_FLOW)/tapcell.tcl
 export PDN_TCL = $(FDE_FLOW)/pdn.tcl

@@ -130,8 +130,11 @@ foreach name {WB3 WB2 WB1 WB0} {
   set x [expr {$x - $keepout - $sram_2p_width}]
 }
 
-# Channel store ends, turned, above the south row, pins facing the core
-set y [snap [expr {$core_y0 + $sram_2p_height + 2 * $keepout}] $core_y0 $row up]
+# Channel store ends, turned, above the south row, pins facing the core.
+# The pins of WA0 and WB3 under them need a channel out to the band, so
+# the turned banks stand higher than two keep-outs. With 40 um, global
+# routing overflowed in those corners (run 07).
+set y [snap [expr {$core_y0 + $sram_2p_height + 2 * $keepout + $::env(FDE_CORNER_CHANNEL)}] $core_y0 $row up]
 place_bank CS0 $bank(CS0) $core_x0 $y E
 place_bank CS3 $bank(CS3) [snap [expr {$core_x1 - $sram_1p_height}] $core_x0 $site down] $y W
 
