@@ -19,9 +19,11 @@ r05 tree                    clock tree -2.45     -6,115    +0.028   479,299    n
 r05c, clock on Metal4-5     clock tree -2.36     -1,072    +0.030   478,516    not run  6,839,866 um2
 r06_placement               placement  -1.41     -106      not run  418,765    not run  6,756,451 um2
 r06 tree                    clock tree -1.71     -190      +0.029   not run    not run  6,940,231 um2
+r07_placement               placement  -1.23     -93       not run  1,195      not run  6,593,218 um2
+r07 tree                    clock tree -1.25     -170      +0.030   147        not run  6,792,076 um2
 =========================== ========== ========= ========= ======== ========== ======== ===============
 
-Run 06's overflow is from a global route of its placement without the
-tree. Runs 05 and 05c went on into global routing, which ended with the overflow
+The placed rows of runs 06 and 07 give the overflow of a global route of
+the placement without the tree, and run 07's tree row that of ``make grt``. Runs 05 and 05c went on into global routing, which ended with the overflow
 shown and was stopped during antenna repair. Their timing figures are from
 the tree's own repair, with placement parasitics.
