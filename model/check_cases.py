@@ -165,9 +165,11 @@ def main():
     parser.add_argument("--cases", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                         "..", "tests", "cases"))
     args = parser.parse_args()
-    names = sorted(os.listdir(args.cases)) if os.path.isdir(args.cases) else []
-    if not names:
-        print(f"CASE CHECK FAIL: no cases in {args.cases}")
+    # Check every case that the generator writes, and no other folder
+    names = sorted(gen_cases.CASES)
+    missing = [name for name in names if not os.path.isdir(os.path.join(args.cases, name))]
+    if missing:
+        print(f"CASE CHECK FAIL: no case {', '.join(missing)} in {args.cases}")
         sys.exit(1)
     results = [check_case(os.path.join(args.cases, name)) for name in names]
     if not all(results):
