@@ -184,8 +184,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Bound the search for overflow and let the step end with its report, which
-# make grt then reads. It stops there if any overflow is left.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# make grt then reads. It stops there if any overflow is left. Five extra
+# iterations left 3 tracks in run 09.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 
 # Antenna repair runs at global route only, since each round after detailed
