@@ -21,9 +21,14 @@ r06_placement               placement  -1.41     -106      not run  418,765    n
 r06 tree                    clock tree -1.71     -190      +0.029   not run    not run  6,940,231 um2
 r07_placement               placement  -1.23     -93       not run  1,195      not run  6,593,218 um2
 r07 tree                    clock tree -1.25     -170      +0.030   147        not run  6,792,076 um2
+r08, lanes beside centre    placement  -0.96     -65       not run  not run    not run  6,596,410 um2
+r08 tree                    clock tree -1.09     -117      +0.028   not run    not run  6,787,208 um2
+r09_placement               placement  -0.76     -51       not run  50         not run  6,597,215 um2
+r09 tree                    clock tree -1.42     -127      +0.028   3          not run  6,791,594 um2
 =========================== ========== ========= ========= ======== ========== ======== ===============
 
-The placed rows of runs 06 and 07 give the overflow of a global route of
-the placement without the tree, and run 07's tree row that of ``make grt``. Runs 05 and 05c went on into global routing, which ended with the overflow
+The placed rows of runs 06, 07 and 09 give the overflow of a global route
+of the placement without the tree, and the tree rows of runs 07 and 09
+that of ``make grt``. Runs 05 and 05c went on into global routing, which ended with the overflow
 shown and was stopped during antenna repair. Their timing figures are from
 the tree's own repair, with placement parasitics.
