@@ -24,7 +24,7 @@ r07 tree                    clock tree -1.25     -170      +0.030   147        n
 r08, lanes beside centre    placement  -0.96     -65       not run  not run    not run  6,596,410 um2
 r08 tree                    clock tree -1.09     -117      +0.028   not run    not run  6,787,208 um2
 r09_placement               placement  -0.76     -51       not run  50         not run  6,597,215 um2
-r09 tree                    clock tree -1.42     -127      +0.028   3          not run  6,791,594 um2
+r09 tree                    clock tree -1.42     -127      +0.028   0          not run  6,791,594 um2
 =========================== ========== ========= ========= ======== ========== ======== ===============
 
 The placed rows of runs 06, 07 and 09 give the overflow of a global route

@@ -20,7 +20,7 @@ Run 07, placed         -1.23       -93         271         6,593,218    1,195
 Run 08, placed         -0.96       -65         188         6,596,410    not run
 Run 09, placed         -0.76       -51         not read    6,597,215    50
 Run 08, tree repaired  -1.09       -117        not read    6,787,208    not run
-Run 09, tree repaired  -1.42       -127        not read    6,791,594    3
+Run 09, tree repaired  -1.42       -127        not read    6,791,594    3, then 0
 ====================== =========== =========== =========== ============ ==========
 
 Placed figures are at the slow corner with ideal clocks and placement
@@ -77,4 +77,18 @@ The corners of CS0 and CS3 are clear now. The last gcells over capacity lie
 at the inner corner of IS1 (x 2,700 to 2,750 um, y 1,245 to 1,360 um),
 where the loader's writes to IS0, IS1 and CS1 and the store steering turn
 west under the bank. Commit 2c30ba8 gives the router fifteen extra
-iterations. Detailed routing was not started.
+iterations. ``make grt`` from the same tree then ended without overflow in
+20 minutes, with 17.6 m of wire, and the antenna repair placed 165 diodes
+after 345 jumpers:
+
+::
+
+   Metal2          981219        397275           40.49%             0 /  0 /  0
+   Metal3         1654073        830294           50.20%             0 /  0 /  0
+   Metal4         1690987        204119           12.07%             0 /  0 /  0
+   Metal5         2273531        574808           25.28%             0 /  0 /  0
+   Total          6599810       2006496           30.40%             0 /  0 /  0
+   route_overflow: 0 tracks in build/medano/logs/ihp-sg13g2/medano/base/5_1_grt.log
+
+Detailed routing was not started, because setup after the tree misses by
+1.42 ns.

@@ -15,9 +15,9 @@ block holds 16 SRAM macros and, at `LANES = 3`, about 145,000 logic cells.
 Figures come from run 09 (runs/r09_placement.rst), on the RTL of commit
 `8b8072f` and the flow of commit `5df21b3`, from run 07
 (runs/r07_placement.rst), and from the bench's workload run. The design is
-**not signed off**. It places and takes a clock tree at full size, and
-global routing is within 3 tracks of closing, but nothing has been routed
-in detail, streamed or run through the full sign-off yet.
+**not signed off**. It places, takes a clock tree and routes globally
+without overflow at full size, but nothing has been routed in detail,
+streamed or run through the full sign-off yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ in detail, streamed or run through the full sign-off yet.
 | Outline | 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 51.90% | `make check-floorplan`, CI on `e674628` |
 | Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 1.08 and 5.54 ns, link_clk 0.86 and 2.87 ns | run 05, `make check-clock-tree` |
 | Free slots on sequencer clock leaves | 2 on every leaf | met, at most 6 sinks on 44 leaves | run 06, `make check-leaves` |
-| Global routing overflow | 0 | 3 tracks after five extra iterations (run 09 with its tree), 418,765 in run 06 | runs/r09_placement.rst |
+| Global routing overflow | 0 | 0, 17.6 m of wire (run 09 with its tree, `make grt` on commit `2c30ba8`), 418,765 in run 06 | runs/r09_placement.rst |
 | Static IR drop | 2% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -54,7 +54,7 @@ Closed:
 - Unit fences for global placement, scan chains ordered by place, wider
   channels at the banks' pin edges and the turned banks raised, which took
   the global-route overflow from 418,765 tracks (run 06) to 147 (run 07) and
-  3 (run 09).
+  none (run 09, with fifteen extra iterations).
 - Clock tree with the planned bank clock lead (0.83 to 1.47 ns on all 16
   banks in run 09), leaves of at most six sinks, and hold repaired at both
   corners.
@@ -67,12 +67,9 @@ Closed:
 
 Open (size and the clock tree are listed in signoff/pending):
 
-- Routing. Run 09's global route ended with 3 tracks of overflow at the
-  inner corner of IS1, where the loader's and the steering's store buses
-  turn under the bank, and the antenna repair's own incremental route then
-  stopped the step (GRT-0232). A rerun with fifteen extra iterations was not
-  finished at the time of this commit. Detailed routing has not been
-  started, so there is no GDS, no sign-off run in either mode, and no
+- Routing. Run 09's global route ends without overflow, but detailed
+  routing has not been started, because setup after the tree still misses by
+  1.42 ns. So there is no GDS, no sign-off run in either mode, and no
   measure of IR drop, DRC, LVS or antennas. The findings R10 and R11 still
   wait for that run.
 - Timing: WNS -0.76 ns placed and -1.42 ns after the tree on run 09,
@@ -81,6 +78,11 @@ Open (size and the clock tree are listed in signoff/pending):
   adders in series ahead of the accumulator's own), and, after the tree, the
   lane output through the coefficient multiply (-1.60 ns) and the lane input
   point (-0.96 ns), which cross from the transform engine's centre.
+  A trial that kept every constant product of the accumulate cycle in
+  carry-save rows was bit-exact on the lane's unit test but gained only
+  0.43 ns unplaced for 12% more lane area, so it was not taken. The step
+  stage probably needs to register a different set of multiples, so that
+  every constant is a sum of two registered rows.
 - Clock tree: spread 1.08 ns and insertion 5.54 ns on run 05 against 0.5
   and 3.0 ns. Later trees have not been measured by the project's check,
   since it needs the final parasitics to see the upper-metal wires.
