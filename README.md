@@ -103,7 +103,7 @@ Open (size and the clock tree are listed in signoff/pending):
     changed in mid-butterfly, which the issue loop never does;
   - the sequencer's idle test stuck at 1, since both waiting flags can only be
     set in the idle state;
-  - a lane carry-save carry bit dropped (`fde_lane.sv` line 391), which
+  - a lane carry-save carry bit dropped (`fde_lane.sv` line 398), which
     differs only when the radix-5 select of slot 1 and the radix-7 select of
     slot 4 are both set, which the radix decode never does. A proof of that
     was run (SymbiYosys, abc pdr) on a copy of the lane with the property
