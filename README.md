@@ -110,6 +110,8 @@ Open (size and the clock tree are listed in signoff/pending):
     added; it is not in the repository.
 - RTL freeze is not declared, since placed timing and routing still call for
   RTL changes.
+- `make views` has not been run, since there is no final layout to write the
+  views from.
 - Revision B (early exit) is not built.
 
 ## Using the repository
