@@ -180,9 +180,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FDE_FLOW)/route_global.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FDE_FLOW)/route_fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Repair from global-route parasitics is slow at this size and cannot close
-# the RTL's misses, so the tree's repair stands
+# The stock repair at global route includes setup, which is slow at this
+# size and cannot close the RTL's misses. flow/route_repair.tcl repairs
+# design rules and hold on the global routes instead, before detailed
+# routing, at this hold margin.
 export SKIP_INCREMENTAL_REPAIR = 1
+export FDE_GRT_HOLD_MARGIN = 0.05
 
 # Bound the search for overflow and let the step end with its report, which
 # make grt then reads. It stops there if any overflow is left. Five extra
@@ -190,9 +193,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 
-# Antenna repair runs at global route only, since each round after detailed
-# routing routes again
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# One round of antenna repair after detailed routing as well. After the
+# repair at global route alone, run 10 kept 77 nets over the ratio.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Bound the router's search and repair. The later iterations see only the
 # few violations left, so twelve cost little more than the first few.

@@ -126,10 +126,13 @@ views:
 	  grep '^views:' $(VIEWS)/$$corner.log; \
 	done
 
-# Judge the final layout, in every mode of the configuration
+# Judge the final layout, in every mode of the configuration. On every core
+# of the machine, the command's timer, decks and extraction side by side
+# outgrew its 48 GB at this size (run 10), so the cores are bounded.
 SIGNOFF_OUT ?=
+SIGNOFF_CORES ?= 4
 signoff-run:
-	signoff run signoff/medano.toml $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+	signoff run signoff/medano.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
 # Timing and antenna ECO on the final layout, in the flow variant 'eco':
 # repair on the extracted wires, legalise and route again only what the

@@ -80,13 +80,16 @@ proc port_net {name} {
 }
 
 # Add a buffer between a port and its net, beside the pin
+# The names carry no brackets: extracted parasitics escape them in instance
+# names, and the timer then matched none of the buffers' pins.
 proc port_buffer {name direction} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set outer [$bterm getNet]
-  set inner [odb::dbNet_create $block "${name}_buffered"]
-  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set base [string map {[ _ ] {}} $name]
+  set inner [odb::dbNet_create $block "${base}_buffered"]
+  set buffer [odb::dbInst_create $block $master "${base}_buffer"]
   if {$direction eq "input"} {
     set loads [$outer getITerms]
     [$buffer findITerm A] connect $outer
