@@ -32,18 +32,15 @@ include flow/flow.mk
 include scripts/signoff_checks.mk
 
 # Clean checkout to GDS, then the sign-off command and the project's own
-# checks. Every step runs, so that one report lists every miss.
+# checks side by side. Every check runs, so that one report lists every
+# miss; each one's output is printed whole when it ends.
 signoff:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) final
 	$(MAKE) gds
-	status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) trace || status=1; \
-	exit $$status
+	$(MAKE) -k -j 3 --output-sync=target signoff-run signoff-checks trace
 
 clean:
 	rm -rf $(BUILD)/medano $(BUILD)/signoff $(BUILD)/sim
