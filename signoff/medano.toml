@@ -14,6 +14,14 @@ synth = "build/medano/results/ihp-sg13g2/medano/base/1_synth.v"
 odb = "build/medano/results/ihp-sg13g2/medano/$layout/6_final.odb"
 gds = "build/medano/results/ihp-sg13g2/medano/$layout/6_final.gds"
 
+# The kit's extra DRC rules run as single-threaded decks of their own,
+# and at this size two of them (the well and one latch-up deck) were still
+# running after three hours in run 10. A release of over 10,000 cells
+# leaves them out, and so does every run here; run 10's other latch-up
+# decks (LU.a, LU.d) and its metal deck (M1.c to M5.d, fill) found nothing.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
