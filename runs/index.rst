@@ -29,6 +29,8 @@ r09_route                   routed     -1.64     -165      -0.34    0          0
 r10_signoff, placed         placement  -0.35     -1.2      not run  not run    not run  6,650,811 um2
 r10 tree                    clock tree -0.94     -19.0     +0.027   0          not run  6,840,437 um2
 r10 routed                  routed     -0.81     -23.5     -0.44    0          0 (DRT)  6,871,796 um2
+r11 global-route repair     global rt  -1.19     -179      -0.021   0          not run  6,874,231 um2
+r11_route                   routed     see rec.  see rec.  -0.014   0          0 (DRT)  6,874,231 um2
 =========================== ========== ========= ========= ======== ========== ======== ===============
 
 The placed rows of runs 06, 07 and 09 give the overflow of a global route
@@ -37,6 +39,8 @@ that of ``make grt``. The routed rows are the flow's own timing of the
 extracted layout in its mode (``scan_en`` free), at the slow corner for
 setup and the worse corner for hold, from the start of ``make eco``; DRC
 there is the detailed router's count. Run 10's sign-off figures are in its
-record. Runs 05 and 05c went on into global routing, which ended with the overflow
+record. Run 11's global-route row is the flow's timing on global-route parasitics
+after the repair there, and its routed row gives the worst hold of the
+sign-off timing in shift mode at the fast corner (runs/r11_route.rst). Runs 05 and 05c went on into global routing, which ended with the overflow
 shown and was stopped during antenna repair. Their timing figures are from
 the tree's own repair, with placement parasitics.

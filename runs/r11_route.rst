@@ -1,0 +1,136 @@
+Run 11: repair on the global routes
+===================================
+
+Run 11 is ``make signoff FLOW_THREADS=8`` in a fresh clone of commit
+c1a0ec5. Its RTL is run 10's (the freeze, 7e02fd7). The flow adds, against
+run 10:
+
+- a repair on global-route parasitics before detailed routing
+  (``flow/route_repair.tcl``): design rules, then hold only, at a hold margin
+  of 0.05 ns, with the changed nets routed again incrementally;
+- the scan port buffers named without brackets (``scan_in_3_buffer``), since
+  run 10's sign-off extraction escaped the brackets and its timer then
+  matched none of their pins;
+- the stock antenna repair after detailed routing;
+- the sign-off command bounded to four cores.
+
+.. image:: r11_route.png
+
+Synthesis to global route
+-------------------------
+
+Synthesis, placement and the tree gave run 10's figures to the picosecond
+(tree repaired: -0.94 ns in the flow's mode, clk group -0.63 ns, hold
++0.027 ns after the same hold cells).
+Global routing ended without overflow in 15.6 minutes.
+
+Repair on the global routes
+---------------------------
+
+On global-route parasitics, at the start of the detailed-route stage:
+
+===================== ============== ============== ===================
+Figure                Before repair  After repair   Notes
+===================== ============== ============== ===================
+Setup WNS (slow)      -1.186 ns      -1.186 ns      TNS -179.1, -178.5
+Hold WNS              -0.072 ns      -0.021 ns      fast corner
+Slew, fanout misses   92, 6          0              27 resized, 32 buffers
+Hold endpoints        112            1              u_slicer/slicer_done SCD
+===================== ============== ============== ===================
+
+The last hold endpoint could not be repaired without a setup miss
+(RSZ-0064). The 262 changed nets were routed again without overflow. The
+step took 7 minutes (433 s), on run 10's global route as on run 11's.
+
+Detailed routing
+----------------
+
+The router ended its fifth pass without violation (58,917, 18,391, 15,618,
+239, 0), in 61 minutes on eight threads, 13.5 GB at peak. The stock antenna
+repair then stopped with DPL-0036: the rows are filled before detailed
+routing, so its diodes found no room, and the stage ended without writing
+its database.
+
+Commit 25635c2 moves that repair into ``flow/route_antenna.tcl``, which
+writes the routed database, takes the fill out, repairs, routes the diodes
+and fills again. The stage was run again in the same clone from the stored
+global route, after pulling that commit (and 8213262, which changes only
+the sign-off configuration). To leave time for sign-off, the hook was
+stopped once it had written the routed database, and the final report and
+stream were made from that database, so run 11's layout has no antenna
+repair after detailed routing.
+
+The hook itself ran on run 10's routed database, on five threads: it found
+77 nets over the ratio, placed 119 diodes, and the router ended its fourth
+pass without violation; 3 nets stayed over the ratio (208, 292 and 468
+against 200). It took 42 minutes, 16 of them in the router's pin access.
+
+Sign-off
+--------
+
+The sign-off command ran once on the final layout, with every group but
+the decks (``--only project,function,logic,layout,timing -j 4``), started
+beside the project's checks when the stream ended:
+
+============ ======== ======================================================
+Check        Verdict  Figure
+============ ======== ======================================================
+lock         pass
+design       pass
+size         open     153,380 cells against 105,000
+structure    pass
+equiv        pass
+bench        pass
+placement    pass
+coverage     pass
+gatesim      pass
+mutants      pass     the same six survivors as run 10
+crossings    pass
+rtl          open     611 of 12,106 registers differ, as in run 10
+antenna      open     77 nets (no repair after
+                      detailed routing in this run)
+timing       not read shift mode at every corner and func mode at the
+                      typical corner had been timed (below); func at the
+                      slow and fast corners had not ended
+power, ir    not read had not ended
+routing,     not read had not ended
+macros, grid
+project      not read goals, faults and record had not ended
+============ ======== ======================================================
+
+These verdicts are those that the run had printed when this record was
+written; the run itself had not ended, and its report was not read.
+
+From the timer's own output files of that run (``timing/MODE/CORNER/sta.tsv``):
+
+============================ ============= ============== ================
+Mode and corner              Setup WNS     Hold WNS       Run 10, sign-off
+============================ ============= ============== ================
+shift, slow                  +0.689 ns     +0.199 ns      hold -0.263 ns
+shift, fast                  +6.123 ns     -0.014 ns (3)  hold -0.184 ns
+func, typical                +3.018 ns     +0.073 ns      hold -0.204 ns
+============================ ============= ============== ================
+
+Every loaded net at the typical corner carries parasitics (192,418 nets),
+where run 10 left 32 without them. The three hold misses are a link
+receiver's capture register into its FIFO word (-0.014 ns), a tail
+address register and an input capture from ``n_smp_data[14]``. At the
+typical corner ten pins exceed the capacitance limit, the worst
+``u_is1/rdata[37]`` at 372 fF against 300 fF; the repair at global route did
+not reach them.
+
+The project's checks on the same database (``make signoff-checks``):
+
+- scan shift: all eight chains shift the pattern through (1,624 to 1,625
+  flops on clk, 954 on link_clk), and chain 7 does not end on a
+  synchronizer's first stage;
+- four-state reset: no control output unknown after reset; five status
+  words sent after 60 cycles;
+- outline: 4:1, 52.71% starting utilization, banks and pin sides as
+  planned;
+- clock tree: fails, clk spread 0.825 ns and mean insertion 3.499 ns,
+  link_clk spread 0.840 ns (mean 2.375 ns), against 0.5 and 3.0 ns;
+- sequencer clock leaves: pass.
+
+``make trace`` was not run on this layout; it reads only the RTL, which is
+unchanged since run 10, and passed in CI on commit 8213262.

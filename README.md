@@ -12,34 +12,43 @@ block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
 ## Targets and results
 
-Figures come from run 10 (runs/r10_signoff.rst): one `make signoff` on six
-threads in a fresh clone of commit `7e02fd7`, the RTL freeze, brought to
-commit `0a2bf49` (the banks' layouts in the stream) before its stream step.
-It reached GDS in 2 h 46 min. Its full sign-off run ran out of memory
-part-way, and its checks were then run in groups, both modes at every
-corner for timing; DRC and LVS were not completed. The design is **not
-signed off**: antenna, rtl, parasitics, electrical, slack, clocks and size
-fail, and each miss is listed in signoff/pending with its figure.
+Figures come from runs 10 and 11, both on the RTL freeze (`7e02fd7`).
+
+- Run 11 (runs/r11_route.rst) is `make signoff` on eight threads in a fresh
+  clone of commit `c1a0ec5`, which repairs design rules and hold on the
+  global routes. Its detailed-route stage routed clean, then stopped in the
+  stock antenna repair (DPL-0036) without writing its database. It was run
+  again from the stored global route after commit `25635c2`; the new antenna
+  hook was stopped once it had written the routed database, to leave time
+  for sign-off. So run 11's layout has no antenna repair after detailed
+  routing. Final report and GDS followed. Its sign-off ran in one run of
+  every group but the decks, both modes at every corner: lock, design, structure, equiv, bench, placement, coverage, gatesim, mutants and crossings pass; size, rtl and antenna are open; the timing, power, ir, routing, macros, grid and project checks had not ended when this was written.
+- Run 10 (runs/r10_signoff.rst) is the previous `make signoff`; its timing
+  group is complete, and its DRC (main rules) and LVS were run alone on its layout this time; see the DRC row.
+
+The design is **not signed off**, and no run yet has one complete sign-off
+report. Each miss is listed in signoff/pending with its figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -0.35 ns, TNS -1.2 ns | run 10, placed |
-| Core clock after the tree and its repair | 10.0 ns, WNS 0 | clk group -0.63 ns (placement parasitics, flow mode) | run 10 |
-| Core clock, routed, extracted | 10.0 ns, WNS 0 | func -1.13 ns at the slow corner; shift +1.53 ns (sign-off timing, before the ECO) | run 10 sign-off |
-| Hold, routed, both corners | 0 | -0.26 ns slow, -0.18 ns fast, both modes (sign-off timing, before the ECO) | run 10 sign-off |
-| Link clock | 16.534 ns, WNS 0 | setup met; hold -0.12 ns at the fast corner in func mode (before the ECO) | run 10 sign-off |
+| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -0.35 ns, TNS -1.2 ns | runs 10 and 11, placed |
+| Core clock after the tree and its repair | 10.0 ns, WNS 0 | clk group -0.63 ns (placement parasitics, flow mode) | runs 10 and 11 |
+| Core clock, global routes | 10.0 ns, WNS 0 | -1.19 ns, TNS -179 ns (global-route parasitics, flow mode) | run 11, before detailed routing |
+| Core clock, routed, extracted | 10.0 ns, WNS 0 | shift +0.69 ns at the slow corner; func +3.02 ns at the typical corner; func at the slow corner had not been timed when this was written (run 10: -1.13 ns) | run 11 sign-off |
+| Hold, routed, both corners | 0 | -0.014 ns in shift mode at the fast corner (3 endpoints), +0.20 ns at the slow corner; func +0.073 ns at the typical corner; func at the fast corner not yet timed (run 10: -0.18 ns fast, -0.26 ns slow) | run 11 sign-off |
+| Link clock | 16.534 ns, WNS 0 | the three shift-mode hold misses include two on the link receivers; func at the fast corner not yet timed (run 10: hold -0.12 ns) | run 11 sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
 | PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run |
 | Transform issue sequence | equal to the model | equal, all 57 transforms of four cases | `make trace` |
 | Planned size | 35,000 cells (limit 105,000 synthesized) | 153,465 logic cells (153,380 by the size check) | synthesis of `7e02fd7` |
-| Outline | 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% for run 10's synthesis | `make check-outline` on run 10 |
-| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.80 and 3.50 ns, link_clk 0.83 and 2.37 ns | run 10, `make check-clock-tree` |
-| Free slots on sequencer clock leaves | 2 on every leaf | met, 161 sequencer registers on 44 leaves of at most 6 sinks | run 10, `make check-leaves` |
-| Global routing overflow | 0 | 0, 17.6 m of wire | run 10, `make grt` |
-| Detailed routing | no violation | 0 after 4 passes, 14.6 m of wire | run 10, `make droute` |
-| Antennas | none | 77 nets over the ratio | run 10 sign-off |
-| Static IR drop | 2% per rail | not completed (see below) | run 10 sign-off |
-| DRC, LVS | clean | not completed (see below) | run 10 sign-off |
+| Outline | 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | `make check-outline` on run 11 |
+| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.825 and 3.50 ns, link_clk 0.84 and 2.38 ns | run 11, `make check-clock-tree` |
+| Free slots on sequencer clock leaves | 2 on every leaf | met | run 11, `make check-leaves` |
+| Global routing overflow | 0 | 0 | run 11, `make grt` and the incremental route after the repair |
+| Detailed routing | no violation | 0 after 5 passes | run 11 |
+| Antennas | none | 77 nets over the ratio (no repair after detailed routing in run 11; the repair hook takes run 10's layout to 3) | run 11 sign-off |
+| Static IR drop | 2% per rail | not yet judged (run 11's power and ir checks had not ended; run 10's stopped on the scan buffers' names, since fixed) | run 11 sign-off |
+| DRC, LVS | clean | DRC front-end deck: no marker on run 10's layout (34 min); the back-end deck and LVS had not ended when this was written | run 10, decks alone |
 
 ## What is closed and what is open
 
@@ -70,8 +79,14 @@ Closed:
   and fast corners, with the sign-off command's own extraction (run 10).
 - The scan shift simulation through all eight chains (1,624 to 1,625 flops
   on clk, 954 on link_clk), the four-state reset simulation, the outline and
-  pin rules, the sequencer's leaf slots and `make trace`, all on run 10's
-  final netlist and database.
+  pin rules and the sequencer's leaf slots, on run 10's and run 11's final
+  netlists and databases; `make trace` on the frozen RTL.
+- Repair of design rules and hold on the global routes, before detailed
+  routing (`flow/route_repair.tcl`, run 11): 92 slew and 6 fanout misses
+  and 111 of 112 hold endpoints repaired in 7 minutes. With it, and with the
+  scan port buffers named so that the sign-off extraction matches them,
+  run 11's shift mode misses hold by 0.014 ns on 3 endpoints where run 10
+  missed by 0.18 ns on 22.
 - `make signoff` and the project's own checks beside the sign-off command:
   a scan shift simulation through all eight chains, a four-state reset
   simulation in Icarus, the outline and pin rules, the clock tree's spread
@@ -81,38 +96,43 @@ Closed:
 
 Open (each sign-off miss is in signoff/pending with its figure):
 
-- Sign-off run. Run 10's full `signoff run` (no core limit) exceeded the
-  machine's 48 GB: the kernel stopped its main process after these checks
-  had finished: lock, design, size (open), bench, structure, equiv,
-  coverage, gatesim, mutants, crossings, grid and placement pass; antenna and
-  rtl fail. The timing group was then run alone: corners, sdc, constrained
-  and exceptions pass; parasitics, electrical, slack and clocks fail
-  (runs/r10_signoff.rst). Macros, routing, power and ir were started alone
-  and had not ended when this was written. DRC and LVS, which ran for over
-  30 minutes each beside the rest, were not completed, nor were goals,
-  faults and record. Run 09's sign-off met the
-  same memory limit (runs/r09_route.rst). The next full run needs `-j 2` or
-  the checks in groups.
-- Timing after routing: func setup -1.13 ns at the slow corner (lane
-  accumulator, the engine's write address, the lane input), and hold misses
-  of up to -0.26 ns in both modes, -0.12 ns on the link clock at the fast
-  corner (finding R11). The tree's hold repair uses placement parasitics.
-  `make eco` (flow/eco.tcl) repairs hold on the extracted layout (28
-  buffers on run 10, 30 on run 09) and sizes for setup, but its incremental
-  detailed route does not work yet: on run 10 its first pass ended with
-  2,144,255 violations (shorts and minimum areas on every layer) where the
-  untouched nets' stored wires should have stood, and it was stopped. So
-  the ECO gives no layout yet, and the hold misses stand.
-- Antennas: 77 nets over the ratio after detailed routing, since the flow
-  repairs antennas at global route only. `make eco` has an antenna repair
-  on the detailed routes, which has not run, since its route stops first.
-- rtl: 611 of 12,106 registers differ from the RTL, with 467 and 636
-  registers unpaired in u_tail's decision arrays and the issue loop's
-  shared registers. equiv and gatesim pass on the same netlists. Not
-  analysed further.
-- Clock tree: spread 0.80 ns and insertion 3.50 ns (clk), against 0.5 and
-  3.0 ns. The gated lanes are clocked earlier than the free engine
-  registers around them.
+- Sign-off run. No run has one complete sign-off report yet. Run 10's full
+  run on every core outgrew the machine's 48 GB; `make signoff` now bounds
+  the command to four cores (`SIGNOFF_CORES`). At this size the kit's extra
+  DRC rules run as single-threaded decks of over three hours each, so they
+  are left out, as a release of over 10,000 cells leaves them out (commit
+  `8213262`). Run 11's sign-off ran every group but the decks in one run
+  (runs/r11_route.rst); the timing, power, ir, routing, macros, grid and project checks had not ended when this was written. The decks ran alone on run 10's
+  layout: the main DRC rules' front-end deck found no marker (34 minutes); the back-end deck and LVS had not ended when this was written. One `make signoff` takes about 2 h 45 min to GDS
+  on eight threads; run 11's sign-off without the decks had run for over an
+  hour, unfinished, when this was written, so one whole `make signoff` with
+  a complete report is not yet shown to fit in a working session.
+- Timing after routing (run 11's sign-off): shift mode meets setup at every corner (+0.69 ns slow) and misses hold by 0.014 ns at the fast corner on 3 endpoints, where run 10 missed by 0.18 ns on 22; func mode meets setup and hold at the typical corner. Func at the slow and fast corners had not been timed when this was written; run 10 missed setup there by 1.13 ns. The setup
+  misses are the RTL's paths: the lane accumulator, the engine's write
+  address and the lane input, as in run 10. Repair at global route covers
+  design rules and hold only. `make eco` repairs hold on the extracted
+  layout and sizes for setup, but its incremental detailed route does not
+  work yet (run 10: 2,144,255 violations in the first pass, stopped), so it
+  gives no layout.
+- Antennas: 77 nets over the ratio in run 11's sign-off. Run 11's layout has no repair after detailed
+  routing (see above). The hook of commit `25635c2` took run 10's routed
+  layout from 77 nets to 3 (119 diodes; ratios 208, 292 and 468 against
+  200 left) and routed it again without violation in 42 minutes, but has
+  not yet run inside a whole `make signoff`; the three nets left need a
+  second round or a jumper.
+- rtl: run 11 gives run 10's figure: 611 of 12,106 registers differ from the RTL, with 467 and 636 unpaired. The unpaired registers have two causes found in run 10's
+  points: synthesis's memory pass regroups u_tail's decision array from
+  127 five-bit words into 20-bit words, and the issue loop's registers
+  appear in the netlist under a function's local variable name (`info[n]`).
+  The differing registers are those these feed. equiv and gatesim pass on
+  the same netlists.
+- Clock tree: clk spread 0.825 ns and insertion 3.50 ns, link_clk spread
+  0.84 ns, against 0.5 and 3.0 ns (run 11). Run 10's sign-off clocks check also failed on link_clk port skew (0.77 ns against 0.5) and clock slew (212 ps at 5 pins against 150); run 11's had not ended. Two causes are
+  found in run 10's database and not yet acted on: 354 flops hang on
+  non-leaf tree nets, 48 of them over 200 um from their driver, which gives
+  the clock slew misses; and the two link-domain reset synchronizers sit at
+  the west clock and reset pins, 2.2 mm from the link clock's tree and
+  receivers, which gives the link_clk port skew.
 - Size: 153,465 logic cells at `LANES = 3` against the 105,000 that the size
   check allows. The lanes, the weight unit and the tail removers are each two
   to three times their planned size.
@@ -132,16 +152,18 @@ Open (each sign-off miss is in signoff/pending with its figure):
     loop never does;
   - the sequencer's idle test stuck at 1, since both waiting flags can only be
     set in the idle state.
-- `make signoff` now reaches GDS and runs the project's checks from a clean
-  checkout, but run 10 took the stream fix of commit `0a2bf49` in mid-run,
-  and its outline check stopped on a fault in the routing-layer rule, fixed
-  in commit `046d741` and passing on the same database when run again. The
-  routing-layer rule's wire decoding has not been shown failing on a bad
-  input.
+- `make signoff` reaches GDS from a clean checkout, but neither full run
+  was clean from end to end: run 10 took the stream fix of commit `0a2bf49`
+  in mid-run, and run 11 stopped in the stock antenna repair after detailed
+  routing and was run again from its stored global route with commit
+  `25635c2` (runs/r11_route.rst). The routing-layer rule's wire decoding
+  (commit `046d741`) has not been shown failing on a bad input.
+- Electrical: run 10 missed the slew limit at 23 pins and the capacitance
+  limit at 42; in run 11, at the typical corner, ten pins still exceed the
+  capacitance limit (worst 372 fF against 300 at `u_is1/rdata[37]`), which
+  the repair on global routes did not reach.
 - `make views` has not been run.
 - Revision B (early exit) is not built.
-
-## Using the repository
 
 ## Using the repository
 
@@ -155,9 +177,9 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make final`, `make gds` | the later flow stages, each on the stored result of the one before |
 | `make grt`, `make droute` | the two halves of `make route`; `make grt` stops on any global-route overflow |
-| `make eco` | the timing and antenna ECO on the routed layout, as the flow variant `eco`, with its own final report and GDS (its detailed route does not converge yet); `signoff run signoff/medano.toml -D layout=eco` would judge it |
+| `make eco` | the timing and antenna ECO on the routed layout, as the flow variant `eco`, with its own final report and GDS (its detailed route does not converge yet, and the flow now repairs hold and antennas itself); `signoff run signoff/medano.toml -D layout=eco` would judge it |
 | `make views` | the hand-off views of the final layout: GDS, LEF, netlist, SDC, SPEF and a Liberty model per corner |
-| `make signoff` | rebuilds the design to GDS, then runs the sign-off command, the project's checks and the trace |
+| `make signoff` | rebuilds the design to GDS, then runs the sign-off command (on `SIGNOFF_CORES`, default 4), the project's checks and the trace side by side |
 | `make signoff-checks`, `make signoff-checks-test` | the project's checks on the final database, and each check on a broken input |
 
 CI runs `.ci/run`, which calls `make check`.
