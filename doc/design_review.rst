@@ -99,10 +99,9 @@ rows C1 to C6 from a second one.
        both modes (22 endpoints), and -0.12 ns on the link clock in func
        mode, since the tree's hold repair uses placement parasitics.
        Run 11 repairs hold again on the global routes, before detailed
-       routing: its sign-off timing in shift mode at the fast corner misses
-       by 0.014 ns on 3 endpoints, two of them on the link receivers
-       (runs/r11_route.rst). Func mode at the fast corner had not been read
-       from run 11, so the finding stays open.
+       routing: its sign-off timing at the fast corner misses by 0.014 ns in
+       both modes on 3 endpoints, two of them on the link receivers
+       (runs/r11_route.rst), so the finding stays open by that margin.
    * - R12
      - Revision B's new flops could find no free clock leaf.
      - Moderate

@@ -90,8 +90,8 @@ rtl          open     611 of 12,106 registers differ, as in run 10
 antenna      open     77 nets (no repair after
                       detailed routing in this run)
 timing       not read shift mode at every corner and func mode at the
-                      typical corner had been timed (below); func at the
-                      slow and fast corners had not ended
+                      typical and fast corners had been timed (below);
+                      func at the slow corner had not ended
 power, ir    not read had not ended
 routing,     not read had not ended
 macros, grid
@@ -109,9 +109,11 @@ Mode and corner              Setup WNS     Hold WNS       Run 10, sign-off
 shift, slow                  +0.689 ns     +0.199 ns      hold -0.263 ns
 shift, fast                  +6.123 ns     -0.014 ns (3)  hold -0.184 ns
 func, typical                +3.018 ns     +0.073 ns      hold -0.204 ns
+func, fast                   +4.015 ns     -0.014 ns (3)  hold -0.184 ns
 ============================ ============= ============== ================
 
-Every loaded net at the typical corner carries parasitics (192,418 nets),
+The same three hold misses stand in func mode at the fast corner. Every
+loaded net at the typical corner carries parasitics (192,418 nets),
 where run 10 left 32 without them. The three hold misses are a link
 receiver's capture register into its FIFO word (-0.014 ns), a tail
 address register and an input capture from ``n_smp_data[14]``. At the
@@ -134,3 +136,15 @@ The project's checks on the same database (``make signoff-checks``):
 
 ``make trace`` was not run on this layout; it reads only the RTL, which is
 unchanged since run 10, and passed in CI on commit 8213262.
+
+Decks on run 10's layout
+------------------------
+
+With the extra rules left out (commit 8213262), ``signoff run --only
+drc,lvs -j 2`` ran alone on run 10's GDS, beside run 11: LVS passed (11 of
+11 items, the banks as the kit's black boxes, 6,390 s with the command's
+preparation), and the main rules' front-end deck found no marker in 34
+minutes. Its back-end deck had not ended when this record was written. An
+earlier attempt with the extra rules had found nothing in three of their
+decks (LU.a, LU.d and the metal deck), and was stopped by the kernel's
+out-of-memory killer, on purpose the first victim, while run 11 routed.

@@ -35,8 +35,8 @@ report. Each miss is listed in signoff/pending with its figure.
 | Core clock after the tree and its repair | 10.0 ns, WNS 0 | clk group -0.63 ns (placement parasitics, flow mode) | runs 10 and 11 |
 | Core clock, global routes | 10.0 ns, WNS 0 | -1.19 ns, TNS -179 ns (global-route parasitics, flow mode) | run 11, before detailed routing |
 | Core clock, routed, extracted | 10.0 ns, WNS 0 | shift +0.69 ns at the slow corner; func +3.02 ns at the typical corner; func at the slow corner had not been timed when this was written (run 10: -1.13 ns) | run 11 sign-off |
-| Hold, routed, both corners | 0 | -0.014 ns in shift mode at the fast corner (3 endpoints), +0.20 ns at the slow corner; func +0.073 ns at the typical corner; func at the fast corner not yet timed (run 10: -0.18 ns fast, -0.26 ns slow) | run 11 sign-off |
-| Link clock | 16.534 ns, WNS 0 | the three shift-mode hold misses include two on the link receivers; func at the fast corner not yet timed (run 10: hold -0.12 ns) | run 11 sign-off |
+| Hold, routed, both corners | 0 | -0.014 ns at the fast corner in both modes (3 endpoints), +0.20 ns at the slow corner in shift mode; func +0.073 ns at the typical corner, func at the slow corner not yet read (run 10: -0.18 ns fast, -0.26 ns slow) | run 11 sign-off |
+| Link clock | 16.534 ns, WNS 0 | hold -0.014 ns at the fast corner in both modes, on the link receivers' capture and FIFO registers (run 10: -0.12 ns) | run 11 sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
 | PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run |
 | Transform issue sequence | equal to the model | equal, all 57 transforms of four cases | `make trace` |
@@ -48,7 +48,7 @@ report. Each miss is listed in signoff/pending with its figure.
 | Detailed routing | no violation | 0 after 5 passes | run 11 |
 | Antennas | none | 77 nets over the ratio (no repair after detailed routing in run 11; the repair hook takes run 10's layout to 3) | run 11 sign-off |
 | Static IR drop | 2% per rail | not yet judged (run 11's power and ir checks had not ended; run 10's stopped on the scan buffers' names, since fixed) | run 11 sign-off |
-| DRC, LVS | clean | DRC front-end deck: no marker on run 10's layout (34 min); the back-end deck and LVS had not ended when this was written | run 10, decks alone |
+| DRC, LVS | clean | LVS passes (11 of 11 items, the banks as the kit's black boxes); DRC front-end deck: no marker; the back-end deck had not ended when this was written | run 10, decks alone |
 
 ## What is closed and what is open
 
@@ -103,11 +103,11 @@ Open (each sign-off miss is in signoff/pending with its figure):
   are left out, as a release of over 10,000 cells leaves them out (commit
   `8213262`). Run 11's sign-off ran every group but the decks in one run
   (runs/r11_route.rst); the timing, power, ir, routing, macros, grid and project checks had not ended when this was written. The decks ran alone on run 10's
-  layout: the main DRC rules' front-end deck found no marker (34 minutes); the back-end deck and LVS had not ended when this was written. One `make signoff` takes about 2 h 45 min to GDS
+  layout: LVS passes (11 of 11 items, in 1 h 47 min with the command's preparation), and the main DRC rules' front-end deck found no marker (34 minutes); the back-end deck had not ended when this was written. One `make signoff` takes about 2 h 45 min to GDS
   on eight threads; run 11's sign-off without the decks had run for over an
   hour, unfinished, when this was written, so one whole `make signoff` with
   a complete report is not yet shown to fit in a working session.
-- Timing after routing (run 11's sign-off): shift mode meets setup at every corner (+0.69 ns slow) and misses hold by 0.014 ns at the fast corner on 3 endpoints, where run 10 missed by 0.18 ns on 22; func mode meets setup and hold at the typical corner. Func at the slow and fast corners had not been timed when this was written; run 10 missed setup there by 1.13 ns. The setup
+- Timing after routing (run 11's sign-off): shift mode meets setup at every corner (+0.69 ns slow) and both modes miss hold by 0.014 ns at the fast corner on 3 endpoints, where run 10 missed by 0.18 ns on 22; func mode meets setup and hold at the typical corner. Func at the slow corner had not been read when this was written; run 10 missed setup there by 1.13 ns. The setup
   misses are the RTL's paths: the lane accumulator, the engine's write
   address and the lane input, as in run 10. Repair at global route covers
   design rules and hold only. `make eco` repairs hold on the extracted
