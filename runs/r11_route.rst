@@ -143,8 +143,8 @@ Decks on run 10's layout
 With the extra rules left out (commit 8213262), ``signoff run --only
 drc,lvs -j 2`` ran alone on run 10's GDS, beside run 11: LVS passed (11 of
 11 items, the banks as the kit's black boxes, 6,390 s with the command's
-preparation), and the main rules' front-end deck found no marker in 34
-minutes. Its back-end deck had not ended when this record was written. An
+preparation), and DRC with the main rules passed (3 of 3 items, 6,735 s; the
+front-end deck took 34 minutes; density was not checked). An
 earlier attempt with the extra rules had found nothing in three of their
 decks (LU.a, LU.d and the metal deck), and was stopped by the kernel's
 out-of-memory killer, on purpose the first victim, while run 11 routed.

@@ -48,7 +48,7 @@ report. Each miss is listed in signoff/pending with its figure.
 | Detailed routing | no violation | 0 after 5 passes | run 11 |
 | Antennas | none | 77 nets over the ratio (no repair after detailed routing in run 11; the repair hook takes run 10's layout to 3) | run 11 sign-off |
 | Static IR drop | 2% per rail | not yet judged (run 11's power and ir checks had not ended; run 10's stopped on the scan buffers' names, since fixed) | run 11 sign-off |
-| DRC, LVS | clean | LVS passes (11 of 11 items, the banks as the kit's black boxes); DRC front-end deck: no marker; the back-end deck had not ended when this was written | run 10, decks alone |
+| DRC, LVS | clean | DRC with the main rules (3 of 3 items) and LVS (11 of 11) pass, the banks as the kit's black boxes; the extra rules left out and density not checked | run 10, decks alone |
 
 ## What is closed and what is open
 
@@ -103,7 +103,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
   are left out, as a release of over 10,000 cells leaves them out (commit
   `8213262`). Run 11's sign-off ran every group but the decks in one run
   (runs/r11_route.rst); the timing, power, ir, routing, macros, grid and project checks had not ended when this was written. The decks ran alone on run 10's
-  layout: LVS passes (11 of 11 items, in 1 h 47 min with the command's preparation), and the main DRC rules' front-end deck found no marker (34 minutes); the back-end deck had not ended when this was written. One `make signoff` takes about 2 h 45 min to GDS
+  layout: DRC with the main rules and LVS pass (6,735 s and 6,390 s with the command's preparation, on two cores); density was not checked. One `make signoff` takes about 2 h 45 min to GDS
   on eight threads; run 11's sign-off without the decks had run for over an
   hour, unfinished, when this was written, so one whole `make signoff` with
   a complete report is not yet shown to fit in a working session.
