@@ -8,7 +8,7 @@ transforms the sum back, and sends 3,780 soft symbols and a status packet south.
 Between passes it slices the symbols and regenerates the body's own echo. The
 block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
-![Routed layout](runs/r10_route.png)
+![Routed layout, run 11](runs/r11_route.png)
 
 ## Targets and results
 
