@@ -129,10 +129,13 @@ views:
 # Judge the final layout, in every mode of the configuration. On every core
 # of the machine, the command's timer, decks and extraction side by side
 # outgrew its 48 GB at this size (run 10), so the cores are bounded.
+# A whole run writes its figures to runs/signoff.csv (--record), which the
+# record check holds later runs to; commit the file after such a run.
 SIGNOFF_OUT ?=
 SIGNOFF_CORES ?= 4
+SIGNOFF_RECORD ?= --record
 signoff-run:
-	signoff run signoff/medano.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+	signoff run signoff/medano.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
 # Timing and antenna ECO on the final layout, in the flow variant 'eco':
 # repair on the extracted wires, legalise and route again only what the
