@@ -52,7 +52,19 @@ The tree is built by the flow with leaves of at most six sinks, so every leaf
 keeps two of the kit's eight fanout slots for registers that a later revision
 adds. The banks' clock pins are taken off the tree while it is built and then
 joined to an inner net of their own branch, which clocks each bank ahead of
-its wrapper registers. The clock nets are routed on Metal4 and Metal5, whose
+its wrapper registers. The tree builder also hangs some registers straight
+on an inner net of the tree, beside the buffers that the net drives: 354 in
+run 11, 48 of them over 200 um from the driver, which gave the clock slew
+misses of run 10's sign-off. After the tree is built, each such register
+over 60 um from its driver moves to the nearest leaf of the same branch
+within 200 um that has fewer than six sinks, or, with none there, gets a
+leaf buffer of its own beside it (``flow/cts_leaves.tcl``). Where a
+clock's registers sit close together, as the link domain's do in its fence,
+the builder can also leave out the middle levels of its H-tree and hang 16
+branch buffers on one net, over the kit's fanout limit of 8 (link_clk in
+trial r12b); each such net's sinks are split into groups of at most eight,
+each behind a buffer of its own, so that every sink gains the same stage.
+The clock nets are routed on Metal4 and Metal5, whose
 resistance is a quarter of the lower layers', and the tree is built with its
 wires estimated on those layers. The project holds the tree to these targets, measured
 at the slow corner with propagated clocks from the late arrival at every

@@ -73,7 +73,9 @@ Zone                Units, west to east                  Reason
 West band           tail removers, lane 1                tail removers under CS1
                                                          and IS0, lane 1 near the
                                                          centre
-Centre, north       link receivers, loader               input pins
+Centre, north       link receivers, loader, link-domain  input pins; the reset
+                    reset synchronizers                  synchronizers on the
+                                                         link clock's tree
 Centre, band        issue loop, lane 2                   shortest reach to all
                                                          eight work banks and to
                                                          the other two lanes
@@ -82,6 +84,15 @@ East band           lane 0, weight unit                  lane 0 near the centre,
                                                          weight unit by CS2 and
                                                          CS3
 =================== ==================================== ==========================
+
+The two reset synchronizers of the link domain (``u_rst_link`` and
+``u_rst_ready``) share the link fence. Unfenced, they followed their reset
+pins to the west edge, 2.2 mm from the link receivers, and the link clock's
+branch out to them arrived 0.77 ns after the domain's mean (run 10's
+sign-off clocks check). In the placement-to-global-route trial r12b, on run
+11's floorplan, the link clock's arrivals spread over 0.06 ns with
+placement parasitics, against 1.28 ns in run 11 on the same estimate
+(runs/r12b_trial.rst).
 
 The lanes flank the centre because the transform engine's read-data select,
 coefficients and controls reach all three every cycle. With lanes 0 and 1 at

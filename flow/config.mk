@@ -163,6 +163,14 @@ export FDE_BANK_STUB_STEP = 400
 export FDE_BANK_STUB_MAX = 2500
 export FDE_BANK_CLOCK_BUFFER = sg13g2_buf_16
 export POST_CTS_TCL = $(FDE_FLOW)/cts_repair.tcl
+# Registers that the tree builder hangs on an inner net further than this
+# from its driver move to a leaf (flow/cts_leaves.tcl); leaves keep at most
+# CTS_CLUSTER_SIZE sinks
+export FDE_TRUNK_SINK_DISTANCE = 60
+export FDE_TRUNK_SINK_REACH = 200
+export FDE_LEAF_SINKS = $(CTS_CLUSTER_SIZE)
+export FDE_LEAF_BUFFER = sg13g2_buf_16
+export FDE_CLOCK_FANOUT = 8
 export FDE_SDC = $(FDE_ROOT)/constraints/medano.sdc
 
 # Setup repair reaches the worst 1% of endpoints, twice each. The placed
@@ -183,9 +191,16 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The stock repair at global route includes setup, which is slow at this
 # size and cannot close the RTL's misses. flow/route_repair.tcl repairs
 # design rules and hold on the global routes instead, before detailed
-# routing, at this hold margin.
+# routing, at these margins. Extraction gave 1.4 times the estimated wire
+# capacitance on nets of over 100 fF (run 11, a sample of 2,000 nets), and
+# twice it on the 1.1 mm bank read buses, which left 25 pins over the 300 fF
+# limit at the slow corner at a capacitance margin of 20%. A margin of 50%
+# holds such a net to 150 fF as estimated: in trial r12b it buffered 327
+# nets. A hold margin of 0.1 ns there found 357 endpoints but could mend
+# none without a setup miss (RSZ-0064), so it stays at 0.05 ns.
 export SKIP_INCREMENTAL_REPAIR = 1
 export FDE_GRT_HOLD_MARGIN = 0.05
+export FDE_GRT_CAP_MARGIN = 50
 
 # Bound the search for overflow and let the step end with its report, which
 # make grt then reads. It stops there if any overflow is left. Five extra

@@ -1,8 +1,12 @@
 # Repair after the clock tree
 
 source [file join [file dirname [info script]] route_figures.tcl]
+source [file join [file dirname [info script]] cts_leaves.tcl]
 
-# Put the bank clocks back on the tree
+# Split tree nets over the fanout limit, move registers off the tree's inner
+# nets, then put the bank clocks back on the tree
+fde_split_wide_clock_nets $::env(FDE_CLOCK_FANOUT)
+fde_reattach_trunk_registers
 fde_reconnect_macro_clocks
 
 # Read the constraints again with the tree built, so that port budgets count

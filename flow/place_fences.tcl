@@ -43,16 +43,19 @@ set core_y0 [expr {[$core yMin] / double($dbu) + $margin}]
 set core_y1 [expr {[$core yMax] / double($dbu) - $margin}]
 
 # Zones, each shared out west to east among its units by cell area. The
-# link receivers and loader sit by the input pins, the output formatter by
-# the output pins, and the issue loop with one lane between them. The other
-# two lanes flank the centre, so that the read data and coefficients reach
-# every lane within about 2 mm, and the tail removers and the weight unit
-# take the band's ends. No unit spans the centre.
+# link receivers and loader sit by the input pins, with the link domain's
+# reset synchronizers, which otherwise follow their reset pins to the west
+# edge, 2.2 mm from the link clock's tree (run 10: link_clk port skew 0.77 ns
+# at u_rst_link). The output formatter sits by the output pins, and the
+# issue loop with one lane between them. The other two lanes flank the
+# centre, so that the read data and coefficients reach every lane within
+# about 2 mm, and the tail removers and the weight unit take the band's ends.
+# No unit spans the centre.
 set zones [list \
   [list $west_x0 $band_y0 [expr {$centre_x0 - $gap}] $band_y1 \
     {tail {u_tail/}} {lane1 {u_xform/lane[1].}}] \
   [list $centre_x0 [expr {$north_bottom + $margin}] $centre_x1 $core_y1 \
-    {link {u_smp_rx/ u_chn_rx/ u_loader/}}] \
+    {link {u_smp_rx/ u_chn_rx/ u_loader/ u_rst_link/ u_rst_ready/}}] \
   [list $centre_x0 $core_y0 $centre_x1 [expr {$south_top - $margin}] \
     {output {u_output/}}] \
   [list [expr {$centre_x1 + $gap}] $band_y0 $east_x1 $band_y1 \

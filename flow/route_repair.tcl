@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 fde_report_figures grt_start
 
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(FDE_GRT_CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(FDE_GRT_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement
