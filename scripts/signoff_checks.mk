@@ -76,7 +76,8 @@ check-reset-x-test:
 	grep FAIL $(CHECK_BUILD)/bad/reset_x.log
 	@echo "check-reset-x-test: the check failed on an unreset s_sym_valid"
 
-# Widen the die by a quarter and move the east pins with it
+# Widen the die by a quarter and move the east pins with it; then, apart,
+# lay one signal net's wire on TopMetal1
 check-outline-test:
 	mkdir -p $(CHECK_BUILD)/bad
 	echo 'read_db $(CHECK_ODB); set block [ord::get_db_block]; set die [$$block getDieArea]; $$block setDieArea [odb::new_Rect [$$die xMin] [$$die yMin] [expr {[$$die xMin] + [$$die dx] * 5 / 4}] [$$die yMax]]; write_db $(abspath $(CHECK_BUILD))/bad/wide.odb' \
@@ -87,6 +88,13 @@ check-outline-test:
 	  echo "check-outline-test: the check passed a 5:1 outline"; exit 1; fi
 	grep FAIL $(CHECK_BUILD)/bad/outline.log
 	@echo "check-outline-test: the check failed on a 5:1 outline"
+	CHECK_DB=$(CHECK_ODB) BAD_OUT=$(abspath $(CHECK_BUILD))/bad/high_wire.odb \
+	  openroad -no_init -exit scripts/bad_high_wire.tcl > $(CHECK_BUILD)/bad/high_wire.log
+	if CHECK_DB=$(CHECK_BUILD)/bad/high_wire.odb CHECK_CONFIG=flow/config.mk \
+	    openroad -no_init -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl > $(CHECK_BUILD)/bad/layers.log; then \
+	  echo "check-outline-test: the check passed a signal wire on TopMetal1"; exit 1; fi
+	grep 'FAIL  no signal wire lies above Metal5' $(CHECK_BUILD)/bad/layers.log
+	@echo "check-outline-test: the check failed on a signal wire on TopMetal1"
 
 # Put four delay cells ahead of one flop's clock pin
 check-clock-tree-test:
