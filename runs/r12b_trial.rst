@@ -4,8 +4,8 @@ Trial r12b: link fence, tree leaves and capacitance margin
 Trial r12b is a scratch run of the flow changes made beside run 12, from
 placement to the repair on global routes, on run 11's stored floorplan
 (synthesis and floorplan are unchanged by them). It ran on four threads and
-stopped before detailed routing, so it judges the changes at the tree and at
-global route only. Against run 11's flow:
+was stopped in detailed routing, so it judges the changes at the tree and
+at global route only. Against run 11's flow:
 
 - the link domain's reset synchronizers (``u_rst_link``, ``u_rst_ready``)
   join the link fence (``flow/place_fences.tcl``);
@@ -76,10 +76,17 @@ Setup TNS, after repair      -178.5 ns      -161.1 ns
 Hold WNS, after repair       -0.021 ns      +0.029 ns
 ============================ ============== ==============
 
-The trial's repair ran at a hold margin of 0.1 ns. It found 357 endpoints
+A first run of the repair, at a hold margin of 0.1 ns, found 357 endpoints
 within that margin but added one hold buffer, since the others would break
-setup (RSZ-0064); the flow therefore keeps 0.05 ns.
+setup (RSZ-0064); the flow therefore keeps 0.05 ns. The flow's own
+detailed-route stage then ran the repair at 0.05 ns (figures above: 133
+hold endpoints, 2 hold buffers, the same slew, fanout and capacitance
+repair) and started detailed routing on six threads, beside run 12's
+sign-off: its first pass ended with 63,024 violations (run 11: 58,917), and
+in its second pass, at 59 minutes, the kernel's out-of-memory killer
+stopped it, as the side job set up to be the first victim, while run 12's
+sign-off decks ran.
 
-Not judged here: detailed routing, the extracted timing and every sign-off
-check. The changes enter the flow after run 12 and have not yet run in a
-whole ``make signoff``.
+Not judged here: a finished detailed route, the extracted timing and every
+sign-off check. The changes enter the flow after run 12 and have not yet
+run in a whole ``make signoff``.
