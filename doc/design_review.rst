@@ -102,6 +102,10 @@ rows C1 to C6 from a second one.
        routing: its sign-off timing at the fast corner misses by 0.014 ns in
        both modes on 3 endpoints, two of them on the link receivers
        (runs/r11_route.rst), so the finding stays open by that margin.
+       Run 12's complete sign-off gives the same three misses
+       (runs/r12_route.rst); commit fc85337 puts the link reset
+       synchronizers, whose far tree branch widened the link clock's skew,
+       in the link fence, and has not yet run whole.
    * - R12
      - Revision B's new flops could find no free clock leaf.
      - Moderate

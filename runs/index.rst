@@ -31,6 +31,7 @@ r10 tree                    clock tree -0.94     -19.0     +0.027   0          n
 r10 routed                  routed     -0.81     -23.5     -0.44    0          0 (DRT)  6,871,796 um2
 r11 global-route repair     global rt  -1.19     -179      -0.021   0          not run  6,874,231 um2
 r11_route                   routed     see rec.  see rec.  -0.014   0          0 (DRT)  6,874,231 um2
+r12_route                   routed     -1.349    -49.5     -0.014   0          0 (DRT)  see rec.
 r12b trial, global routes   global rt  -1.38     -161      +0.029   0          not run  6,887,999 um2
 =========================== ========== ========= ========= ======== ========== ======== ===============
 
@@ -43,7 +44,9 @@ there is the detailed router's count. Run 10's sign-off figures are in its
 record. Run 11's global-route row is the flow's timing on global-route parasitics
 after the repair there, and its routed row gives the worst hold of the
 sign-off timing in shift mode at the fast corner (runs/r11_route.rst).
-Trial r12b is the flow after run 12, from placement to the repair on global
+Run 12's routed row gives its sign-off timing: func setup at the slow
+corner and hold at the fast corner from its sign-off report
+(runs/r12_route.rst). Trial r12b is the flow after run 12, from placement to the repair on global
 routes on run 11's floorplan (runs/r12b_trial.rst). Runs 05 and 05c went on into global routing, which ended with the overflow
 shown and was stopped during antenna repair. Their timing figures are from
 the tree's own repair, with placement parasitics.

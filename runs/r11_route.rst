@@ -70,10 +70,14 @@ Sign-off
 
 The sign-off command ran once on the final layout, with every group but
 the decks (``--only project,function,logic,layout,timing -j 4``), started
-beside the project's checks when the stream ended:
+beside the project's checks when the stream ended. It had not ended when
+the first version of this record was written. A second, complete run
+followed, ``signoff run signoff/medano.toml -j 4`` in the same clone at
+commit 8213262, alone on the same layout, with the decks (the extra DRC
+rules left out): 8,358 s, every check ended, verdict SIGNOFF FAIL.
 
 ============ ======== ======================================================
-Check        Verdict  Figure
+Check        Verdict  Figure (complete run)
 ============ ======== ======================================================
 lock         pass
 design       pass
@@ -82,44 +86,73 @@ structure    pass
 equiv        pass
 bench        pass
 placement    pass
-coverage     pass
+coverage     pass     99.7% of lines, 98.5% of branches
 gatesim      pass
-mutants      pass     the same six survivors as run 10
+mutants      pass     90% and 85% caught; the same six survivors as run 10
 crossings    pass
 rtl          open     611 of 12,106 registers differ, as in run 10
-antenna      open     77 nets (no repair after
-                      detailed routing in this run)
-timing       not read shift mode at every corner and func mode at the
-                      typical and fast corners had been timed (below);
-                      func at the slow corner had not ended
-power, ir    not read had not ended
-routing,     not read had not ended
-macros, grid
-project      not read goals, faults and record had not ended
+antenna      open     77 nets (no repair after detailed routing in this run)
+grid         pass
+macros       pass
+routing      pass     0 router violations; 14,625,764 um of signal wire
+lvs          pass     11 of 11 items, 4,438 s into the run
+drc          pass     3 of 3 items (main rules), 5,726 s into the run
+power        pass     154.5 mW in the workload (clock 41.6 mW, banks
+                      33.3 mW, leakage 0.05 mW), typical corner
+ir           pass     0.17% (2.0 mV) static drop, fed at the block's
+                      TopMetal1 pins
+corners      pass
+parasitics   fail     only for the pending row ``medano:parasitics``, which
+                      nothing failed under any more; the row is removed
+slack        open     func setup -1.349 ns at the slow corner (194
+                      endpoints); hold -0.014 ns at the fast corner in both
+                      modes (3 endpoints)
+clocks       open     link_clk port skew 0.780 ns slow, 0.552 ns typical
+                      (limit 0.5, at u_rst_link/stage1); clock slew 214 ps
+                      at 5 pins at the typical corner (limit 150)
+electrical   open     16 pins over the slew limit at the slow corner (worst
+                      2.673 ns, limit 2.507); 25, 10 and 2 pins over 300 fF
+                      at the slow, typical and fast corners (worst
+                      u_is1/rdata[37] Q, 414.9 fF)
+sdc,         pass
+constrained,
+exceptions
+goals        pass
+record       error    runs/signoff.csv had no row: no run had been made with
+                      ``--record`` (commit 580e5b7 makes ``make signoff``
+                      record)
+levels,      n/a      no hardened block; no project fault listed
+faults
 ============ ======== ======================================================
 
-These verdicts are those that the run had printed when this record was
-written; the run itself had not ended, and its report was not read.
-
-From the timer's own output files of that run (``timing/MODE/CORNER/sta.tsv``):
+Timing of the complete run (``report.json``), worst slack by mode and
+corner:
 
 ============================ ============= ============== ================
 Mode and corner              Setup WNS     Hold WNS       Run 10, sign-off
 ============================ ============= ============== ================
-shift, slow                  +0.689 ns     +0.199 ns      hold -0.263 ns
-shift, fast                  +6.123 ns     -0.014 ns (3)  hold -0.184 ns
+func, slow                   -1.349 ns     +0.199 ns      setup -1.13 ns
 func, typical                +3.018 ns     +0.073 ns      hold -0.204 ns
 func, fast                   +4.015 ns     -0.014 ns (3)  hold -0.184 ns
+shift, slow                  +0.689 ns     +0.199 ns      hold -0.263 ns
+shift, typical               +4.148 ns     +0.073 ns
+shift, fast                  +6.123 ns     -0.014 ns (3)  hold -0.184 ns
 ============================ ============= ============== ================
 
-The same three hold misses stand in func mode at the fast corner. Every
-loaded net at the typical corner carries parasitics (192,418 nets),
-where run 10 left 32 without them. The three hold misses are a link
-receiver's capture register into its FIFO word (-0.014 ns), a tail
-address register and an input capture from ``n_smp_data[14]``. At the
-typical corner ten pins exceed the capacitance limit, the worst
-``u_is1/rdata[37]`` at 372 fF against 300 fF; the repair at global route did
-not reach them.
+The setup misses are in the lanes' accumulators (worst
+``u_xform/lane[0].u_lane/g_part[1].candidate_b[141]`` to
+``imag_sum[26]``), 194 of 25,703 endpoints, 49.85 ns in all. The three hold
+misses are a link receiver's capture register into its FIFO word
+(-0.014 ns), a tail address register and an input capture from
+``n_smp_data[14]``: each is clock skew between branches of the tree, the
+link ones between the two halves of the link clock's tree (0.18 ns and
+0.38 ns at the fast corner), whose west branch reaches out to the reset
+synchronizers at the west pins. Clock figures: mean insertion 3.44 ns,
+skew 0.87 ns, port skew 0.78 ns, clock slew 214 ps. At the typical corner
+ten pins exceed the capacitance limit; extraction gave those bank read
+buses twice the wire capacitance that the repair on global routes
+estimated (0.36 against 0.17 pF on ``u_is1/rdata[37]``), so the repair
+did not see them.
 
 The project's checks on the same database (``make signoff-checks``):
 

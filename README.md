@@ -8,47 +8,47 @@ transforms the sum back, and sends 3,780 soft symbols and a status packet south.
 Between passes it slices the symbols and regenerates the body's own echo. The
 block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
-![Routed layout, run 11](runs/r11_route.png)
+![Routed layout, run 12](runs/r12_route.png)
 
 ## Targets and results
 
-Figures come from runs 10 and 11, both on the RTL freeze (`7e02fd7`).
+Figures come from run 12 (runs/r12_route.rst): one `make signoff` in a
+fresh clone of commit `cc894d1`, brought to `580e5b7` (pending rows and
+`--record` only, no flow input) before its sign-off step, on the RTL freeze
+(`7e02fd7`). Its flow gave run 11's databases to the end of detailed
+routing, then repaired antennas on the routed layout. Commit `fc85337`
+changes the flow after run 12; its trial to global route is
+runs/r12b_trial.rst, and no whole run has used it yet.
 
-- Run 11 (runs/r11_route.rst) is `make signoff` on eight threads in a fresh
-  clone of commit `c1a0ec5`, which repairs design rules and hold on the
-  global routes. Its detailed-route stage routed clean, then stopped in the
-  stock antenna repair (DPL-0036) without writing its database. It was run
-  again from the stored global route after commit `25635c2`; the new antenna
-  hook was stopped once it had written the routed database, to leave time
-  for sign-off. So run 11's layout has no antenna repair after detailed
-  routing. Final report and GDS followed. Its sign-off ran in one run of
-  every group but the decks, both modes at every corner: lock, design, structure, equiv, bench, placement, coverage, gatesim, mutants and crossings pass; size, rtl and antenna are open; the timing, power, ir, routing, macros, grid and project checks had not ended when this was written.
-- Run 10 (runs/r10_signoff.rst) is the previous `make signoff`; its timing
-  group is complete, and its DRC (main rules) and LVS were run alone on its layout this time; see the DRC row.
-
-The design is **not signed off**, and no run yet has one complete sign-off
-report. Each miss is listed in signoff/pending with its figure.
+The design is **not signed off**. Run 12's sign-off ran every check in
+8,558 s and ended SIGNOFF OPEN: 23 checks pass; size, rtl, antenna, slack,
+clocks and electrical are open, each under its row in signoff/pending with
+its figure. Its figures are in runs/signoff.csv, written by the command's
+`--record`. The project's clock-tree check fails too.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -0.35 ns, TNS -1.2 ns | runs 10 and 11, placed |
 | Core clock after the tree and its repair | 10.0 ns, WNS 0 | clk group -0.63 ns (placement parasitics, flow mode) | runs 10 and 11 |
 | Core clock, global routes | 10.0 ns, WNS 0 | -1.19 ns, TNS -179 ns (global-route parasitics, flow mode) | run 11, before detailed routing |
-| Core clock, routed, extracted | 10.0 ns, WNS 0 | shift +0.69 ns at the slow corner; func +3.02 ns at the typical corner; func at the slow corner had not been timed when this was written (run 10: -1.13 ns) | run 11 sign-off |
-| Hold, routed, both corners | 0 | -0.014 ns at the fast corner in both modes (3 endpoints), +0.20 ns at the slow corner in shift mode; func +0.073 ns at the typical corner, func at the slow corner not yet read (run 10: -0.18 ns fast, -0.26 ns slow) | run 11 sign-off |
-| Link clock | 16.534 ns, WNS 0 | hold -0.014 ns at the fast corner in both modes, on the link receivers' capture and FIFO registers (run 10: -0.12 ns) | run 11 sign-off |
+| Core clock, routed, extracted | 10.0 ns, WNS 0 | func -1.349 ns at the slow corner (188 endpoints, the lanes' accumulators), +3.03 typical, +4.02 fast; shift +0.68 ns slow | run 12 sign-off |
+| Hold, routed, every corner | 0 | -0.014 ns at the fast corner in both modes (3 endpoints, clock skew between tree branches); +0.07 typical, +0.20 slow | run 12 sign-off |
+| Link clock | 16.534 ns, WNS 0 | two of the three hold misses above are on link_clk | run 12 sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
 | PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run |
 | Transform issue sequence | equal to the model | equal, all 57 transforms of four cases | `make trace` |
-| Planned size | 35,000 cells (limit 105,000 synthesized) | 153,465 logic cells (153,380 by the size check) | synthesis of `7e02fd7` |
+| Planned size | 35,000 cells (limit 105,000 synthesized) | 153,380 logic cells by the size check | synthesis of `7e02fd7` |
 | Outline | 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | `make check-outline` on run 11 |
-| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.825 and 3.50 ns, link_clk 0.84 and 2.38 ns | run 11, `make check-clock-tree` |
-| Free slots on sequencer clock leaves | 2 on every leaf | met | run 11, `make check-leaves` |
+| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.825 and 3.50 ns, link_clk 0.865 and 2.38 ns | run 12, `make check-clock-tree` |
+| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | link_clk 0.805 ns slow; 214 ps at 5 pins, typical | run 12 sign-off |
+| Slew and capacitance (sign-off electrical) | Liberty limits | 16 pins over slew (slow); 24, 10, 2 pins over 300 fF (slow, typical, fast) | run 12 sign-off |
+| Free slots on sequencer clock leaves | 2 on every leaf | met (161 registers on 44 leaves) | run 12, `make check-leaves` |
 | Global routing overflow | 0 | 0 | run 11, `make grt` and the incremental route after the repair |
-| Detailed routing | no violation | 0 after 5 passes | run 11 |
-| Antennas | none | 77 nets over the ratio (no repair after detailed routing in run 11; the repair hook takes run 10's layout to 3) | run 11 sign-off |
-| Static IR drop | 2% per rail | not yet judged (run 11's power and ir checks had not ended; run 10's stopped on the scan buffers' names, since fixed) | run 11 sign-off |
-| DRC, LVS | clean | DRC with the main rules (3 of 3 items) and LVS (11 of 11) pass, the banks as the kit's black boxes; the extra rules left out and density not checked | run 10, decks alone |
+| Detailed routing | no violation | 0 after 5 passes, and after the antenna repair's 4; sign-off routing check passes | run 12 |
+| Antennas | none | 3 nets over the ratio (564, 208, 204 against 200), from 77 before the repair after routing | run 12 sign-off |
+| Power | none set | 154.5 mW in the workload at the typical corner | run 12 sign-off |
+| Static IR drop | 2% per rail (sign-off limit 5%) | 0.17% (2.0 mV), fed at the block's TopMetal1 pins | run 12 sign-off |
+| DRC, LVS | clean | DRC with the main rules (3 of 3 items) and LVS (11 of 11) pass, the banks as the kit's black boxes; the extra rules left out | run 12 sign-off |
 
 ## What is closed and what is open
 
@@ -76,7 +76,13 @@ Closed:
   and GDS with the banks' layouts (run 10). Run 09, on the RTL before
   freeze, also routed clean (runs/r09_route.rst).
 - Sign-off timing of the routed layout in both modes at the slow, typical
-  and fast corners, with the sign-off command's own extraction (run 10).
+  and fast corners, with the sign-off command's own extraction (runs 10
+  and 11).
+- On run 12's layout (and on run 11's), in one complete sign-off run: structure, equivalence
+  with the synthesized netlist, gate simulation, placement, grid, macros,
+  routing (no router violation, no open or short), LVS, DRC with the main
+  rules, power (154.5 mW), static IR drop (0.17%), corners, crossings and
+  the SDC checks pass.
 - The scan shift simulation through all eight chains (1,624 to 1,625 flops
   on clk, 954 on link_clk), the four-state reset simulation, the outline and
   pin rules and the sequencer's leaf slots, on run 10's and run 11's final
@@ -96,48 +102,61 @@ Closed:
 
 Open (each sign-off miss is in signoff/pending with its figure):
 
-- Sign-off run. No run has one complete sign-off report yet. Run 10's full
-  run on every core outgrew the machine's 48 GB; `make signoff` now bounds
-  the command to four cores (`SIGNOFF_CORES`). At this size the kit's extra
-  DRC rules run as single-threaded decks of over three hours each, so they
-  are left out, as a release of over 10,000 cells leaves them out (commit
-  `8213262`). Run 11's sign-off ran every group but the decks in one run
-  (runs/r11_route.rst); the timing, power, ir, routing, macros, grid and project checks had not ended when this was written. The decks ran alone on run 10's
-  layout: DRC with the main rules and LVS pass (6,735 s and 6,390 s with the command's preparation, on two cores); density was not checked. One `make signoff` takes about 2 h 45 min to GDS
-  on eight threads; run 11's sign-off without the decks had run for over an
-  hour, unfinished, when this was written, so one whole `make signoff` with
-  a complete report is not yet shown to fit in a working session.
-- Timing after routing (run 11's sign-off): shift mode meets setup at every corner (+0.69 ns slow) and both modes miss hold by 0.014 ns at the fast corner on 3 endpoints, where run 10 missed by 0.18 ns on 22; func mode meets setup and hold at the typical corner. Func at the slow corner had not been read when this was written; run 10 missed setup there by 1.13 ns. The setup
-  misses are the RTL's paths: the lane accumulator, the engine's write
-  address and the lane input, as in run 10. Repair at global route covers
-  design rules and hold only. `make eco` repairs hold on the extracted
-  layout and sizes for setup, but its incremental detailed route does not
-  work yet (run 10: 2,144,255 violations in the first pass, stopped), so it
-  gives no layout.
-- Antennas: 77 nets over the ratio in run 11's sign-off. Run 11's layout has no repair after detailed
-  routing (see above). The hook of commit `25635c2` took run 10's routed
-  layout from 77 nets to 3 (119 diodes; ratios 208, 292 and 468 against
-  200 left) and routed it again without violation in 42 minutes, but has
-  not yet run inside a whole `make signoff`; the three nets left need a
-  second round or a jumper.
-- rtl: run 11 gives run 10's figure: 611 of 12,106 registers differ from the RTL, with 467 and 636 unpaired. The unpaired registers have two causes found in run 10's
-  points: synthesis's memory pass regroups u_tail's decision array from
-  127 five-bit words into 20-bit words, and the issue loop's registers
-  appear in the netlist under a function's local variable name (`info[n]`).
-  The differing registers are those these feed. equiv and gatesim pass on
-  the same netlists.
+- Sign-off. Run 11's layout also has one complete sign-off report (8,358 s on
+  four cores, decks included, the kit's extra DRC rules left out as a
+  release of over 10,000 cells leaves them out, commit `8213262`), but from
+  a second run of the command after `make signoff`, since the first was
+  limited to the groups without the decks. Run 12 is one whole `make
+  signoff` with a complete report in both modes at every corner, SIGNOFF
+  OPEN (runs/r12_route.rst): 2 h 48 min to the stream on eight threads and
+  2 h 23 min of sign-off on four cores. It was not a pristine run of one
+  commit: its clone was brought from `cc894d1` to `580e5b7` before the
+  sign-off step, which changed no flow input.
+- Timing after routing (run 11): func setup -1.349 ns at the slow corner
+  on 194 endpoints, all in the RTL's paths (the lanes' accumulators, the
+  engine's write address, the lane input), as in run 10; shift mode meets
+  setup at every corner. Hold misses by 0.014 ns at the fast corner in both
+  modes on 3 endpoints, each from clock skew between branches of the tree.
+  Repair at global route covers design rules and hold only. `make eco`
+  repairs hold on the extracted layout and sizes for setup, but its
+  incremental detailed route does not work yet (run 10: 2,144,255
+  violations in the first pass, stopped), so it gives no layout.
+- Antennas: 77 nets over the ratio in run 11, which had no repair after
+  detailed routing; 3 in run 12, whose repair after routing placed 109
+  diodes: `u_tail/net26245` (ratio 564), `fanout_tree_net_183` (208) and
+  `fanout_tree_net_233` (204), against 200. They need a second round of
+  the repair or a jumper.
+- rtl: 611 of 12,106 registers differ from the RTL, with 467 and 636
+  unpaired (run 11); run 12, on the same synthesis, gives 2,297 of 11,396,
+  552 bank inputs and the output `s_sym_valid`, where the check rests on
+  random runs for what the unpaired registers feed. Synthesis's memory pass regroups u_tail's decision
+  array from 127 five-bit words into 20-bit words, and the issue loop's
+  registers appear in the netlist under a function's local variable name
+  (`info[n]`); the differing registers are those these feed (the decision
+  window, the tail removers' sums and accumulators). A packed array for
+  the decisions would keep their names; it is not yet tried. equiv and
+  gatesim pass on the same netlists.
 - Clock tree: clk spread 0.825 ns and insertion 3.50 ns, link_clk spread
-  0.84 ns, against 0.5 and 3.0 ns (run 11). Run 10's sign-off clocks check also failed on link_clk port skew (0.77 ns against 0.5) and clock slew (212 ps at 5 pins against 150); run 11's had not ended. Two causes are
-  found in run 10's database and not yet acted on: 354 flops hang on
-  non-leaf tree nets, 48 of them over 200 um from their driver, which gives
-  the clock slew misses; and the two link-domain reset synchronizers sit at
-  the west clock and reset pins, 2.2 mm from the link clock's tree and
-  receivers, which gives the link_clk port skew.
-- Size: 153,465 logic cells at `LANES = 3` against the 105,000 that the size
+  0.84 ns, against 0.5 and 3.0 ns (run 11); sign-off clocks: link_clk port
+  skew 0.780 ns (limit 0.5) at the link reset synchronizer, clock slew
+  214 ps at 5 pins (limit 150). Commit `fc85337` acts on both causes found:
+  the link reset synchronizers join the link fence, and registers that the
+  tree builder hung on inner tree nets (up to 904 um from the driver) move
+  to leaves. In trial r12b the link clock's spread fell from 1.28 ns to
+  0.06 ns on placement estimates; the core clock's did not improve, since
+  it follows the die's 6.9 mm length and the gated branches' depth
+  (runs/r12b_trial.rst). No whole run has used the commit yet.
+- Electrical (run 11): 16 pins over the slew limit at the slow corner and
+  25 over the 300 fF capacitance limit (10 at the typical corner). The
+  extraction gives long nets up to twice the wire capacitance that the
+  repair on global routes estimates. Commit `fc85337` repairs there at a
+  50% capacitance margin; in trial r12b that buffered 327 nets and left
+  no capacitance miss on the global routes, not yet judged extracted.
+- Size: 153,380 logic cells at `LANES = 3` against the 105,000 that the size
   check allows. The lanes, the weight unit and the tail removers are each two
   to three times their planned size.
-- The bench takes 42 s in the sign-off run, over the 40 s that keeps gate
-  simulation and mutant runs short.
+- The bench takes 42 to 45 s in the sign-off run, over the 40 s that keeps
+  gate simulation and mutant runs short.
 - Mutants. The benches catch enough mutants to pass, but six survive
   (commit `7e02fd7`). By analysis, no input sequence at the ports can expose
   any of them:
@@ -152,16 +171,6 @@ Open (each sign-off miss is in signoff/pending with its figure):
     loop never does;
   - the sequencer's idle test stuck at 1, since both waiting flags can only be
     set in the idle state.
-- `make signoff` reaches GDS from a clean checkout, but neither full run
-  was clean from end to end: run 10 took the stream fix of commit `0a2bf49`
-  in mid-run, and run 11 stopped in the stock antenna repair after detailed
-  routing and was run again from its stored global route with commit
-  `25635c2` (runs/r11_route.rst). The routing-layer rule's wire decoding
-  (commit `046d741`) has not been shown failing on a bad input.
-- Electrical: run 10 missed the slew limit at 23 pins and the capacitance
-  limit at 42; in run 11, at the typical corner, ten pins still exceed the
-  capacitance limit (worst 372 fF against 300 at `u_is1/rdata[37]`), which
-  the repair on global routes did not reach.
 - `make views` has not been run.
 - Revision B (early exit) is not built.
 
@@ -201,5 +210,5 @@ GNU Make, Icarus Verilog, and the IHP SG13G2 kit with its SRAM macros in `$PDK_R
 | flow/ | OpenROAD-flow-scripts settings and Tcl hooks |
 | signoff/ | sign-off configuration, locked limits and pending items |
 | doc/ | specification, interface, units, clocking, floorplan, design review |
-| runs/ | run table, run records and layout pictures |
+| runs/ | run table, run records and layout pictures; signoff.csv, written by the sign-off command's `--record` in `make signoff` |
 | scripts/ | build, check and report scripts |
