@@ -208,12 +208,14 @@ export FDE_GRT_CAP_MARGIN = 50
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 
-# One round of antenna repair after detailed routing as well, by
-# flow/route_antenna.tcl: after the repair at global route alone, run 10
-# kept 77 nets over the ratio. The stock repair at this point cannot place
-# its diodes in the filled rows (DPL-0036 in run 11).
+# Antenna repair after detailed routing as well, by flow/route_antenna.tcl,
+# in up to three rounds at a 20% ratio margin: after the repair at global
+# route alone, run 10 kept 77 nets over the ratio. The stock repair at this
+# point cannot place its diodes in the filled rows (DPL-0036 in run 11).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FDE_FLOW)/route_antenna.tcl
+export FDE_ANTENNA_ROUNDS = 3
+export FDE_ANTENNA_MARGIN = 20
 
 # Bound the router's search and repair. The later iterations see only the
 # few violations left, so twelve cost little more than the first few.
