@@ -189,6 +189,32 @@ module fde_issue
   localparam lane_table_t FORWARD_STEP = lane_table(1);
   localparam lane_table_t INVERSE_STEP = lane_table(2);
 
+  // Look up a stage's row by comparing the stage with each one. Synthesis turns
+  // a table indexed straight by a register into a ROM and moves the register
+  // behind it, so the register would leave the netlist under the row's name.
+  // A stage past the last reads zeros, as the indexed table does in simulation.
+  function automatic stage_t stage_row(logic [2:0] stage_now);
+    stage_t row;
+    row = '0;
+    for (int s = 0; s < STAGES; s++) begin
+      if (stage_now == 3'(s)) begin
+        row = STAGE_INFO[s];
+      end
+    end
+    return row;
+  endfunction
+
+  function automatic logic [11:0] inverse_step_of(logic [2:0] stage_now);
+    logic [11:0] step;
+    step = '0;
+    for (int s = 0; s < STAGES; s++) begin
+      if (stage_now == 3'(s)) begin
+        step = INVERSE_STEP[s][1];
+      end
+    end
+    return step;
+  endfunction
+
   // Jumps between butterflies of the strided stages (stage 0 at LANES = 4,
   // stage 1 at LANES = 3, where a lane's d0 wraps or stays)
   localparam logic [11:0] STRIDE_JUMP = 12'(LANES - (RADIX[0] - 1) * WEIGHT[0]);
@@ -260,7 +286,7 @@ module fde_issue
   logic                   next_finished;
 
   always_comb begin
-    info = STAGE_INFO[stage];
+    info = stage_row(stage);
     at_end = j == info.radix_last;
     last = point[0] == info.last_point;
     final_stage = inverse ? (stage == 3'd0) : (stage == 3'(STAGES - 1));
@@ -488,7 +514,7 @@ module fde_issue
     shared_stage = track_stage[SHARED_TAP];
     shared_code = track_code[SHARED_TAP];
     shared_first = track_first[SHARED_TAP];
-    shared_info = STAGE_INFO[shared_stage];
+    shared_info = stage_row(shared_stage);
     shared_stride = LANES == 3 && shared_info.strided;
     base_sum = shared_base + 12'(shared_gain);
 
@@ -514,7 +540,7 @@ module fde_issue
           shared_base <= '0;
           shared_m <= '0;
           shared_d0 <= '0;
-          shared_step <= inverse ? 11'(INVERSE_STEP[shared_stage][1]) : '0;
+          shared_step <= inverse ? 11'(inverse_step_of(shared_stage)) : '0;
           shared_gain <= (inverse && shared_info.lane_below) ? shared_info.prefix_below : '0;
         end else if (shared_code == CODE_NEXT && shared_stride) begin
           shared_d0 <= stride_d0;
@@ -562,7 +588,7 @@ module fde_issue
 
   always_comb begin
     lane_stage = track_stage[LANE_TAP];
-    lane_info = STAGE_INFO[lane_stage];
+    lane_info = stage_row(lane_stage);
     multiple[0] = '0;
     multiple[1] = shared_value;
     multiple[2] = {shared_value[10:0], 1'b0};

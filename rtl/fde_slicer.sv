@@ -33,7 +33,8 @@ module fde_slicer
   logic issue;
   logic [11:0] point;
   logic [DEPTH:1] stage;
-  logic [1:0] bank [3:1];
+  // Packed, so that synthesis keeps these registers rather than a memory
+  logic [3:1][1:0] bank;
 
   logic [31:0] z;
   logic signed [15:0] z_part;

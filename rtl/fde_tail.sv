@@ -131,16 +131,19 @@ module fde_tail
   logic [EVENTS:1] events;
   logic quiet;
 
-  // Drained sample index, two cycles at each stage
-  logic [6:0] n_stage [5];
-  logic [2:0] unit_stage [2];
+  // Drained sample index, two cycles at each stage. This array, the decisions and
+  // the rounded, echo, corrected and change registers below are packed, because
+  // synthesis takes an unpacked array for a memory and may join its words into
+  // wider ones, which renames the registers in the netlist.
+  logic [4:0][6:0] n_stage;
+  logic [1:0][2:0] unit_stage;
 
   // Symbol windows and generators
   logic [7:0] window_cycle;
   logic pn_symbol;
   logic [9:0] head_state;
   logic [17:0] pn_window;
-  logic [4:0] decision [HEAD];
+  logic [HEAD-1:0][4:0] decision;
   logic [4:0] decision_window [16];
   logic [4:0] decision_pick [8];
   logic [4:0] decision_ahead [8];
@@ -170,10 +173,10 @@ module fde_tail
   logic [7:0][1:0] cs_bank;
   logic [63:0] is_word;
   logic [63:0] cs_word;
-  logic signed [19:0] rounded [2];
-  logic signed [15:0] echo [2][2];
-  logic signed [15:0] corrected [2][2];
-  logic signed [16:0] delta [2][2];
+  logic [1:0][19:0] rounded;
+  logic [1:0][1:0][15:0] echo;
+  logic [1:0][1:0][15:0] corrected;
+  logic [1:0][1:0][16:0] delta;
   logic [63:0] echo_word;
   logic [63:0] head_word;
   logic signed [16:0] delta_next;
@@ -827,7 +830,8 @@ module fde_tail
 
     // Subtract the echo from the sample, or take the echo alone
     assign sample = sample_high ? is_word[32*a+16 +: 16] : is_word[32*a +: 16];
-    assign combined = sweep_regen ? 21'(rounded[a]) : 21'(sample) - 21'(rounded[a]);
+    assign combined = sweep_regen ? 21'($signed(rounded[a]))
+                                  : 21'(sample) - 21'($signed(rounded[a]));
 
     always_ff @(posedge gclk) begin
       if (events[7]) begin

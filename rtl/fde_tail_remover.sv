@@ -48,8 +48,10 @@ module fde_tail_remover (
   logic signed [21:0] held_i;
   logic signed [21:0] held_q;
 
-  logic signed [21:0] acc_i [8];
-  logic signed [21:0] acc_q [8];
+  // Keep the accumulators packed. Synthesis takes an unpacked array for a memory
+  // and joins its words into wider ones, which renames the registers.
+  logic [7:0][21:0] acc_i;
+  logic [7:0][21:0] acc_q;
 
   fde_clock_gate u_gate (
     .clk(clk),
@@ -120,8 +122,8 @@ module fde_tail_remover (
     return total[22:1];
   endfunction
 
-  for (genvar j = 0; j < 8; j++) begin : g_unit
-    always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < 8; j++) begin
       acc_i[j] <= accumulate(acc_i[j], unit_load[j], unit_en[j], unit_neg_i[j],
                              operand(unit_sel_i[j], one_i, three, five));
       acc_q[j] <= accumulate(acc_q[j], unit_load[j], unit_en[j], unit_neg_q[j],
