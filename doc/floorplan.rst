@@ -113,6 +113,42 @@ south link's on the south edge in the output gap between WA3 and WB0, and
 clocks, resets, scan and test controls on the west edge above CS0. North and
 south pins use Metal2 and Metal4, west pins Metal3.
 
+Wire estimates
+--------------
+
+Every repair before extraction estimates the wires from per-layer values.
+The platform's values came from small designs, and on this block they hid
+the load of long nets: Metal5 at 86 aF/um where the sign-off extraction of
+run 12 gives 204, a cut at 2 ohm where the kit's LEF and the extraction give
+20, and one set for every corner, while the extraction scales capacitance
+by 1.12 at the slow corner and 0.88 at the fast one. The 1.1 mm bank buses,
+mostly on Metal5, were extracted at twice their estimate and broke the
+300 fF limit after a repair that had passed them.
+
+``flow/layer_rc.tcl`` holds values fitted to run 12's extraction by
+``scripts/rc_fit.py`` (``make layer-rc``), a least-squares fit of each net's
+extracted capacitance and resistance to its routed length on each layer and
+its cut count, over 192,418 nets:
+
+========= ================= ===============
+Layer     Capacitance       Resistance
+========= ================= ===============
+Metal2    127 aF/um         0.447 ohm/um
+Metal3    181 aF/um         0.442 ohm/um
+Metal4    160 aF/um         0.437 ohm/um
+Metal5    204 aF/um         0.442 ohm/um
+Each cut  94 aF             20 ohm
+========= ================= ===============
+
+These are typical-corner values, written for the slow and fast corners at
+the extraction's scales. On nets over 500 um the extraction's median is 1.01
+times the fitted estimate. On the 2,747 nets extracted at over 200 fF, where
+the capacitance limit binds, it is 1.09, and 99% of them lie within 1.33,
+mostly the dense bank buses, whose neighbours add coupling. The repair on
+global routes therefore holds nets to a capacitance margin of 30%. The clock tree
+estimates its wires as the mean of Metal4 and Metal5. Fit the values again
+after a run whose routing differs much from run 12's.
+
 Power grid
 ----------
 
@@ -131,4 +167,5 @@ TopMetal2 is left to the top level. Signals use Metal2 to Metal5.
 
 The static IR-drop limit of 2% per rail applies to this block's own grid. The
 top level adds its own drop from its TopMetal2 pairs, which are assumed every
-200 um across the block. The drop has not been analysed yet.
+200 um across the block. Run 12's sign-off gives a static drop of 0.17%
+(2.0 mV), fed at the block's TopMetal1 pins.

@@ -31,6 +31,13 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(KIT_SRAM)/lib/$(macro)_slow
 # The pad LEFs and Liberty of the platform are not needed in a block
 export LOAD_ADDITIONAL_FILES = 0
 
+# Wire parasitics for every estimate, fitted to the sign-off extraction of a
+# routed run by scripts/rc_fit.py (make layer-rc). The platform's values put
+# Metal5 at 86 aF/um, where the extraction gives 204, a cut at 2 ohm where the
+# kit's LEF gives 20, and left out the slow and fast corners' capacitance
+# scales (1.12 and 0.88), so the repairs saw long nets at half their load.
+export LAYER_PARASITICS_FILE = $(FDE_FLOW)/layer_rc.tcl
+
 #-----------------------------------------------------------------------------
 # Synthesis
 #-----------------------------------------------------------------------------
@@ -173,10 +180,11 @@ export FDE_LEAF_BUFFER = sg13g2_buf_16
 export FDE_CLOCK_FANOUT = 8
 export FDE_SDC = $(FDE_ROOT)/constraints/medano.sdc
 
-# Setup repair reaches the worst 1% of endpoints, twice each. The placed
-# design misses by over 6 ns, which repair cannot close.
-export FDE_SETUP_TNS_PERCENT = 1
-export FDE_SETUP_PASSES = 2
+# Setup repair reaches every failing endpoint, to a margin of 0.2 ns for
+# the wires that routing adds
+export FDE_SETUP_TNS_PERCENT = 100
+export FDE_SETUP_PASSES = 10
+export FDE_SETUP_MARGIN = 0.2
 
 #-----------------------------------------------------------------------------
 # Routing
@@ -188,19 +196,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(FDE_FLOW)/route_global.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FDE_FLOW)/route_fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# The stock repair at global route includes setup, which is slow at this
-# size and cannot close the RTL's misses. flow/route_repair.tcl repairs
-# design rules and hold on the global routes instead, before detailed
-# routing, at these margins. Extraction gave 1.4 times the estimated wire
-# capacitance on nets of over 100 fF (run 11, a sample of 2,000 nets), and
-# twice it on the 1.1 mm bank read buses, which left 25 pins over the 300 fF
-# limit at the slow corner at a capacitance margin of 20%. A margin of 50%
-# holds such a net to 150 fF as estimated: in trial r12b it buffered 327
-# nets. A hold margin of 0.1 ns there found 357 endpoints but could mend
-# none without a setup miss (RSZ-0064), so it stays at 0.05 ns.
+# flow/route_repair.tcl repairs design rules, setup and hold on the global
+# routes, before detailed routing, in place of the stock repair. With the
+# fitted layer values, 99% of run 12's nets over 200 fF were extracted at
+# most 1.33 times their estimate, so a capacitance margin of 30% keeps them
+# under the 300 fF limit. A hold margin
+# of 0.1 ns there found 357 endpoints but could mend none without a setup
+# miss (RSZ-0064), so it stays at 0.05 ns.
 export SKIP_INCREMENTAL_REPAIR = 1
 export FDE_GRT_HOLD_MARGIN = 0.05
-export FDE_GRT_CAP_MARGIN = 50
+export FDE_GRT_CAP_MARGIN = 30
+export FDE_GRT_TNS_PERCENT = 100
+export FDE_GRT_SETUP_PASSES = 10
 
 # Bound the search for overflow and let the step end with its report, which
 # make grt then reads. It stops there if any overflow is left. Five extra

@@ -4,7 +4,9 @@
 # gives the clock nets. The platform's clock estimate is a lower-layer wire
 # of four times the resistance, on which the tree builder spent about 2 ns of
 # insertion in buffers across the 6.8 mm band.
-set_wire_rc -clock -resistance 6.6e-04 -capacitance 1.26e-04
+foreach corner $::env(CORNERS) {
+  set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
+}
 
 # Take the banks' clock pins off their nets, so that the tree builder does not
 # balance them with the registers. They rejoin an inner net of their own tree

@@ -19,10 +19,9 @@ estimate_parasitics -placement
 fde_report_macro_leads
 fde_report_figures cts_tree
 
-# Repair setup on the worst endpoints only. The RTL misses by several ns, and
-# a full repair would run for hours without closing it.
+# Repair setup on every failing endpoint, with a margin for what routing adds
 repair_timing -setup -repair_tns $::env(FDE_SETUP_TNS_PERCENT) -max_passes $::env(FDE_SETUP_PASSES) \
-  -setup_margin 0 -skip_last_gasp -verbose
+  -setup_margin $::env(FDE_SETUP_MARGIN) -verbose
 fde_report_figures cts_setup
 
 # Repair hold at both corners, despite the setup misses

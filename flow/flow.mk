@@ -76,7 +76,7 @@ flow-times:
 # Clock tree, routing, finish and sign-off
 #-----------------------------------------------------------------------------
 
-.PHONY: cts route grt grt-test droute final gds views signoff-run
+.PHONY: cts route grt grt-test droute final gds views layer-rc signoff-run
 
 # Run each stage on the stored result of the one before. The do- steps skip
 # make's dependencies, which would otherwise start synthesis again on any
@@ -125,6 +125,14 @@ views:
 	    || { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
 	  grep '^views:' $(VIEWS)/$$corner.log; \
 	done
+
+# Fit the flow's layer parasitics to the sign-off extraction of the final
+# layout. Run it after a whole run and commit flow/layer_rc.tcl.
+LAYER_RC_SOURCE ?= the routed layout of the last whole run and its typical-corner sign-off extraction
+layer-rc:
+	test -f $(FLOW_RESULTS)/6_final.def
+	$(PYTHON) scripts/rc_fit.py $(FLOW_RESULTS)/6_final.def build/signoff/medano/parasitics/typ_1p20V_25C.spef \
+	  --source "$(LAYER_RC_SOURCE)" --out flow/layer_rc.tcl
 
 # Judge the final layout, in every mode of the configuration. On every core
 # of the machine, the command's timer, decks and extraction side by side

@@ -4,7 +4,10 @@
 # set by itself
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Repair setup on placement parasitics, the slow corner binding
+# Repair setup on placement parasitics, the slow corner binding. The flow's
+# detailed placement step reads the platform's layer values after the
+# project's, so they are read again here.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set start [clock seconds]
 repair_timing -setup -repair_tns $::env(FDE_PLACE_TNS_END_PERCENT) \

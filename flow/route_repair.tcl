@@ -3,10 +3,8 @@
 # The tree's repair sees placement estimates. Against the extracted layout of
 # run 10 they left 22 hold misses at the fast corner (to -0.12 ns on link_clk
 # shift paths) and 65 slew and capacitance misses on long nets. Here the
-# routes are known, so the repair is judged on them: design rules first, then
-# hold only, since setup repair at this size would run for hours and cannot
-# close the RTL's misses. The nets that the repair changes are routed again
-# incrementally.
+# routes are known, so the repair is judged on them: design rules, setup,
+# then hold. The nets that the repair changes are routed again incrementally.
 
 source [file join [file dirname [info script]] route_figures.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
@@ -18,6 +16,9 @@ fde_report_figures grt_start
 
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(FDE_GRT_CAP_MARGIN) -verbose
+repair_timing -setup -repair_tns $::env(FDE_GRT_TNS_PERCENT) -max_passes $::env(FDE_GRT_SETUP_PASSES) \
+  -setup_margin 0 -verbose
+fde_report_figures grt_setup
 repair_timing -hold -hold_margin $::env(FDE_GRT_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement
