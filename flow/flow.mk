@@ -115,11 +115,13 @@ gds:
 # another corner's delays.
 VIEWS = $(MEDANO_BUILD)/views
 VIEW_RESULTS ?= $(FLOW_RESULTS)
+VIEW_PARASITICS ?= build/signoff/medano/parasitics
 views:
 	mkdir -p $(VIEWS)
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/medano.gds
 	for corner in slow typ fast; do \
 	  FDE_VIEW_CORNER=$$corner FDE_VIEW_FINAL=$(VIEW_RESULTS)/6_final FDE_VIEW_DIR=$(VIEWS) \
+	    FDE_VIEW_SPEF_DIR=$(abspath $(VIEW_PARASITICS)) \
 	    FDE_SDC=$(abspath constraints/medano.sdc) \
 	    openroad -no_init -exit -threads 4 flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 \
 	    || { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \

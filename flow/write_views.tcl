@@ -16,22 +16,26 @@ foreach bank {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 read_db $final.odb
 set ::env(MODE) func
 read_sdc $::env(FDE_SDC)
-if {![file exists $final.spef]} {
-  utl::error FLW 30 "No parasitics $final.spef to write the views from"
+
+# Read the sign-off extraction of this corner, which scales capacitance by
+# corner where the flow's own extraction does not
+set spef $::env(FDE_VIEW_SPEF_DIR)/$cell_corner.spef
+if {![file exists $spef]} {
+  utl::error FLW 30 "No parasitics $spef to write the views from"
 }
-read_spef $final.spef
+read_spef $spef
 set_propagated_clock [all_clocks]
 
 # Leave the source latency to the top, which balances its own tree
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name medano_$corner $out/medano_$corner.lib
-puts "views: wrote $out/medano_$corner.lib"
+file copy -force $spef $out/medano_$corner.spef
+puts "views: wrote medano_$corner.lib and medano_$corner.spef"
 
 # Write the corner-free views once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/medano.lef
   write_verilog $out/medano.v
   write_sdc -no_timestamp $out/medano.sdc
-  file copy -force $final.spef $out/medano.spef
-  puts "views: wrote medano.lef, medano.v, medano.sdc and medano.spef"
+  puts "views: wrote medano.lef, medano.v and medano.sdc"
 }
