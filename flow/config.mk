@@ -229,9 +229,16 @@ export FDE_ANTENNA_MARGIN = 20
 export DETAILED_ROUTE_END_ITERATION = 12
 
 # Timing ECO on the routed layout (make eco): setup repair on the worst
-# endpoints only, as after the tree
+# endpoints only, as after the tree. Slew and capacitance are repaired at a
+# small margin, since sign-off's extraction is read and only a few dozen pins
+# are over. Antennas get up to three rounds of repair and routing, at a 10%
+# margin on the ratio.
 export FDE_ECO_TNS_PERCENT = 1
 export FDE_ECO_SETUP_PASSES = 2
+export FDE_ECO_SLEW_MARGIN = 20
+export FDE_ECO_CAP_MARGIN = 20
+export FDE_ECO_ANTENNA_ROUNDS = 3
+export FDE_ECO_ANTENNA_MARGIN = 10
 
 #-----------------------------------------------------------------------------
 # Finishing

@@ -1,35 +1,52 @@
 # Timing and antenna ECO on the routed layout
-#
-# Run by 'make eco' through the flow's 'run' target, in the flow variant
-# 'eco', on a copy of the base variant's final database (6_0_eco.odb and
-# .sdc in this variant's results). It extracts the routed wires, repairs
-# hold at both corners and then setup at the slow corner, legalises only
-# the cells that the repair added or resized, routes again only the nets
-# that touch them, repairs antennas on the detailed routes, fills the rows
-# and writes 6_1_fill.odb, from which the flow's final report and GDS steps
-# go on.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_figures.tcl]
 load_design 6_0_eco.odb 6_0_eco.sdc
 
-# Judge the layout as the sign-off reads it: the constraints with the tree
-# built, propagated clocks and the extracted wires
+# Time the layout as sign-off does, with the tree built
 set ::clock_tree_built 1
 source $::env(FDE_SDC)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
+set_dont_use $::env(DONT_USE_CELLS)
 
-proc fde_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+# Take the fill out and start the incremental global route ahead of the
+# estimate, since a change to the database after it stops the repair with
+# EST-0104
+source [file join [file dirname [info script]] route_layers.tcl]
+remove_fillers
+global_route -start_incremental
+
+# Give the tree's cells and nets sign-off's names until routing is done.
+# Sign-off takes out the escaped slashes that the tree builder puts in them,
+# and its extraction can be read with that form only.
+set block [ord::get_db_block]
+set renamed {}
+foreach kind {Inst Net} {
+  foreach object [$block get${kind}s] {
+    set name [$object getName]
+    if {[regsub -all {\\/} $name / plain]} {
+      lappend renamed $kind $plain $name
+      $object rename $plain
+    }
+  }
 }
 
-fde_extract 6_0_eco
+# Estimate every net from placement, so that the repair estimates the nets
+# that it changes (the routed database keeps no global route, RSZ-0074),
+# then read sign-off's extraction of each corner over them. Don't extract
+# here before routing: extraction rewrites every stored wire in wire order,
+# and the detailed router misreads the rewritten wires (DRT-1010 in run 09,
+# 2,144,255 violations in its first pass in run 10).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  set spef [glob $::env(FDE_ECO_SPEF_DIR)/${corner}_*.spef]
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+puts "eco: sign-off extraction read for [llength $::env(CORNERS)] corners, [expr {[llength $renamed] / 3}] names mapped"
 fde_report_figures eco_start
-
-set block [ord::get_db_block]
 
 # Record every cell's master and place, to find what the repair touches
 set before [dict create]
@@ -37,23 +54,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-source [file join [file dirname [info script]] route_layers.tcl]
-remove_fillers
-global_route -start_incremental
-
-# The repair estimates the nets that it changes from placement, since the
-# routed database keeps no global route to estimate them from (RSZ-0074).
-# Every other net keeps its extracted wires.
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/6_0_eco.spef
-
-# Hold first, at both corners, then setup on the worst endpoints without
-# giving up hold. Setup repair only sizes cells and swaps pins: its new
-# buffers need a global route of the net they split, which the routed
-# database does not keep (RSZ-0074 in run 09).
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+# Repair slew and capacitance, then setup by sizing only, then hold at both
+# corners. Setup repair adds no buffer, to keep the change small.
+repair_design -slew_margin $::env(FDE_ECO_SLEW_MARGIN) -cap_margin $::env(FDE_ECO_CAP_MARGIN) -verbose
 repair_timing -setup -repair_tns $::env(FDE_ECO_TNS_PERCENT) -max_passes $::env(FDE_ECO_SETUP_PASSES) \
   -setup_margin 0 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+fde_report_figures eco_repair
 
 # Legalise only the new and resized cells: every other cell is held
 set held {}
@@ -76,7 +83,9 @@ foreach inst $held {
 }
 check_placement
 
-# Route again every signal net of a cell that is new, resized or moved
+# Take up the wires of every signal net of a cell that is new, resized or
+# moved. Every other net keeps its wires, which the router then leaves
+# alone in its first passes.
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -94,27 +103,6 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-# Route the nets of the banks' pins and of the ports again too. Their stored
-# wires reach off-track pins with jogs that the detailed router cannot read
-# back (DRT-1010, non-orthogonal wire: 77 bank nets in run 09, then the
-# south ports).
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 set wires 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -123,26 +111,56 @@ dict for {name net} $touched {
     incr wires
   }
 }
-puts "eco: $changed cells added, resized or moved; wires of $wires of [dict size $touched] nets taken up, with the nets of the bank pins and ports"
+
+# Count the signal nets left to route, which should be the touched ones only
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [$net getTermCount] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $changed cells added, resized or moved; wires of $wires of [dict size $touched] nets taken up; $unrouted signal nets without wires"
 
 global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 
-# Repair the antennas that the detailed routes break, which the repair at
-# global route cannot see (77 nets in run 10), and route what it adds
-if {[repair_antennas]} {
+# Repair the antennas of the detailed routes and route the diodes, for a few
+# rounds, since a rerouted net can break the rule again
+set rounds 0
+set antennas [check_antennas]
+puts "eco: $antennas nets over the antenna ratio after detailed routing"
+while {$antennas > 0 && $rounds < $::env(FDE_ECO_ANTENNA_ROUNDS)} {
+  incr rounds
+  if {![repair_antennas -iterations 1 -ratio_margin $::env(FDE_ECO_ANTENNA_MARGIN)]} {
+    break
+  }
+  global_connect
+  check_placement
   detailed_route {*}$route_args
+  set antennas [check_antennas]
+  puts "eco: $antennas nets over the antenna ratio after antenna round $rounds"
 }
-check_antennas
+
+# Give the tree's cells and nets their own names back
+foreach {kind plain name} $renamed {
+  set object [$block find$kind $plain]
+  if {$object ne "NULL"} {
+    $object rename $name
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-# Figures on the wires as now routed
-fde_extract 6_0_eco_end
-fde_report_figures eco_end
-
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Report figures on the wires as now routed, once the database is written,
+# since extraction rewrites the stored wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_eco.spef
+read_spef $::env(RESULTS_DIR)/6_1_eco.spef
+fde_report_figures eco_end

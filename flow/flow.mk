@@ -148,18 +148,22 @@ signoff-run:
 	signoff run signoff/medano.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
 # Timing and antenna ECO on the final layout, in the flow variant 'eco':
-# repair on the extracted wires, legalise and route again only what the
-# repair touched, then the final report and GDS of that variant. The step
-# fails on the script's status, a missing database or missing figures.
+# repair on sign-off's extraction of that layout, legalise and route again
+# only what the repair touched, then the final report and GDS of that
+# variant. The step fails on missing extraction, the script's status, a
+# missing database or missing figures.
 ECO_RESULTS = $(MEDANO_BUILD)/results/ihp-sg13g2/medano/eco
 ECO_LOGS = $(MEDANO_BUILD)/logs/ihp-sg13g2/medano/eco
+ECO_SPEF_DIR ?= build/signoff/medano/parasitics
 .PHONY: eco
 eco:
+	ls $(ECO_SPEF_DIR)/slow_*.spef $(ECO_SPEF_DIR)/fast_*.spef
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
 	for name in 6_0_eco 5_route 6_1_fill 6_final; do cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	FDE_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	grep '^figures eco_' $(ECO_LOGS)/6_0_eco.log
 	$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report
