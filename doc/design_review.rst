@@ -105,7 +105,11 @@ rows C1 to C6 from a second one.
        Run 12's complete sign-off gives the same three misses
        (runs/r12_route.rst); commit fc85337 puts the link reset
        synchronizers, whose far tree branch widened the link clock's skew,
-       in the link fence, and has not yet run whole.
+       in the link fence. Run 13, the whole run of that commit, meets hold
+       on link_clk in both modes at every corner; its one hold miss
+       (-0.012 ns at the fast corner) is a core-clock scan data input in
+       the weight unit (runs/r13_route.rst), so the finding is closed for
+       the link clock.
    * - R12
      - Revision B's new flops could find no free clock leaf.
      - Moderate
@@ -113,7 +117,8 @@ rows C1 to C6 from a second one.
      - ``make check-leaves`` on the clock-tree database, then the revision B
        ECO run and its frozen clock-tree check. Run 10's final database
        passes it (161 sequencer registers on 44 leaves of at most 6 sinks),
-       as did run 05, where run 04 left 2 leaves with 7. The revision B run
+       as do run 13's (49 leaves) and run 05's, where run 04 left 2 leaves
+       with 7. The revision B run
        has not been made.
    * - C1
      - With early exit, a pass that ends the frame comes after the release

@@ -33,6 +33,7 @@ r11 global-route repair     global rt  -1.19     -179      -0.021   0          n
 r11_route                   routed     see rec.  see rec.  -0.014   0          0 (DRT)  6,874,231 um2
 r12_route                   routed     -1.349    -49.5     -0.014   0          0 (DRT)  see rec.
 r12b trial, global routes   global rt  -1.38     -161      +0.029   0          not run  6,887,999 um2
+r13_route                   routed     -1.082    -27.2     -0.012   0          0 (DRT)  see rec.
 r12_eco                     ECO        -0.974    -23.8     -0.017   0          0 (DRT)  6,879,627 um2
 r13b trial, global routes   global rt  -0.222    -1.9      +0.048   0          not run  6,892,220 um2
 =========================== ========== ========= ========= ======== ========== ======== ===============
@@ -48,7 +49,8 @@ after the repair there, and its routed row gives the worst hold of the
 sign-off timing in shift mode at the fast corner (runs/r11_route.rst).
 Run 12's routed row gives its sign-off timing: func setup at the slow
 corner and hold at the fast corner from its sign-off report
-(runs/r12_route.rst). Trial r12b is the flow after run 12, from placement to the repair on global
+(runs/r12_route.rst), and run 13's row the same from its own report
+(runs/r13_route.rst). Trial r12b is the flow after run 12, from placement to the repair on global
 routes on run 11's floorplan (runs/r12b_trial.rst). The r12_eco row is
 ``make eco`` on run 12's layout, timed on the flow's own extraction after
 routing, where run 12's layout gives -1.004 ns, -24.8 ns and -0.083 ns

@@ -8,47 +8,57 @@ transforms the sum back, and sends 3,780 soft symbols and a status packet south.
 Between passes it slices the symbols and regenerates the body's own echo. The
 block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
-![Routed layout, run 12](runs/r12_route.png)
+![Routed layout, run 13](runs/r13_route.png)
 
 ## Targets and results
 
-Figures come from run 12 (runs/r12_route.rst): one `make signoff` in a
-fresh clone of commit `cc894d1`, brought to `580e5b7` (pending rows and
-`--record` only, no flow input) before its sign-off step, on the RTL freeze
-(`7e02fd7`). Its flow gave run 11's databases to the end of detailed
-routing, then repaired antennas on the routed layout. Commit `fc85337`
-changes the flow after run 12; its trial to global route is
-runs/r12b_trial.rst, and no whole run has used it yet.
+Figures come from run 13 (runs/r13_route.rst): one `make signoff` in a
+fresh clone of commit `d1c68e9`, unchanged through the run, on the RTL
+freeze (`7e02fd7`). It took 2 h 36 min to the stream on eight threads and
+2 h 6 min of sign-off on four cores.
 
-The design is **not signed off**. Run 12's sign-off ran every check in
-8,558 s and ended SIGNOFF OPEN: 23 checks pass; size, rtl, antenna, slack,
-clocks and electrical are open, each under its row in signoff/pending with
-its figure. Its figures are in runs/signoff.csv, written by the command's
-`--record`. The project's clock-tree check fails too.
+The design is **not signed off**. Run 13's sign-off ran every check and
+passed 24 of them. Size, rtl, antenna, slack and electrical are open, each
+under its row in signoff/pending with its figure. The command's verdict was
+SIGNOFF FAIL, only because the pending list still held a row for the clocks
+check, which now passes. That row is removed, so the same report reads
+SIGNOFF OPEN. Its figures are in runs/signoff.csv, written by the command's
+`--record`. The project's clock-tree check fails on clk too.
+
+Commits after run 13 change the flow and the RTL. No whole run has used
+them yet; each has a trial:
+
+| Commit | Change | Trial |
+|---|---|---|
+| `4b39d40` | antenna repair after routing in up to three rounds at a 20% ratio margin | on run 12's routed database, 3 nets over the ratio to none |
+| `a4373c3` | packed register arrays and compared stage lookups, so that register names survive synthesis (a reason from run 12's rtl check) | the rtl check on the synthesized netlist: 0 registers differ, 2 unpaired, against 611 and 467 |
+| `7c9cb23` | wire estimates fitted to the sign-off extraction, setup repair on every failing endpoint after the tree and on the global routes | trial r13b: WNS -0.222 ns on the global routes, against -1.377 ns in run 13 (runs/r13b_trial.rst) |
+| `23ec417` | hand-off timing views from sign-off's extraction of each corner | `make views` on run 12's layout |
+| `7c96727` | an ECO on the routed layout that routes only its changes | `make eco` on run 12's layout: the route converges, sign-off setup -1.051 ns against -1.349 ns (runs/r12_eco.rst) |
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -0.35 ns, TNS -1.2 ns | runs 10 and 11, placed |
-| Core clock after the tree and its repair | 10.0 ns, WNS 0 | clk group -0.63 ns (placement parasitics, flow mode) | runs 10 and 11 |
-| Core clock, global routes | 10.0 ns, WNS 0 | -1.19 ns, TNS -179 ns (global-route parasitics, flow mode) | run 11, before detailed routing |
-| Core clock, routed, extracted | 10.0 ns, WNS 0 | func -1.349 ns at the slow corner (188 endpoints, the lanes' accumulators), +3.03 typical, +4.02 fast; shift +0.68 ns slow | run 12 sign-off |
-| Hold, routed, every corner | 0 | -0.014 ns at the fast corner in both modes (3 endpoints, clock skew between tree branches); +0.07 typical, +0.20 slow | run 12 sign-off |
-| Link clock | 16.534 ns, WNS 0 | two of the three hold misses above are on link_clk | run 12 sign-off |
+| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -0.63 ns, TNS -3.4 ns | run 13, placed |
+| Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.767 ns (placement parasitics, flow mode) | run 13 |
+| Core clock, global routes | 10.0 ns, WNS 0 | -1.377 ns, TNS -161 ns (global-route parasitics, flow mode); -0.222 ns, TNS -1.9 ns with commit `7c9cb23` (estimate) | run 13; trial r13b |
+| Core clock, routed, extracted | 10.0 ns, WNS 0 | func -1.082 ns at the slow corner (114 endpoints, TNS -27.2 ns, the lanes' accumulators), +3.05 typical; shift +0.80 ns slow | run 13 sign-off |
+| Hold, routed, every corner | 0 | -0.012 ns at the fast corner in both modes (1 endpoint, a scan data input in the weight unit); +0.02 typical, +0.11 slow | run 13 sign-off |
+| Link clock | 16.534 ns, WNS 0 | met at every corner | run 13 sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
 | PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run |
 | Transform issue sequence | equal to the model | equal, all 57 transforms of four cases | `make trace` |
 | Planned size | 35,000 cells (limit 105,000 synthesized) | 153,380 logic cells by the size check | synthesis of `7e02fd7` |
-| Outline | 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | `make check-outline` on run 11 |
-| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.825 and 3.50 ns, link_clk 0.865 and 2.38 ns | run 12, `make check-clock-tree` |
-| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | link_clk 0.805 ns slow; 214 ps at 5 pins, typical | run 12 sign-off |
-| Slew and capacitance (sign-off electrical) | Liberty limits | 16 pins over slew (slow); 24, 10, 2 pins over 300 fF (slow, typical, fast) | run 12 sign-off |
-| Free slots on sequencer clock leaves | 2 on every leaf | met (161 registers on 44 leaves) | run 12, `make check-leaves` |
-| Global routing overflow | 0 | 0 | run 11, `make grt` and the incremental route after the repair |
-| Detailed routing | no violation | 0 after 5 passes, and after the antenna repair's 4; sign-off routing check passes | run 12 |
-| Antennas | none | 3 nets over the ratio (564, 208, 204 against 200), from 77 before the repair after routing | run 12 sign-off |
-| Power | none set | 154.5 mW in the workload at the typical corner | run 12 sign-off |
-| Static IR drop | 2% per rail (sign-off limit 5%) | 0.17% (2.0 mV), fed at the block's TopMetal1 pins | run 12 sign-off |
-| DRC, LVS | clean | DRC with the main rules (3 of 3 items) and LVS (11 of 11) pass, the banks as the kit's black boxes; the extra rules left out | run 12 sign-off |
+| Outline | 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | `make check-outline` on run 13 |
+| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.727 and 3.55 ns; link_clk 0.035 and 1.90 ns | run 13, `make check-clock-tree` |
+| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met: link_clk 0.016 ns, clk 0.326 ns at the slow corner; 97 ps | run 13 sign-off |
+| Slew and capacitance (sign-off electrical) | Liberty limits | 6 pins over slew (slow); 10, 3, 0 pins over 300 fF (slow, typical, fast) | run 13 sign-off |
+| Free slots on sequencer clock leaves | 2 on every leaf | met (161 registers on 49 leaves) | run 13, `make check-leaves` |
+| Global routing overflow | 0 | 0 | run 13, `make grt` and the incremental route after the repair |
+| Detailed routing | no violation | 0 after 5 passes, and after the antenna repair's 4; sign-off routing check passes | run 13 |
+| Antennas | none | 9 nets over the ratio (up to 281 against 200), from 124 before the repair after routing | run 13 sign-off |
+| Power | none set | 156.2 mW in the workload at the typical corner | run 13 sign-off |
+| Static IR drop | 2% per rail (sign-off limit 5%) | 0.12%, fed at the block's TopMetal1 pins | run 13 sign-off |
+| DRC, LVS | clean | DRC with the main rules (3 of 3 items) and LVS (11 of 11) pass, the banks as the kit's black boxes; the extra rules left out | run 13 sign-off |
 
 ## What is closed and what is open
 
@@ -65,7 +75,8 @@ Closed:
   from a report, a review or a failing test. The outline at freeze is a goal
   on `die_area_um2` in signoff/medano.toml.
 - Placed timing within the -0.5 ns target: -0.35 ns at the slow corner with
-  scan flops, clock gates, OCV and uncertainty (run 10).
+  scan flops, clock gates, OCV and uncertainty (run 10). Run 13's placement
+  gave -0.63 ns (see Open).
 - Synthesis, floorplan, macro placement, pins, power grid, scan flop
   replacement and global placement at full size, in CI, with the early
   sign-off run and the floorplan rules.
@@ -78,15 +89,17 @@ Closed:
 - Sign-off timing of the routed layout in both modes at the slow, typical
   and fast corners, with the sign-off command's own extraction (runs 10
   and 11).
-- On run 12's layout (and on run 11's), in one complete sign-off run: structure, equivalence
-  with the synthesized netlist, gate simulation, placement, grid, macros,
-  routing (no router violation, no open or short), LVS, DRC with the main
-  rules, power (154.5 mW), static IR drop (0.17%), corners, crossings and
-  the SDC checks pass.
+- On run 13's layout, in one whole `make signoff` from a clean checkout
+  with a complete sign-off report in both modes at every corner (as on
+  runs 11 and 12): structure, equivalence with the synthesized netlist, gate
+  simulation, placement, grid, macros, routing (no router violation, no open
+  or short), LVS, DRC with the main rules, power (156.2 mW), static IR drop
+  (0.12%), corners, crossings, the SDC checks and, for the first time, the
+  clocks check (port skew and clock slew in both modes) pass.
 - The scan shift simulation through all eight chains (1,624 to 1,625 flops
   on clk, 954 on link_clk), the four-state reset simulation, the outline and
-  pin rules and the sequencer's leaf slots, on run 10's and run 11's final
-  netlists and databases; `make trace` on the frozen RTL.
+  pin rules and the sequencer's leaf slots, on the final netlists and
+  databases of runs 10 to 13; `make trace` on the frozen RTL.
 - Repair of design rules and hold on the global routes, before detailed
   routing (`flow/route_repair.tcl`, run 11): 92 slew and 6 fanout misses
   and 111 of 112 hold endpoints repaired in 7 minutes. With it, and with the
@@ -99,59 +112,62 @@ Closed:
   and insertion, and the free fanout on the sequencer's clock leaves. Each is
   shown failing on a broken input by its `-test` target. `make grt` refuses
   to start detailed routing on any overflow, and `make grt-test` shows it.
+- `make eco`, the timing and antenna ECO on the routed layout, routes only
+  what it changes. On run 12's layout its route converged (8,104
+  violations in the first pass, none after five, no antenna left) and
+  sign-off's timing group gave func setup -1.051 ns against -1.349 ns and
+  hold met at every corner (runs/r12_eco.rst). No whole `make signoff` runs
+  it yet.
+- `make views` writes the GDS, LEF, netlist, SDC and a Liberty model and
+  SPEF for each corner, each corner in a session of its own from sign-off's
+  extraction of that corner. On run 12's layout it took 4.6 minutes;
+  `s_sym_valid`'s clock-to-output at the smallest load is 3.96, 2.66 and
+  1.92 ns at the slow, typical and fast corners.
 
 Open (each sign-off miss is in signoff/pending with its figure):
 
-- Sign-off. Run 11's layout also has one complete sign-off report (8,358 s on
-  four cores, decks included, the kit's extra DRC rules left out as a
-  release of over 10,000 cells leaves them out, commit `8213262`), but from
-  a second run of the command after `make signoff`, since the first was
-  limited to the groups without the decks. Run 12 is one whole `make
-  signoff` with a complete report in both modes at every corner, SIGNOFF
-  OPEN (runs/r12_route.rst): 2 h 48 min to the stream on eight threads and
-  2 h 23 min of sign-off on four cores. It was not a pristine run of one
-  commit: its clone was brought from `cc894d1` to `580e5b7` before the
-  sign-off step, which changed no flow input.
-- Timing after routing (run 11): func setup -1.349 ns at the slow corner
-  on 194 endpoints, all in the RTL's paths (the lanes' accumulators, the
-  engine's write address, the lane input), as in run 10; shift mode meets
-  setup at every corner. Hold misses by 0.014 ns at the fast corner in both
-  modes on 3 endpoints, each from clock skew between branches of the tree.
-  Repair at global route covers design rules and hold only. `make eco`
-  repairs hold on the extracted layout and sizes for setup, but its
-  incremental detailed route does not work yet (run 10: 2,144,255
-  violations in the first pass, stopped), so it gives no layout.
-- Antennas: 77 nets over the ratio in run 11, which had no repair after
-  detailed routing; 3 in run 12, whose repair after routing placed 109
-  diodes: `u_tail/net26245` (ratio 564), `fanout_tree_net_183` (208) and
-  `fanout_tree_net_233` (204), against 200. They need a second round of
-  the repair or a jumper.
-- rtl: 611 of 12,106 registers differ from the RTL, with 467 and 636
-  unpaired (run 11); run 12, on the same synthesis, gives 2,297 of 11,396,
-  552 bank inputs and the output `s_sym_valid`, where the check rests on
-  random runs for what the unpaired registers feed. Synthesis's memory pass regroups u_tail's decision
-  array from 127 five-bit words into 20-bit words, and the issue loop's
-  registers appear in the netlist under a function's local variable name
-  (`info[n]`); the differing registers are those these feed (the decision
-  window, the tail removers' sums and accumulators). A packed array for
-  the decisions would keep their names; it is not yet tried. equiv and
-  gatesim pass on the same netlists.
-- Clock tree: clk spread 0.825 ns and insertion 3.50 ns, link_clk spread
-  0.84 ns, against 0.5 and 3.0 ns (run 11); sign-off clocks: link_clk port
-  skew 0.780 ns (limit 0.5) at the link reset synchronizer, clock slew
-  214 ps at 5 pins (limit 150). Commit `fc85337` acts on both causes found:
-  the link reset synchronizers join the link fence, and registers that the
-  tree builder hung on inner tree nets (up to 904 um from the driver) move
-  to leaves. In trial r12b the link clock's spread fell from 1.28 ns to
-  0.06 ns on placement estimates; the core clock's did not improve, since
-  it follows the die's 6.9 mm length and the gated branches' depth
-  (runs/r12b_trial.rst). No whole run has used the commit yet.
-- Electrical (run 11): 16 pins over the slew limit at the slow corner and
-  25 over the 300 fF capacitance limit (10 at the typical corner). The
-  extraction gives long nets up to twice the wire capacitance that the
-  repair on global routes estimates. Commit `fc85337` repairs there at a
-  50% capacitance margin; in trial r12b that buffered 327 nets and left
-  no capacitance miss on the global routes, not yet judged extracted.
+- Sign-off. Run 13 is one whole `make signoff` of one commit with a
+  complete report (runs/r13_route.rst). Size, rtl, antenna, slack and
+  electrical are open. The commits listed above act on all but size, and
+  the next whole run judges them.
+- Timing after routing (run 13): func setup -1.082 ns at the slow corner on
+  114 endpoints (TNS -27.2 ns), in the lanes' accumulators, where run 12
+  missed by 1.349 ns on 188. Shift mode meets setup at every corner. Hold
+  misses by 0.012 ns at the fast corner in both modes on 1 endpoint, a
+  scan data input in the weight unit. Run 13's flow repaired setup only
+  after the tree, on the worst 1% of endpoints, and on wire estimates that
+  put Metal5 at less than half the extracted capacitance. Commit `7c9cb23`
+  fits the estimates to the extraction and repairs setup on every failing
+  endpoint after the tree and on the global routes (trial r13b: -0.222 ns,
+  TNS -1.9 ns there, an estimate). `make eco` then sizes the rest on the
+  routed layout. Run 13's placement also missed its -0.5 ns target, at
+  -0.63 ns, in a lane's partner-select fan-out.
+- Antennas: 9 nets over the ratio in run 13 (up to 281 against 200) after
+  one round of repair after routing, which placed 190 diodes for 124 nets.
+  Commit `4b39d40` repairs in up to three rounds at a 20% margin; on run
+  12's routed database a second round cleared its 3 remaining nets.
+- rtl: 611 of 12,106 registers differ from the RTL in run 13, with 467 RTL
+  and 636 netlist registers unpaired. Synthesis stored the tail unit's
+  unpacked register arrays as memories of wider words, and turned the issue
+  loop's stage tables into ROMs with the stage registers moved behind them,
+  so the registers that these feed rest on random runs. Commit `a4373c3`
+  packs those arrays and selects the stage rows by comparison, with no
+  output changed in any cycle (bench, coverage, mutants, trace and an
+  equivalence proof of the issue loop pass). On its synthesized netlist the
+  rtl check proves 12,548 of 12,571 registers, every output and every bank
+  input, and finds no difference in its random runs for the other 23. No
+  whole run has judged a routed layout of it yet.
+- Clock tree: the project's target on clk is missed, with a spread of
+  0.727 ns and a mean insertion of 3.551 ns against 0.5 and 3.0 ns (run 13).
+  Its latest registers are at the band's west end, 3 mm from the tree's
+  root, and its earliest are behind the tail unit's clock gates, so the
+  spread follows the die's 6.9 mm length. link_clk meets both targets
+  (0.035 and 1.897 ns). Sign-off's clocks check passes.
+- Electrical (run 13): 6 pins over the slew limit at the slow corner, and
+  10 pins over the 300 fF capacitance limit at the slow corner and 3 at the
+  typical, mostly the weight unit's bank address registers. Their repair
+  judged them with Metal5 at 86 aF/um where the extraction gives 204, which
+  commit `7c9cb23` corrects (doc/floorplan.rst).
 - Size: 153,380 logic cells at `LANES = 3` against the 105,000 that the size
   check allows. The lanes, the weight unit and the tail removers are each two
   to three times their planned size.
@@ -171,7 +187,6 @@ Open (each sign-off miss is in signoff/pending with its figure):
     loop never does;
   - the sequencer's idle test stuck at 1, since both waiting flags can only be
     set in the idle state.
-- `make views` has not been run.
 - Revision B (early exit) is not built.
 
 ## Using the repository
@@ -186,8 +201,9 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make final`, `make gds` | the later flow stages, each on the stored result of the one before |
 | `make grt`, `make droute` | the two halves of `make route`; `make grt` stops on any global-route overflow |
-| `make eco` | the timing and antenna ECO on the routed layout, as the flow variant `eco`, with its own final report and GDS (its detailed route does not converge yet, and the flow now repairs hold and antennas itself); `signoff run signoff/medano.toml -D layout=eco` would judge it |
-| `make views` | the hand-off views of the final layout: GDS, LEF, netlist, SDC, SPEF and a Liberty model per corner |
+| `make eco` | the timing and antenna ECO on the routed layout, as the flow variant `eco`, with its own final report and GDS; it reads sign-off's extraction from `build/signoff/medano/parasitics` (`ECO_SPEF_DIR`), and `signoff run signoff/medano.toml -D layout=eco` judges it |
+| `make views` | the hand-off views of the final layout, after a sign-off run: GDS, LEF, netlist, SDC, and a Liberty model and SPEF per corner |
+| `make layer-rc` | fits the flow's wire estimates (flow/layer_rc.tcl) to the final layout's sign-off extraction |
 | `make signoff` | rebuilds the design to GDS, then runs the sign-off command (on `SIGNOFF_CORES`, default 4), the project's checks and the trace side by side |
 | `make signoff-checks`, `make signoff-checks-test` | the project's checks on the final database, and each check on a broken input |
 
