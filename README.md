@@ -17,12 +17,12 @@ fresh clone of commit `d1c68e9`, unchanged through the run, on the RTL
 freeze (`7e02fd7`). It took 2 h 36 min to the stream on eight threads and
 2 h 6 min of sign-off on four cores.
 
-The design is **not signed off**. Run 13's sign-off ran every check and
-passed 24 of them. Size, rtl, antenna, slack and electrical are open, each
-under its row in signoff/pending with its figure. The command's verdict was
-SIGNOFF FAIL, only because the pending list still held a row for the clocks
-check, which now passes. That row is removed, so the same report reads
-SIGNOFF OPEN. Its figures are in runs/signoff.csv, written by the command's
+The design is **not signed off**. Run 13's sign-off ran every check. 23
+passed, and the clocks check passed every item. Size, rtl, antenna, slack
+and electrical are open, each under its row in signoff/pending with its
+figure. The command's verdict was SIGNOFF FAIL, only because the pending
+list still held a row for the clocks check, which a row with nothing
+failing under it fails. That row is now removed. Its figures are in runs/signoff.csv, written by the command's
 `--record`. The project's clock-tree check fails on clk too.
 
 Commits after run 13 change the flow and the RTL. No whole run has used
