@@ -112,8 +112,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # step instead.
 export GPL_TIMING_DRIVEN = 0
 
-# Overfix hold slightly, which left no miss at sign-off
-export HOLD_SLACK_MARGIN = 0.03
+# Overfix hold. At 0.03 ns run 13's sign-off still read -0.012 ns at the
+# fast corner on one scan data input, 42 ps below the flow's own figure.
+export HOLD_SLACK_MARGIN = 0.05
 
 # Lock each bank's read registers just outside its keep-out, facing their
 # data pins, so that global placement draws their cones toward the bank.

@@ -71,8 +71,3 @@ scheme = "reset"
 from = ["rst_n", "link_rst_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through its synchronizer"
-
-# The outline at RTL freeze (commit 7e02fd7): 6,924.96 x 1,731.24 um
-[[goal]]
-figure = "die_area_um2"
-max = 11988768
