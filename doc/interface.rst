@@ -71,7 +71,9 @@ Bits   Field     Meaning
 9:8    pn_mode   0 PN420, 1 PN595, 2 PN945, 3 malformed
 12:10  passes    pass count 1 to 4, other values malformed
 14:13  qam       0 4-QAM, 1 16-QAM, 2 32-QAM, 3 malformed
-19:15  exit_exp  early-exit threshold exponent, decoded and not used here
+19:15  exit_exp  early-exit threshold exponent: ignored in revision A; in
+                 revision B a frame ends after a pass whose tail-change
+                 energy is below ``2**exit_exp`` (specification, Revision B)
 29:20  pn_tail   generator state for the header's last 127 symbols
 39:30  pn_next   generator state for the next header's first 127 symbols
 47:40  reserved  ignored

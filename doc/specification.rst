@@ -363,6 +363,36 @@ that frame's first pass starts.
   output has read work set A.
 - The output formatter latches ``ib`` when a frame's output starts.
 
+Revision B: early exit
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B differs from revision A only in when a frame ends. Revision A
+decodes the configuration word's 5-bit ``exit_exp`` field and ignores it.
+Revision B keeps it as the threshold exponent ``T`` (0 to 31):
+
+- ``T`` is part of the configuration set. It is taken into the pending set
+  with the frame's other fields and becomes active when that frame's first
+  pass starts, so each frame uses its own threshold, whatever the next
+  frame's configuration word holds.
+- After pass ``p`` the sequencer compares the pass's tail-change energy ``E``
+  as defined above, the full unsigned 32-bit sum with its saturation, not the
+  reported ``E >> 8``. The frame ends after pass ``p`` when ``p`` is below the
+  pass count and ``E < 2**T``, that is when bits 31 to ``T`` of ``E`` are all
+  0. With ``T = 0`` only ``E = 0`` ends the frame; with ``T = 31`` every
+  ``E`` below ``2**31`` does; a saturated sum never does. Equal to ``2**T``
+  is not below it, and the frame goes on.
+- When ``p`` equals the pass count the frame ends as in revision A, whatever
+  ``E`` is.
+- A pass that ends the frame early has already written the next pass's
+  corrected head rows in its tail step, since the energy is known only when
+  the tail step ends. It then releases both stores, and the output and the
+  status packet start, as after a last pass (review case C1). The status
+  packet's passes-run field gives ``p``, and the energies of the passes not
+  run are 0.
+- Everything else, the issue sequence of every transform included, is as in
+  revision A. A frame that does not end early is processed cycle for cycle as
+  in revision A.
+
 Throughput
 ~~~~~~~~~~
 
