@@ -370,10 +370,13 @@ Revision B differs from revision A only in when a frame ends. Revision A
 decodes the configuration word's 5-bit ``exit_exp`` field and ignores it.
 Revision B keeps it as the threshold exponent ``T`` (0 to 31):
 
-- ``T`` is part of the configuration set. It is taken into the pending set
-  with the frame's other fields and becomes active when that frame's first
-  pass starts, so each frame uses its own threshold, whatever the next
-  frame's configuration word holds.
+- ``T`` is stored with the pending configuration set when the frame's
+  configuration word is accepted, and the frame's passes compare against it
+  there. It is the frame's own threshold in every pass that can end the frame
+  early, because the next configuration word is accepted only after the frame
+  has released the input store (review case C3). That release comes after
+  the forward transforms of the last pass by count, or at the end of a pass
+  that ends the frame.
 - After pass ``p`` the sequencer compares the pass's tail-change energy ``E``
   as defined above, the full unsigned 32-bit sum with its saturation, not the
   reported ``E >> 8``. The frame ends after pass ``p`` when ``p`` is below the
