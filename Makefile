@@ -31,16 +31,23 @@ check:
 include flow/flow.mk
 include scripts/signoff_checks.mk
 
-# Clean checkout to GDS, then the sign-off command and the project's own
-# checks side by side. Every check runs, so that one report lists every
-# miss; each one's output is printed whole when it ends.
+# Clean checkout to GDS, sign-off's extraction of the routed layout, the
+# timing and antenna ECO on it, then the sign-off command, the project's own
+# checks and the hand-off views on the ECO's layout. Each stage runs again
+# only when the content of its inputs or of an earlier stage's has changed
+# (scripts/stage.py), so a stopped run goes on from the stage it reached.
+# Every check runs, so that one report lists every miss; each one's output
+# is printed whole when it ends.
+FLOW_STAGES := synth floorplan place cts grt droute final gds extract eco
+HANDOFF := build/medano/results/ihp-sg13g2/medano/eco
 signoff:
-	$(MAKE) place
-	$(MAKE) cts
-	$(MAKE) route
-	$(MAKE) final
-	$(MAKE) gds
-	$(MAKE) -k -j 3 --output-sync=target signoff-run signoff-checks trace
+	for stage in $(FLOW_STAGES); do \
+	  FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	    $(PYTHON) scripts/stage.py $$stage -- $(MAKE) --no-print-directory stage-$$stage || exit 1; \
+	done
+	$(MAKE) -k -j 3 --output-sync=target signoff-run signoff-checks trace \
+	  SIGNOFF_LAYOUT=eco CHECK_LAYOUT=$(HANDOFF)
+	$(MAKE) views VIEW_RESULTS=$(HANDOFF)
 
 clean:
 	rm -rf $(BUILD)/medano $(BUILD)/signoff $(BUILD)/sim

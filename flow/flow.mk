@@ -76,7 +76,7 @@ flow-times:
 # Clock tree, routing, finish and sign-off
 #-----------------------------------------------------------------------------
 
-.PHONY: cts route grt grt-test droute final gds views layer-rc signoff-run
+.PHONY: cts route grt grt-test droute final gds views layer-rc signoff-run extract
 
 # Run each stage on the stored result of the one before. The do- steps skip
 # make's dependencies, which would otherwise start synthesis again on any
@@ -144,8 +144,18 @@ layer-rc:
 SIGNOFF_OUT ?=
 SIGNOFF_CORES ?= 4
 SIGNOFF_RECORD ?= --record
+SIGNOFF_LAYOUT ?= eco
 signoff-run:
-	signoff run signoff/medano.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+	signoff run signoff/medano.toml -D layout=$(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	  $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
+# Sign-off's extraction of the routed layout, which the ECO reads
+EXTRACT_OUT = build/signoff/extract
+extract:
+	signoff run signoff/medano.toml --only parasitics -D layout=base -j $(SIGNOFF_CORES) --out $(EXTRACT_OUT) \
+	  > $(EXTRACT_OUT).log 2>&1 || { tail -n 20 $(EXTRACT_OUT).log; exit 1; }
+	tail -n 3 $(EXTRACT_OUT).log
+	ls $(EXTRACT_OUT)/parasitics/*.spef
 
 # Timing and antenna ECO on the final layout, in the flow variant 'eco':
 # repair on sign-off's extraction of that layout, legalise and route again
@@ -154,7 +164,7 @@ signoff-run:
 # missing database or missing figures.
 ECO_RESULTS = $(MEDANO_BUILD)/results/ihp-sg13g2/medano/eco
 ECO_LOGS = $(MEDANO_BUILD)/logs/ihp-sg13g2/medano/eco
-ECO_SPEF_DIR ?= build/signoff/medano/parasitics
+ECO_SPEF_DIR ?= $(EXTRACT_OUT)/parasitics
 .PHONY: eco
 eco:
 	ls $(ECO_SPEF_DIR)/slow_*.spef $(ECO_SPEF_DIR)/fast_*.spef
@@ -168,3 +178,30 @@ eco:
 	grep '^figures eco_' $(ECO_LOGS)/6_0_eco.log
 	$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# Stages of make signoff, each run by scripts/stage.py when its inputs
+# change. The do- steps skip make's date checks, which a fresh checkout
+# would otherwise trip on every file.
+.PHONY: stage-synth stage-floorplan stage-place stage-cts stage-grt stage-droute stage-final stage-gds \
+  stage-extract stage-eco
+stage-synth:
+	mkdir -p $(MEDANO_BUILD)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
+stage-floorplan:
+	$(ORFS) clean_floorplan clean_place
+	$(ORFS) do-floorplan
+
+stage-place:
+	$(ORFS) clean_place
+	$(ORFS) do-place
+
+stage-cts: cts
+stage-grt: grt
+stage-droute: droute
+stage-final: final
+stage-gds: gds
+stage-extract: extract
+stage-eco: eco

@@ -4,10 +4,10 @@ include = "signoff/medano.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout judged: the routed layout ('base'), or with -D layout=eco the
-# timing ECO's (make eco)
+# The layout judged: the timing ECO's, which make signoff hands over ('eco'),
+# or with -D layout=base the routed layout before the ECO
 [vars]
-layout = "base"
+layout = "eco"
 
 [files]
 synth = "build/medano/results/ihp-sg13g2/medano/base/1_synth.v"

@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+# Flow stage stamps
+
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CONFIG = ROOT / "flow/config.mk"
+
+# Stages in flow order: settings sections, own inputs, results that must exist.
+# Each stamp also holds the stamp of the stage before, so a change reruns
+# every later stage.
+STAGES = [
+    ("synth", ["header", "Synthesis"], ["rtl/*.sv", "constraints/medano.sdc"],
+     ["base/1_synth.v", "base/1_synth.odb"]),
+    ("floorplan", ["Floorplan", "header files"], [], ["base/2_floorplan.odb"]),
+    ("place", ["Placement"], [], ["base/3_place.odb"]),
+    ("cts", ["Clock tree"], [], ["base/4_cts.odb"]),
+    ("grt", ["Routing"], [], ["base/5_1_grt.odb"]),
+    ("droute", [], [], ["base/5_route.odb"]),
+    ("final", ["Finishing"], [], ["base/6_final.odb"]),
+    ("gds", [], [], ["base/6_final.gds"]),
+    ("extract", [], ["signoff/medano.toml", "signoff/medano.limits.toml"],
+     ["@extract/parasitics/slow_1p08V_125C.spef", "@extract/parasitics/typ_1p20V_25C.spef",
+      "@extract/parasitics/fast_1p32V_m40C.spef"]),
+    ("eco", [], ["flow/eco.tcl", "flow/flow.mk"], ["eco/6_final.odb", "eco/6_final.gds"]),
+]
+
+# Settings that change a stage's result without being in a file
+ENVIRONMENT = ["FLOW_THREADS", "SIGNOFF_CORES"]
+
+
+def config_sections():
+    sections = {"header": []}
+    name = "header"
+    lines = CONFIG.read_text().splitlines()
+    for number, line in enumerate(lines):
+        if line.startswith("#---") and number + 2 < len(lines) and lines[number + 2].startswith("#---"):
+            name = None
+            continue
+        if name is None:
+            name = line.lstrip("# ").strip()
+            sections[name] = []
+            continue
+        if line.startswith("#---"):
+            continue
+        sections[name].append(line)
+    return sections
+
+
+def referenced_files(text):
+    files = set()
+    pending = [ROOT / "flow" / name for name in re.findall(r"\$\(FDE_FLOW\)/([\w.]+)", text)]
+    while pending:
+        path = pending.pop()
+        if path in files or not path.exists():
+            continue
+        files.add(path)
+        if path.suffix == ".tcl":
+            for name in re.findall(r"\[info script\]\]\s+([\w.]+\.tcl)", path.read_text()):
+                pending.append(path.parent / name)
+    return files
+
+
+def stage_inputs(index, sections):
+    name, keys, globs, _ = STAGES[index]
+    digest = hashlib.sha256()
+    files = set()
+    for key in keys:
+        if key == "header files":
+            files |= referenced_files("\n".join(sections["header"]))
+            continue
+        text = "\n".join(sections[key])
+        digest.update(f"section {key}\n{text}\n".encode())
+        if key != "header":
+            files |= referenced_files(text)
+    for pattern in globs:
+        files |= set(ROOT.glob(pattern))
+    if name == "eco":
+        files |= referenced_files("$(FDE_FLOW)/eco.tcl")
+    for path in sorted(files):
+        digest.update(f"file {path.relative_to(ROOT)} {hashlib.sha256(path.read_bytes()).hexdigest()}\n".encode())
+    for variable in ENVIRONMENT:
+        digest.update(f"env {variable}={os.environ.get(variable, '')}\n".encode())
+    return digest, sorted(path.relative_to(ROOT) for path in files)
+
+
+def stamp_path(stamps, name):
+    return stamps / f"{name}.stamp"
+
+
+def result_path(results, signoff, entry):
+    if entry.startswith("@"):
+        return signoff / entry[1:]
+    return results / entry
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run a flow stage unless its inputs' content is unchanged")
+    parser.add_argument("stage")
+    parser.add_argument("--stamps", default="build/medano/stamps")
+    parser.add_argument("--results", default="build/medano/results/ihp-sg13g2/medano")
+    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--list", action="store_true", help="print the stage's input files and stop")
+    arguments = sys.argv[1:]
+    command = arguments[arguments.index("--") + 1:] if "--" in arguments else []
+    args = parser.parse_args(arguments[:len(arguments) - len(command) - (1 if command else 0)])
+
+    names = [stage[0] for stage in STAGES]
+    if args.stage not in names:
+        sys.exit(f"stage: unknown stage {args.stage}")
+    index = names.index(args.stage)
+    stamps = ROOT / args.stamps
+    results = ROOT / args.results
+    signoff = ROOT / args.signoff
+    sections = config_sections()
+    for key in [key for stage in STAGES for key in stage[1]]:
+        if key not in sections and key != "header files":
+            sys.exit(f"stage: flow/config.mk has no section {key}")
+
+    # Chain the stamp of the stage before
+    digest, files = stage_inputs(index, sections)
+    if args.list:
+        print("\n".join(str(path) for path in files))
+        return 0
+    if index > 0:
+        previous = stamp_path(stamps, names[index - 1])
+        if not previous.exists():
+            sys.exit(f"stage: {args.stage} needs a stamp of {names[index - 1]}, which has not run")
+        digest.update(f"after {previous.read_text()}".encode())
+    stamp = digest.hexdigest() + "\n"
+
+    # Keep the results when the inputs are unchanged
+    outputs = [result_path(results, signoff, entry) for entry in STAGES[index][3]]
+    own = stamp_path(stamps, args.stage)
+    if own.exists() and own.read_text() == stamp and all(path.exists() for path in outputs):
+        print(f"stage {args.stage}: inputs unchanged since its last run, results kept")
+        return 0
+
+    # Run it again, and every later stage after it
+    stamps.mkdir(parents=True, exist_ok=True)
+    for later in names[index:]:
+        stamp_path(stamps, later).unlink(missing_ok=True)
+    if not command:
+        sys.exit("stage: give the stage's command after --")
+    print(f"stage {args.stage}: running {' '.join(command)}", flush=True)
+    status = subprocess.call(command, cwd=ROOT)
+    if status != 0:
+        print(f"stage {args.stage}: FAILED with status {status}")
+        return status
+    missing = [str(path) for path in outputs if not path.exists()]
+    if missing:
+        print(f"stage {args.stage}: FAILED, missing {' '.join(missing)}")
+        return 1
+    own.write_text(stamp)
+    print(f"stage {args.stage}: done")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
