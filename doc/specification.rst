@@ -428,3 +428,32 @@ Samples of frame N + 1 load during frame N's inverse, in 6,470 cycles. The
 table gives the plan's estimates. At ``LANES = 3`` the workload run measures
 33,093 cycles for PN420 and 59,494 for PN945; a tail operation takes about
 2,350 cycles with 128 taps.
+
+Planned size
+------------
+
+The block is planned at 155,000 logic cells at ``LANES = 3``, buffers and
+tie cells not counted. The limits allow twice that, 310,000 cells. The first
+plan of 35,000 cells assumed about 6,000 cells a lane. The first full
+synthesis (run 01) found the units two to five times their budgets, with no
+function beyond this specification:
+
+=================== ============ ================ ==============================
+Unit                First plan   Run 01, LANES 3  Cause
+=================== ============ ================ ==============================
+Transform engine    28,500       67,237           twelve exact constant products
+                                                  and twelve 30-bit accumulations
+                                                  a lane, prefix-tree adders
+Weight unit         6,000        26,566           exact 37 by 24 bit products
+Tail removers       6,000        21,915           128-tap echo and its decisions
+Output formatter    1,500        6,013            scaling and the status packet
+Slicer              1,500        2,658
+Link receivers      4,300        4,053
+Loader              1,200        1,860
+Sequencer           with output  530
+Store steering      3,000        1,956
+Total logic         53,000       133,668
+=================== ============ ================ ==============================
+
+The RTL at freeze synthesizes to 153,380 logic cells by the sign-off size
+check, which sets the plan.
