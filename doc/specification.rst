@@ -434,12 +434,13 @@ Planned size
 
 The block is planned at 155,000 logic cells at ``LANES = 3``, buffers and
 tie cells not counted. The limits allow twice that, 310,000 cells. The first
-plan of 35,000 cells assumed about 6,000 cells a lane. The first full
-synthesis (run 01) found the units two to five times their budgets, with no
+estimate of 35,000 cells, and the unit budgets of 53,000 cells at
+``LANES = 4`` behind it, assumed about 6,000 cells a lane. The first full
+synthesis (run 01) found the units up to five times their budgets, with no
 function beyond this specification:
 
 =================== ============ ================ ==============================
-Unit                First plan   Run 01, LANES 3  Cause
+Unit                Budget       Run 01, LANES 3  Cause
 =================== ============ ================ ==============================
 Transform engine    28,500       67,237           twelve exact constant products
                                                   and twelve 30-bit accumulations
