@@ -57,7 +57,7 @@ them yet; each has a trial:
 | Detailed routing | no violation | 0 after 5 passes, and after the antenna repair's 4; sign-off routing check passes | run 13 |
 | Antennas | none | 9 nets over the ratio (up to 281 against 200), from 124 before the repair after routing | run 13 sign-off |
 | Power | none set | 156.2 mW in the workload at the typical corner | run 13 sign-off |
-| Static IR drop | 2% per rail (sign-off limit 5%) | 0.12%, fed at the block's TopMetal1 pins | run 13 sign-off |
+| Static IR drop | 2% per rail (the limits file) | 0.12%, fed at the block's TopMetal1 pins | run 13 sign-off |
 | DRC, LVS | clean | DRC with the main rules (3 of 3 items) and LVS (11 of 11) pass, the banks as the kit's black boxes; the extra rules left out | run 13 sign-off |
 
 ## What is closed and what is open
@@ -74,9 +74,6 @@ Closed:
 - RTL freeze, declared at commit `7e02fd7`. Later RTL changes need a reason
   from a report, a review or a failing test. The outline at freeze is a goal
   on `die_area_um2` in signoff/medano.toml.
-- Placed timing within the -0.5 ns target: -0.35 ns at the slow corner with
-  scan flops, clock gates, OCV and uncertainty (run 10). Run 13's placement
-  gave -0.63 ns (see Open).
 - Synthesis, floorplan, macro placement, pins, power grid, scan flop
   replacement and global placement at full size, in CI, with the early
   sign-off run and the floorplan rules.
@@ -168,6 +165,10 @@ Open (each sign-off miss is in signoff/pending with its figure):
   typical, mostly the weight unit's bank address registers. Their repair
   judged them with Metal5 at 86 aF/um where the extraction gives 204, which
   commit `7c9cb23` corrects (doc/floorplan.rst).
+- Placed timing: the -0.5 ns placement target is not held. Run 10's
+  placement gave -0.35 ns at the slow corner with scan flops, clock gates,
+  OCV and uncertainty, but run 13's gave -0.63 ns, in a lane's
+  partner-select fan-out.
 - Size: 153,380 logic cells at `LANES = 3` against the 105,000 that the size
   check allows. The lanes, the weight unit and the tail removers are each two
   to three times their planned size.
