@@ -43,6 +43,14 @@
 #              the transform in every lane
 #   malformed  well-formed frames between frames with each error
 #   single     one frame, for the reset and back-pressure runs
+#
+# --revision B writes revision B's expected outputs, into tests/cases/revb by
+# default, where a frame may end after a pass whose tail-change energy is below
+# 2**exit_exp. Each case keeps its own seed there, so a case does not change
+# with the list it is written in. workload and modes are the revision A frames;
+# the workload holds exit_exp at 0 so that no frame ends early and both figures
+# time full frames. exit holds the early-exit frames, several of them built
+# without noise so that the first pass's energy is an exact value.
 
 import argparse
 import math
@@ -68,6 +76,9 @@ CHN_NOISE = 3
 
 TARGET_RMS = 600.0
 LATE_BINS = 3700
+
+# Revision whose rules the expected outputs follow, set by --revision
+REVISION = "A"
 
 
 # Channel and noise
@@ -151,12 +162,13 @@ def make_frame(rng, settings, position):
     mode = settings["pn_mode"]
     qam = settings["qam"]
     pn_tail, pn_next = pn_header(position, mode)
+    exit_exp = int(rng.integers(0, 32))
     config = {
         "frame": settings["frame"],
         "pn_mode": mode,
         "passes": settings["passes"],
         "qam": qam,
-        "exit_exp": int(rng.integers(0, 32)),
+        "exit_exp": settings.get("exit_exp", exit_exp),
         "pn_tail": pn_tail,
         "pn_next": pn_next,
     }
@@ -230,6 +242,7 @@ def abort_packet(frame_number):
 
 def new_case():
     return {
+        "revision": REVISION,
         "smp": [],
         "chn": [],
         "exp": packet_words(model.status_packet(model.STATUS_RESET)),
@@ -237,6 +250,7 @@ def new_case():
         "kinds": [],
         "pending": None,
         "summary": [],
+        "notes": [],
     }
 
 
@@ -263,7 +277,7 @@ def emit(case, entry, words):
 
 def add_good(case, frame, smp=None, chn=None):
     result = model.run_frame(frame["config"], frame["samples"], frame["taps"],
-                             frame["spectra"], frame["noise"])
+                             frame["spectra"], frame["noise"], revision=case["revision"])
     words = [(0, word) for word in result["symbols"]] + packet_words(result["status"])
     entry = open_frame(case, sample_words(frame) if smp is None else smp,
                        channel_words(frame) if chn is None else chn)
@@ -275,6 +289,7 @@ def add_good(case, frame, smp=None, chn=None):
     levels = model.slice_symbols(result["y"], frame["config"]["qam"])
     errors = int(np.any(levels != frame["levels"], axis=1).sum())
     case["summary"].append((frame["config"]["frame"], errors, result["energies"], result["ib"]))
+    return result
 
 
 def add_sample_abort(case, frame_number, smp):
@@ -303,17 +318,20 @@ def pn420_passes(lanes):
     return 2 if lanes == 4 else 1
 
 
-def workload_case(rng, lanes, position):
-    case = new_case()
+def workload_plan(lanes):
     passes = pn420_passes(lanes)
-    plan = [
+    return [
         settings(9, 0, 2, passes, 24, 24.0),
         settings(10, 0, 0, passes, 40, 12.0),
         settings(11, 0, 1, passes, 128, 20.0),
         settings(12, 2, 2, 2, 90, 25.0),
         settings(13, 2, 1, 2, 70, 18.0),
     ]
-    for entry in plan:
+
+
+def workload_case(rng, lanes, position):
+    case = new_case()
+    for entry in workload_plan(lanes):
         add_good(case, make_frame(rng, entry, position))
     close_case(case)
     return case
@@ -416,6 +434,148 @@ CASES = {
 }
 
 
+# Revision B frames
+
+def transmitted_symbols(frame):
+    config = frame["config"]
+    mode = config["pn_mode"]
+    return np.concatenate((
+        model.pn_symbols(model.pn_bits(config["pn_tail"], mode, model.HEAD)),
+        model.level_symbols(frame["levels"], config["qam"]),
+        model.pn_symbols(model.pn_bits(config["pn_next"], mode, model.TRAIL)),
+    ))
+
+
+def rebuild(frame, taps):
+    # Receive the same symbols through new taps, without noise
+    symbols = transmitted_symbols(frame)
+    samples = []
+    for antenna in range(2):
+        exact = convolve(taps[antenna], symbols)[model.HEAD:model.HEAD + model.SAMPLES]
+        samples.append(model.sat(model.rnd(exact, 4), 12))
+    frame["taps"] = np.array(taps, dtype=np.int64)
+    frame["samples"] = np.array(samples)
+    frame["spectra"] = np.array([spectrum(taps[a]) for a in range(2)])
+    return frame
+
+
+# Even taps turn every header product into a multiple of 16, so that the
+# rounding of a trailing sample splits exactly into header and body parts. The
+# first-pass echo then equals the regenerated one once the tail decisions are
+# right, and the first pass's energy is 0.
+def clean_frame(rng, settings, position):
+    frame = make_frame(rng, settings, position)
+
+    # Scale the taps by 0.75, which keeps the trailing samples clear of clipping, and make them even
+    taps = np.clip(2 * np.floor(0.75 * frame["taps"] / 2 + 0.5), -2048, 2046).astype(np.int64)
+    rebuild(frame, taps)
+    trailing = frame["samples"][:, model.BODY:model.BODY + model.HEAD]
+    if np.abs(trailing).max() >= 2047:
+        raise ValueError(f"frame {settings['frame']}: a trailing sample clips")
+    return frame
+
+
+# Spread the change thinly over the trailing samples. The corrected head carries
+# it into the first pass, and concentrated it moves tail decisions, which sit
+# next to the head in the circular transform.
+def add_energy(frame, target):
+    # Raise the first pass's energy by exactly target, one trailing sample part at a time
+    remaining = target
+    largest = math.isqrt(target // 400) + 1
+    for n in range(model.HEAD - 1, -1, -1):
+        for antenna in range(2):
+            for part in range(2):
+                if remaining == 0:
+                    return frame
+                step = min(largest, math.isqrt(remaining))
+                if (n + antenna + part) % 2:
+                    step = -step
+                value = int(frame["samples"][antenna, model.BODY + n, part])
+                if abs(value + step) > 2047:
+                    step = -step
+                frame["samples"][antenna, model.BODY + n, part] = value + step
+                remaining -= step * step
+    if remaining:
+        raise ValueError(f"energy {target} does not fit the trailing samples")
+    return frame
+
+
+def saturated_frame(rng, settings, position):
+    # Full-scale taps clip every received sample, so the echoes differ by far more than 2**32 allows
+    frame = make_frame(rng, settings, position)
+    taps = rng.integers(-2047, 2048, size=(2, settings["taps"], 2))
+    return rebuild(frame, taps)
+
+
+def threshold_settings(frame, pn_mode, qam, passes, taps, snr_db, exit_exp):
+    return dict(settings(frame, pn_mode, qam, passes, taps, snr_db), exit_exp=exit_exp)
+
+
+def exit_case(rng, lanes, position):
+    case = new_case()
+
+    # Frame, how it is built, first-pass energy wanted, passes expected
+    plan = [
+        (threshold_settings(60, 0, 1, 2, 48, 24.0, 31), "natural", None, 1),
+        (threshold_settings(61, 1, 0, 2, 64, 30.0, 20), "clean", 1 << 20, 2),
+        (threshold_settings(62, 2, 1, 3, 100, 30.0, 22), "clean", (1 << 22) + 1, 2),
+        (threshold_settings(63, 0, 2, 2, 40, 30.0, 0), "clean", 0, 1),
+        (threshold_settings(64, 1, 1, 4, 128, 30.0, 12), "clean", (1 << 12) - 1, 1),
+        (threshold_settings(65, 2, 0, 2, 20, 30.0, 0), "clean", 1, 2),
+        (threshold_settings(66, 0, 2, 2, 128, 20.0, 31), "saturated", (1 << 32) - 1, 2),
+    ]
+    frames = []
+    for entry, build, energy, passes in plan:
+        if build == "natural":
+            frame = make_frame(rng, entry, position)
+        elif build == "saturated":
+            frame = saturated_frame(rng, entry, position)
+        else:
+            frame = add_energy(clean_frame(rng, entry, position), energy)
+        result = add_good(case, frame)
+        first = result["energies"][0]
+        if (energy is not None and first != energy) or result["passes_run"] != passes:
+            raise ValueError(f"frame {entry['frame']}: first-pass energy {first} and {result['passes_run']} "
+                             f"passes, planned {energy} and {passes}")
+        frames.append(frame)
+
+    # Show which frames a neighbour's threshold would end at another pass
+    for index, frame in enumerate(frames):
+        config = frame["config"]
+        own = case["summary"][index][2]
+        for other in (index - 1, index + 1):
+            if 0 <= other < len(frames):
+                changed = dict(config, exit_exp=frames[other]["config"]["exit_exp"])
+                result = model.run_frame(changed, frame["samples"], frame["taps"], frame["spectra"],
+                                         frame["noise"], revision="B")
+                if result["passes_run"] != len(own):
+                    case["notes"].append(f"frame {config['frame']} would run {result['passes_run']} passes "
+                                         f"with frame {frames[other]['config']['frame']}'s exit_exp")
+    close_case(case)
+    return case
+
+
+def revb_workload_case(rng, lanes, position):
+    case = new_case()
+    for entry in workload_plan(lanes):
+        result = add_good(case, make_frame(rng, dict(entry, exit_exp=0), position))
+        if result["passes_run"] != entry["passes"]:
+            raise ValueError(f"workload frame {entry['frame']} ends early")
+    close_case(case)
+    return case
+
+
+# Revision B cases and the seed offset of each
+REVB_CASES = {
+    "workload": (revb_workload_case, 0),
+    "modes": (modes_case, 0),
+    "malformed": (malformed_case, 2),
+    "single": (single_case, 3),
+    "exit": (exit_case, 4),
+}
+REVB_DEFAULT = ["workload", "modes", "exit"]
+
+
 # Writers
 
 def write_mem(path, words, digits, note):
@@ -430,6 +590,8 @@ def write_case(root, name, case, lanes):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     note = f"case {name}, LANES={lanes}"
+    if case["revision"] != "A":
+        note += f", revision {case['revision']}"
     write_mem(os.path.join(folder, "smp.mem"), [(t << 48) | d for t, d in case["smp"]], 13, note)
     write_mem(os.path.join(folder, "chn.mem"), [(t << 48) | d for t, d in case["chn"]], 13, note)
     write_mem(os.path.join(folder, "exp.mem"), [(s << 24) | d for s, d in case["exp"]], 7, note)
@@ -443,25 +605,45 @@ def write_case(root, name, case, lanes):
 
 
 def main():
+    global REVISION
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=4, choices=(3, 4))
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                      "..", "tests", "cases"))
+    parser.add_argument("--revision", default="A", choices=model.REVISIONS)
+    parser.add_argument("--out")
     parser.add_argument("--seed", type=int, default=3780)
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
-    for index, name in enumerate(args.cases):
+    REVISION = args.revision
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    if REVISION == "B":
+        out = args.out or os.path.join(root, "revb")
+        names = args.cases or REVB_DEFAULT
+        unknown = [name for name in names if name not in REVB_CASES]
+    else:
+        out = args.out or root
+        names = args.cases or list(CASES)
+        unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error(f"no revision {REVISION} case {', '.join(unknown)}")
+
+    for index, name in enumerate(names):
         started = time.time()
-        rng = np.random.default_rng(args.seed + index)
+        if REVISION == "B":
+            builder, offset = REVB_CASES[name]
+        else:
+            builder, offset = CASES[name], index
+        rng = np.random.default_rng(args.seed + offset)
         position = {0: 0x01, 1: 0x001, 2: 0x001}
-        case = CASES[name](rng, args.lanes, position)
-        write_case(args.out, name, case, args.lanes)
+        case = builder(rng, args.lanes, position)
+        write_case(out, name, case, args.lanes)
         good = ", ".join(f"frame {f}: {e} errors, E {energies}" for f, e, energies, _ in case["summary"])
         print(f"{name}: {len(case['frames'])} frames, {len(case['smp'])} sample words, "
               f"{len(case['chn'])} channel words, {len(case['exp'])} output words, "
               f"{len(case['kinds'])} transforms, {time.time() - started:.1f} s")
         print(f"  {good}")
+        for note in case["notes"]:
+            print(f"  {note}")
 
 
 if __name__ == "__main__":

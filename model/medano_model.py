@@ -33,6 +33,9 @@ STATUS_DONE = 0
 STATUS_ABORT = 1
 STATUS_RESET = 2
 
+# Revision A ignores exit_exp, and revision B ends a frame early on it
+REVISIONS = ("A", "B")
+
 
 # Rounding and saturation
 
@@ -443,7 +446,13 @@ def transform_input(samples, head):
     return x
 
 
-def run_frame(config, samples, taps, spectra, noise, twiddle_bits=12):
+def ends_early(energy, exit_exp):
+    return energy < (1 << exit_exp)
+
+
+def run_frame(config, samples, taps, spectra, noise, twiddle_bits=12, revision="A"):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision}")
     qam = config["qam"]
     hr, echo = prepare(config, samples, taps)
 
@@ -454,7 +463,7 @@ def run_frame(config, samples, taps, spectra, noise, twiddle_bits=12):
 
     energies = []
     kinds = []
-    for _ in range(config["passes"]):
+    for number in range(1, config["passes"] + 1):
         heads = [corrected_head(hr[a], echo[a]) for a in range(2)]
         spectrum0 = forward_transform(transform_input(samples[0], heads[0]), wt0, twiddle_bits)
         spectrum1 = forward_transform(transform_input(samples[1], heads[1]), wt1, twiddle_bits)
@@ -468,14 +477,19 @@ def run_frame(config, samples, taps, spectra, noise, twiddle_bits=12):
         energies.append(tail_energy(regenerated, echo))
         echo = regenerated
 
+        # End the frame early in revision B, on the full 32-bit energy
+        if revision == "B" and number < config["passes"] and ends_early(energies[-1], config["exit_exp"]):
+            break
+
     y = soft_symbols(z, ib)
-    status = status_packet(STATUS_DONE, config["frame"], config["passes"], qam,
+    status = status_packet(STATUS_DONE, config["frame"], len(energies), qam,
                            config["pn_mode"], energies)
     return {
         "y": y,
         "z": z,
         "ib": ib,
         "energies": energies,
+        "passes_run": len(energies),
         "kinds": kinds,
         "symbols": [symbol_word(value) for value in y],
         "status": status,
