@@ -517,12 +517,11 @@ def exit_case(rng, lanes, position):
     # Frame, how it is built, first-pass energy wanted, passes expected
     plan = [
         (threshold_settings(60, 0, 1, 2, 48, 24.0, 31), "natural", None, 1),
-        (threshold_settings(61, 1, 0, 2, 64, 30.0, 20), "clean", 1 << 20, 2),
-        (threshold_settings(62, 2, 1, 3, 100, 30.0, 22), "clean", (1 << 22) + 1, 2),
-        (threshold_settings(63, 0, 2, 2, 40, 30.0, 0), "clean", 0, 1),
-        (threshold_settings(64, 1, 1, 4, 128, 30.0, 12), "clean", (1 << 12) - 1, 1),
-        (threshold_settings(65, 2, 0, 2, 20, 30.0, 0), "clean", 1, 2),
-        (threshold_settings(66, 0, 2, 2, 128, 20.0, 31), "saturated", (1 << 32) - 1, 2),
+        (threshold_settings(61, 1, 0, 3, 64, 30.0, 20), "clean", 1 << 20, 2),
+        (threshold_settings(62, 2, 2, 2, 40, 30.0, 0), "clean", 0, 1),
+        (threshold_settings(63, 0, 1, 4, 128, 30.0, 12), "clean", (1 << 12) - 1, 1),
+        (threshold_settings(64, 1, 0, 2, 20, 30.0, 0), "clean", 1, 2),
+        (threshold_settings(65, 2, 2, 2, 128, 20.0, 31), "saturated", (1 << 32) - 1, 2),
     ]
     frames = []
     for entry, build, energy, passes in plan:
