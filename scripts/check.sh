@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off function groups, trace, flow to global placement, early sign-off, floorplan rules
+# Landing checks, side by side
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,6 +7,8 @@ mkdir -p build
 passed=0
 failed=0
 failures=()
+declare -A part_of_pid
+declare -A started
 
 record() {
   local name=$1
@@ -25,55 +27,138 @@ verdict_ok() {
   tail -n 1 "$1" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Start the function groups beside the flow, on four cores
-echo "check: signoff lock,design,bench,coverage,mutants in the background"
-signoff run signoff/medano.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function \
-  > build/check-function.log 2>&1 &
-function_pid=$!
+# Parts, each with its own log
+#
+# The thread counts stay fixed, since a placement repeats exactly only at
+# the same count. The function groups take 6 cores throughout. Beside them
+# the trace builds on 4 while synthesis takes 1, placement takes 8 later,
+# and the early run takes 6 once the flow has ended, so at most about 14
+# cores are busy.
+declare -A title=(
+  [groups]="signoff function groups"
+  [model]="model checks"
+  [trace]="trace"
+  [flow]="flow to global placement"
+  [early]="signoff early"
+  [floorplan]="floorplan rules"
+  [overflow]="overflow check"
+)
+declare -A heading=(
+  [groups]="signoff lock,design,bench,coverage,mutants"
+  [model]="model, vectors and decision error rate"
+  [trace]="trace against the model"
+  [flow]="flow to global placement"
+  [early]="early sign-off on the placed database"
+  [floorplan]="floorplan, scan, supply and macro rules"
+  [overflow]="global-route overflow check against bad reports"
+)
 
-echo "check: model, vectors and decision error rate"
-make -s model-check > build/check-model.log 2>&1
-status=$?
-tail -n 2 build/check-model.log
-record "model checks" "$status"
+groups_run() {
+  signoff run signoff/medano.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function \
+    > build/check-function.log 2>&1
+  verdict_ok build/check-function.log
+}
+groups_show() {
+  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)|fail |note: survivor' build/check-function.log
+}
 
-echo "check: trace against the model"
-make -s trace > build/check-trace.log 2>&1
-status=$?
-tail -n 3 build/check-trace.log
-record "trace" "$status"
+model_run() {
+  make -s model-check > build/check-model.log 2>&1
+}
+model_show() {
+  tail -n 2 build/check-model.log
+}
 
-echo "check: flow to global placement"
-make -s gplace FLOW_THREADS=8 > build/check-flow.log 2>&1
-status=$?
-tail -n 3 build/check-flow.log
-record "flow to global placement" "$status"
+trace_run() {
+  make -s trace > build/check-trace.log 2>&1
+}
+trace_show() {
+  tail -n 3 build/check-trace.log
+}
 
-echo "check: early sign-off on the placed database"
-signoff run signoff/medano.toml --early "$(make -s gplaced-odb)" > build/check-early.log 2>&1
-verdict_ok build/check-early.log
-status=$?
-grep -E '^(PASS|FAIL|SIGNOFF)' build/check-early.log
-record "signoff early" "$status"
+flow_run() {
+  make -s gplace FLOW_THREADS=8 > build/check-flow.log 2>&1
+}
+flow_show() {
+  tail -n 3 build/check-flow.log
+}
 
-echo "check: floorplan, scan, supply and macro rules"
-make -s check-gplace > build/check-floorplan.log 2>&1
-status=$?
-grep -E 'FAIL|passed|failed' build/check-floorplan.log
-record "floorplan rules" "$status"
+early_run() {
+  signoff run signoff/medano.toml --early "$(make -s gplaced-odb)" -j 6 > build/check-early.log 2>&1
+  verdict_ok build/check-early.log
+}
+early_show() {
+  grep -E '^(PASS|FAIL|SIGNOFF)' build/check-early.log
+}
 
-echo "check: global-route overflow check against bad reports"
-make -s grt-test > build/check-grt.log 2>&1
-status=$?
-tail -n 1 build/check-grt.log
-record "overflow check" "$status"
+floorplan_run() {
+  make -s check-gplace > build/check-floorplan.log 2>&1
+}
+floorplan_show() {
+  grep -E 'FAIL|passed|failed' build/check-floorplan.log
+}
 
-echo "check: waiting for the function groups"
-wait "$function_pid"
-grep -E '^(PASS|FAIL|OPEN|SIGNOFF)|fail |note: survivor' build/check-function.log
-verdict_ok build/check-function.log
-record "signoff function groups" "$?"
+overflow_run() {
+  make -s grt-test > build/check-grt.log 2>&1
+}
+overflow_show() {
+  tail -n 1 build/check-grt.log
+}
+
+# Start a part in the background
+start() {
+  local part=$1
+  echo "check: ${heading[$part]}"
+  started[$part]=$SECONDS
+  "${part}_run" &
+  part_of_pid[$!]=$part
+}
+
+# Report a part that has ended
+finish() {
+  local part=$1
+  local status=$2
+  "${part}_show"
+  record "${title[$part]}" "$status"
+  echo "check: ${title[$part]} took $((SECONDS - started[$part])) s"
+}
+
+# Start the flow first, since it and the checks after it take longest
+start flow
+start groups
+start trace
+start model
+start overflow
+
+# Collect the parts as they end
+while [ "${#part_of_pid[@]}" -gt 0 ]; do
+  pid=
+  wait -n -p pid
+  status=$?
+  if [ -z "$pid" ]; then
+    echo "check: lost track of the parts still running"
+    exit 1
+  fi
+  part=${part_of_pid[$pid]}
+  unset "part_of_pid[$pid]"
+  finish "$part" "$status"
+
+  # Judge the placed database once the flow has ended. After a failed flow
+  # both checks still run, and fail on the missing database.
+  if [ "$part" = flow ]; then
+    start early
+    start floorplan
+  fi
+
+  # List what is still running
+  running=""
+  for pid in "${!part_of_pid[@]}"; do
+    running+="${running:+, }${title[${part_of_pid[$pid]}]}"
+  done
+  [ -n "$running" ] && echo "check: still running: $running"
+done
 
 echo "check: failed: ${failures[*]:-none}"
+echo "check: all parts took $SECONDS s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
