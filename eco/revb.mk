@@ -11,7 +11,7 @@ REVB_PATCHES = $(sort $(wildcard eco/revb/*.patch))
 REVB_COPY = rtl tb tests model scripts design.json constraints
 REVB_THREADS ?= 2
 
-.PHONY: revb-src revb-synth revb-synth-base revb-changed revb-equiv revb-equiv-test revb-seq-test
+.PHONY: revb-src revb-synth revb-synth-base revb-changed revb-equiv revb-equiv-test revb-seq-test revb-bench-test
 
 # Copy the sources and apply the patches. Any reject or fuzzy hunk stops the
 # build. Only changed files are written into build/revb/src, so that an
@@ -91,3 +91,7 @@ revb-equiv-test: revb-src
 # Sequencer and weight unit tests on the patched copy
 revb-seq-test: revb-src
 	SEQ_BUILD=$(abspath $(REVB_BUILD))/unit/seq sh $(REVB_SRC)/tests/unit/seq/run.sh
+
+# Show revision B's bench and trace failing on broken copies of the design
+revb-bench-test: revb-src
+	bash tests/revb_faults.sh
