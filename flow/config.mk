@@ -229,13 +229,15 @@ export FDE_ANTENNA_MARGIN = 20
 # few violations left, so twelve cost little more than the first few.
 export DETAILED_ROUTE_END_ITERATION = 12
 
-# Timing ECO on the routed layout (make eco): setup repair on the worst
-# endpoints only, as after the tree. Slew and capacitance are repaired at a
-# small margin, since sign-off's extraction is read and only a few dozen pins
-# are over. Antennas get up to three rounds of repair and routing, at a 10%
-# margin on the ratio.
-export FDE_ECO_TNS_PERCENT = 1
-export FDE_ECO_SETUP_PASSES = 2
+# Timing ECO on the routed layout (make eco): setup repair by sizing on
+# every failing endpoint. On the worst 1% in two passes it took run 12's
+# layout only from -1.349 to -1.051 ns, and run 14's global routes left 14
+# endpoints failing by at most 0.5 ns, within what sizing can take. Slew and
+# capacitance are repaired at a small margin, since sign-off's extraction is
+# read and only a few dozen pins are over. Antennas get up to three rounds
+# of repair and routing, at a 10% margin on the ratio.
+export FDE_ECO_TNS_PERCENT = 100
+export FDE_ECO_SETUP_PASSES = 4
 export FDE_ECO_SLEW_MARGIN = 20
 export FDE_ECO_CAP_MARGIN = 20
 export FDE_ECO_ANTENNA_ROUNDS = 3
