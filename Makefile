@@ -31,6 +31,7 @@ check:
 include flow/flow.mk
 include scripts/signoff_checks.mk
 include eco/revb.mk
+include eco/revb_layout.mk
 
 # Clean checkout to GDS, sign-off's extraction of the routed layout, the
 # timing and antenna ECO on it, then the sign-off command, the project's own

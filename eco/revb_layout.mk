@@ -1,0 +1,45 @@
+# Revision B layout: the early-exit ECO on revision A's routed layout
+
+# The ECO takes revision A's final database from REVB_LAYOUT_BASE and writes
+# the flow variant 'revb' beside it. Revision A's own variants stay as they are.
+REVB_LAYOUT_BASE ?= $(FLOW_RESULTS)
+REVB_REGISTERS ?= eco/revb/changed_registers.txt
+REVB_LAYOUT_RESULTS = $(MEDANO_BUILD)/results/ihp-sg13g2/medano/revb
+REVB_LAYOUT_LOGS = $(MEDANO_BUILD)/logs/ihp-sg13g2/medano/revb
+REVB_CONES = $(REVB_LAYOUT_RESULTS)/6_0_cones.tcl
+
+# Bounds of the change, which the script holds before it routes
+REVB_MAX_ADDED ?= 150
+REVB_MAX_MOVED ?= 300
+
+.PHONY: revb-eco revb-layout revb-signoff
+
+revb-eco: revb-synth
+	$(MAKE) --no-print-directory revb-layout
+
+# Take the changed registers' cones from revision B's netlist, copy them into
+# revision A's routed layout, route the changed nets, then the final report
+# and GDS of the variant. ORFS pipes each script through tee, so each step
+# is judged by the file that it writes.
+revb-layout:
+	test -f $(REVB_NETLIST)
+	test -f $(REVB_REGISTERS)
+	mkdir -p $(REVB_LAYOUT_RESULTS) $(REVB_LAYOUT_LOGS)
+	rm -f $(REVB_CONES) $(REVB_LAYOUT_RESULTS)/6_1_fill.odb
+	cp $(REVB_LAYOUT_BASE)/6_final.odb $(REVB_LAYOUT_RESULTS)/6_0_revb.odb
+	for name in 6_0_revb 5_route 6_1_fill 6_final; do cp $(REVB_LAYOUT_BASE)/6_final.sdc $(REVB_LAYOUT_RESULTS)/$$name.sdc; done
+	FDE_REVB_NETLIST=$(abspath $(REVB_NETLIST)) FDE_REVB_REGISTERS=$(abspath $(REVB_REGISTERS)) \
+	  FDE_REVB_CONES=$(abspath $(REVB_CONES)) \
+	  $(ORFS) FLOW_VARIANT=revb RUN_SCRIPT=$(abspath eco/revb/cones.tcl) RUN_LOG_NAME_STEM=6_0_cones run
+	test -f $(REVB_CONES) || { tail -n 20 $(REVB_LAYOUT_LOGS)/6_0_cones.log; exit 1; }
+	FDE_REVB_CONES=$(abspath $(REVB_CONES)) FDE_REVB_MAX_ADDED=$(REVB_MAX_ADDED) FDE_REVB_MAX_MOVED=$(REVB_MAX_MOVED) \
+	  $(ORFS) FLOW_VARIANT=revb RUN_SCRIPT=$(abspath eco/revb/eco.tcl) RUN_LOG_NAME_STEM=6_0_revb run
+	test -f $(REVB_LAYOUT_RESULTS)/6_1_fill.odb || { tail -n 20 $(REVB_LAYOUT_LOGS)/6_0_revb.log; exit 1; }
+	grep '^eco: ' $(REVB_LAYOUT_LOGS)/6_0_revb.log
+	$(ORFS) FLOW_VARIANT=revb SKIP_REPORT_METRICS=1 do-6_report
+	$(ORFS) FLOW_VARIANT=revb do-gds
+
+# Judge revision B's layout against revision B's RTL and revision A's database
+REVB_SIGNOFF_OUT ?= build/signoff/medano_b
+revb-signoff:
+	signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF_OUT)
