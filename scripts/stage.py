@@ -142,6 +142,12 @@ def main():
         print(f"stage {args.stage}: inputs unchanged since its last run, results kept")
         return 0
 
+    # Only show the command under make -n, whose sub-makes print and run nothing
+    words = os.environ.get("MAKEFLAGS", "").split()
+    if words and not words[0].startswith("-") and "n" in words[0]:
+        print(f"stage {args.stage}: would run {' '.join(command)}")
+        return subprocess.call(command, cwd=ROOT)
+
     # Run it again, and every later stage after it
     stamps.mkdir(parents=True, exist_ok=True)
     for later in names[index:]:
