@@ -1104,6 +1104,106 @@ foreach name [dict keys $touched] {
 puts "eco: $split buffers added on nets over the fanout limit"
 global_connect
 
+# Hold every cell of revision A in place
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+# Spread the new logic by wirelength, the new registers held at their leaves.
+# The target density is high so that the placer only clears overlaps, since
+# revision A's cells already fill the rows beyond it.
+detailed_placement
+foreach inst $new_registers {
+  $inst setPlacementStatus LOCKED
+}
+global_placement -skip_initial_place -skip_io -density 0.95
+detailed_placement
+foreach inst $new_registers {
+  $inst setPlacementStatus PLACED
+}
+
+# Size the new cells for setup on placement estimates, with every cell and
+# net of revision A marked untouchable, so that the repair changes only the
+# change. Revision A's routed nets are estimated too, which reads slower than
+# sign-off's extraction.
+set ::clock_tree_built 1
+source $::env(FDE_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set new_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set new_cells [$inst getName] $inst
+  }
+}
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend untouchable $inst
+  }
+}
+foreach net [$block getNets] {
+  set driver [driver_iterm $net]
+  if {($driver eq "NULL" || ![dict exists $new_cells [[$driver getInst] getName]]) && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend untouchable $net
+  }
+}
+estimate_parasitics -placement
+set repair_args [list -setup -setup_margin $::env(FDE_SETUP_MARGIN) -repair_tns 100 -max_passes 10 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap]
+repair_timing {*}$repair_args
+
+# Put a buffer behind each new cell whose output still ramps slowly, mostly
+# drivers of the wires between the tail unit and the sequencer, then size
+# again. The repair itself cannot buffer here: it stops on the revision A
+# loads that it may not touch (RSZ-3006).
+set buffer_master [$db findMaster sg13g2_buf_8]
+set buffered 0
+dict for {name inst} $new_cells {
+  set output [driver_iterm_of $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set pin [get_pins -quiet "$name/[[$output getMTerm] getName]"]
+  if {$pin eq "" || [get_property $pin slew_max] < 1.0} {
+    continue
+  }
+  set net [$output getNet]
+  set buffer [odb::dbInst_create $block $buffer_master [new_name "[hierarchy $name]/buffer"]]
+  set branch [odb::dbNet_create $block [new_name "[hierarchy $name]/buffer_net"]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  dict set touched [$branch getName] 1
+  incr buffered
+}
+puts "eco: $buffered buffers put behind slow new cells"
+global_connect
+estimate_parasitics -placement
+repair_timing {*}$repair_args
+detailed_placement
+report_checks -path_delay max -through [get_pins -of_objects [get_cells -quiet [dict keys $new_cells]]] \
+  -format end -group_path_count 10
+foreach object $untouchable {
+  $object setDoNotTouch 0
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 # Prove the change equal to revision B. The miter sets revision B's cells
 # against the layout's, cut at the root nets of registers, macros and ports
 # and at the nets taken by name.
@@ -1212,18 +1312,6 @@ if {[catch {exec $::env(YOSYS_EXE) -q -p "read_liberty -ignore_miss_func $libert
 }
 puts "eco: [llength $pairs] register pins proved equal to revision B, over [dict size $cuts] inputs and [llength $miter_cells] cells"
 
-# Legalise the new cells
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 check_placement
 
 # Count added and moved cells
