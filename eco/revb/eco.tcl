@@ -1190,7 +1190,49 @@ dict for {name inst} $new_cells {
   dict set touched [$branch getName] 1
   incr buffered
 }
-puts "eco: $buffered buffers put behind slow new cells"
+
+# Put the new loads of a revision A net that now ramps slowly behind a
+# buffer beside its driver, so that the net is as it was before the change
+# (flow/config.mk repairs to 60% of the kit's 2.5 ns slew limit)
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL" || [dict exists $new_cells [[$driver getInst] getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$pin eq "" || [get_property $pin slew_max] < 1.5} {
+    continue
+  }
+  set new_loads {}
+  foreach iterm [loads $net] {
+    if {[dict exists $new_cells [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master [new_name "[hierarchy $name]/buffer"]]
+  set branch [odb::dbNet_create $block [new_name "[hierarchy $name]/buffer_net"]]
+  $net setDoNotTouch 0
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $net setDoNotTouch 1
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  dict set touched [$branch getName] 1
+  dict set new_cells [$buffer getName] $buffer
+  incr buffered
+}
+puts "eco: $buffered buffers put behind slow new cells and ahead of new loads on slow nets"
 global_connect
 estimate_parasitics -placement
 repair_timing {*}$repair_args
