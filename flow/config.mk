@@ -149,32 +149,53 @@ export FDE_PLACE_REPAIR_PASSES = 1
 # Liberty's fanout limit of 8 binds the tree as well. Leaves of six keep two
 # free slots each, for flops that a later change adds, and without dummy
 # loads, which the builder would add to balance a leaf as a seventh sink.
-# A buf_16 stage is mostly its own delay, so segments of 300 um take 1 ns off
-# the insertion of 100 um ones. CTS_ARGS replaces the stock flags, which are
-# repeated here.
+# CTS_ARGS replaces the stock flags, which are repeated here. The builder's
+# own repair of long clock wires is left out, since it buffered the trunk's
+# segments a second time (trial r14c-3). The trunks are buffered already.
 export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 300
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -dont_use_dummy_load
 
 # Build the tree without repair, then repair with the constraints read again
 # once the clocks are propagated
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FDE_FLOW)/cts_macro_clock.tcl
+
+# clk's trunk from its pin to the band's centre and the spines along the
+# band (flow/cts_trunk.tcl, doc/clocking.rst). A buf_16 repeater every
+# 1,100 um gives 0.29 ns a mm at the slow corner, near the 0.28 of the best
+# spacing, at a slew of 0.2 ns. The tree builder's branches hang on the
+# north and south halves of sixteen taps along the band and on a feed for
+# each clock gate.
+export PRE_CTS_TCL = $(FDE_FLOW)/cts_trunk.tcl
+export FDE_TRUNK_CLOCK = clk
+export FDE_TRUNK_BUFFER = sg13g2_buf_16
+export FDE_TRUNK_STEP = 1100
+export FDE_TRUNK_TAPS = 16
+
+# Delay each branch to within 0.15 ns of the latest one's mean, by buf_16
+# stages of about 0.1 ns in front of its tap or gate feed
+export FDE_BALANCE_BUFFER = sg13g2_buf_16
+export FDE_BALANCE_WINDOW = 0.15
+export FDE_BALANCE_STAGE = 0.1
 
 # Clock each bank 1 ns ahead of its wrapper registers' mean, from the tree
 # net nearest the bank whose arrival allows it, through buffers of its own
-# every 400 um and from no further than 2.5 mm
+# every 1,100 um, as on the trunk, and from no further than 2.5 mm. With
+# 400 um steps the banks at the band's ends found no net early enough and
+# kept a lead of 0.43 to 0.66 ns (trial r14c-5).
 export FDE_BANK_LEAD = 1.0
 export FDE_BANK_LEAD_WINDOW = 0.25
-export FDE_BANK_STUB_STEP = 400
+export FDE_BANK_STUB_STEP = 1100
 export FDE_BANK_STUB_MAX = 2500
 export FDE_BANK_CLOCK_BUFFER = sg13g2_buf_16
 export POST_CTS_TCL = $(FDE_FLOW)/cts_repair.tcl
 # Registers that the tree builder hangs on an inner net further than this
-# from its driver move to a leaf (flow/cts_leaves.tcl); leaves keep at most
-# CTS_CLUSTER_SIZE sinks
+# from its driver, or on a leaf further than FDE_LEAF_SINK_DISTANCE, move to
+# a leaf within FDE_TRUNK_SINK_REACH (flow/cts_leaves.tcl); leaves keep at
+# most CTS_CLUSTER_SIZE sinks
 export FDE_TRUNK_SINK_DISTANCE = 60
+export FDE_LEAF_SINK_DISTANCE = 400
 export FDE_TRUNK_SINK_REACH = 200
 export FDE_LEAF_SINKS = $(CTS_CLUSTER_SIZE)
 export FDE_LEAF_BUFFER = sg13g2_buf_16

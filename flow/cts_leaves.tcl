@@ -1,15 +1,4 @@
-# Registers on the tree's inner nets
-#
-# The tree builder hangs some registers straight on an inner net of the
-# tree, beside the buffers that the net drives, up to 900 um from its driver
-# (run 11: 354 registers, 48 of them over 200 um away). Their clock arrives
-# early and slow: they gave the clock slew misses of run 10's sign-off and
-# widen the arrival spread. Each such register over FDE_TRUNK_SINK_DISTANCE
-# from its driver moves to the nearest leaf net of the same clock branch, one
-# driven by a clock buffer and driving no buffer, that has fewer than
-# FDE_LEAF_SINKS sinks, so that every leaf keeps its free fanout slots, and
-# within FDE_TRUNK_SINK_REACH; with none there, it gets a leaf buffer
-# (FDE_LEAF_BUFFER) of its own, placed beside it and legalised later.
+# Clock leaf repairs
 
 # The net at the head of a tree branch: walk up through clock buffers to the
 # net that a gate, a port or another cell drives
@@ -66,11 +55,30 @@ proc fde_register_clock_pin {inst} {
   return [$inst findITerm CLK]
 }
 
+# The tree builder hangs some registers straight on an inner net of the
+# tree, beside the buffers that the net drives, up to 900 um from its driver
+# (run 11: 354 registers, 48 of them over 200 um away). Their clock arrives
+# early and slow: they gave the clock slew misses of run 10's sign-off and
+# widen the arrival spread. Each such register over FDE_TRUNK_SINK_DISTANCE
+# from its driver moves to the nearest leaf net of the same clock branch, one
+# driven by a clock buffer and driving no buffer, that has fewer than
+# FDE_LEAF_SINKS sinks, so that every leaf keeps its free fanout slots, and
+# within FDE_TRUNK_SINK_REACH; with none there, it gets a leaf buffer
+# (FDE_LEAF_BUFFER) of its own, placed beside it and legalised later. Below
+# the clock trunk's taps the builder also hangs registers on a leaf far from
+# its driver (trial r14c-7: 140 over 200 um, one 770 um away at a slew of
+# 0.25 ns), and each leaf register beyond FDE_LEAF_SINK_DISTANCE moves the
+# same way. Moving those from 200 um on gave more registers a leaf buffer
+# of their own than there were free slots, and a stage more (trial r14c-8).
+# A leaf that the builder made with more than FDE_LEAF_SINKS sinks, as it
+# did with seven for the sequencer in trial r14c-9, gives up its farthest
+# registers alike, to a leaf up to FDE_LEAF_SINK_DISTANCE away.
 proc fde_reattach_trunk_registers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$::env(FDE_TRUNK_SINK_DISTANCE) * $dbu}]
   set reach [expr {$::env(FDE_TRUNK_SINK_REACH) * $dbu}]
+  set far_reach [expr {$::env(FDE_LEAF_SINK_DISTANCE) * $dbu}]
   set max_sinks $::env(FDE_LEAF_SINKS)
 
   # Classify the nets driven by clock buffers: leaves drive registers and no
@@ -95,17 +103,27 @@ proc fde_reattach_trunk_registers {} {
       }
     }
     set root [[fde_clock_branch_root $net] getName]
+    lassign [[$driver getInst] getLocation] dx dy
     if {$buffers == 0 && [llength $registers] > 0} {
-      lassign [[$driver getInst] getLocation] x y
-      dict lappend leaves $root [list $net $x $y]
+      dict lappend leaves $root [list $net $dx $dy]
       dict set counts [$net getName] $sinks
-    } elseif {$buffers > 0} {
-      lassign [[$driver getInst] getLocation] dx dy
-      foreach iterm $registers {
-        lassign [[$iterm getInst] getLocation] x y
-        if {abs($x - $dx) + abs($y - $dy) > $limit} {
-          lappend trunk_registers [list $iterm $root [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]]
-        }
+      set far [expr {$::env(FDE_LEAF_SINK_DISTANCE) * $dbu}]
+    } else {
+      set far $limit
+    }
+    # A leaf over the sink limit also gives up its farthest registers
+    set by_distance {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend by_distance [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+    set excess [expr {$buffers == 0 ? $sinks - $max_sinks : 0}]
+    foreach entry [lsort -integer -decreasing -index 1 $by_distance] {
+      lassign $entry iterm distance
+      if {$distance > $far || $excess > 0} {
+        lappend trunk_registers [list $iterm $root [expr {$distance / double($dbu)}] \
+          [expr {$buffers > 0 ? "an inner net" : ($distance > $far ? "a leaf" : "a full leaf")}]]
+        incr excess -1
       }
     }
   }
@@ -114,18 +132,19 @@ proc fde_reattach_trunk_registers {} {
   set buffered 0
   set master [[ord::get_db] findMaster $::env(FDE_LEAF_BUFFER)]
   foreach entry $trunk_registers {
-    lassign $entry iterm root distance
+    lassign $entry iterm root distance kind
     lassign [[$iterm getInst] getLocation] x y
+    set from [$iterm getNet]
     set best NULL
     set best_distance 0
     if {[dict exists $leaves $root]} {
       foreach leaf [dict get $leaves $root] {
         lassign $leaf net lx ly
-        if {[dict get $counts [$net getName]] >= $max_sinks} {
+        if {$net eq $from || [dict get $counts [$net getName]] >= $max_sinks} {
           continue
         }
         set d [expr {abs($x - $lx) + abs($y - $ly)}]
-        if {$d <= $reach && ($best eq "NULL" || $d < $best_distance)} {
+        if {$d <= ($kind eq "a full leaf" ? $far_reach : $reach) && ($best eq "NULL" || $d < $best_distance)} {
           set best $net
           set best_distance $d
         }
@@ -134,30 +153,43 @@ proc fde_reattach_trunk_registers {} {
     set name [[$iterm getInst] getName]
     if {$best eq "NULL"} {
       # No leaf near: give the register a leaf buffer of its own beside it,
-      # on the same inner net, as the tree's leaves are built
-      set net [$iterm getNet]
+      # as the tree's leaves are built, on the inner net, or on the net that
+      # drives the far leaf while that net has a free fanout slot, so that
+      # the register keeps its leaf's depth
+      set input $from
+      if {$kind ne "an inner net"} {
+        set parent [[[[$from getFirstOutput] getInst] findITerm A] getNet]
+        if {[llength [$parent getITerms]] <= $::env(FDE_CLOCK_FANOUT)} {
+          set input $parent
+        } elseif {$kind eq "a full leaf"} {
+          continue
+        }
+      }
       set buffer [fde_create_inst $master trunk_leaf]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set output [odb::dbNet_create $block "[$buffer getName]_net"]
       $output setSigType CLOCK
       $iterm disconnect
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $input
       [$buffer findITerm X] connect $output
       $iterm connect $output
-      puts [format "cts: %s from an inner net %.0f um away to a leaf buffer of its own, %s" \
-        $name $distance [$buffer getName]]
+      puts [format "cts: %s from %s %.0f um away to a leaf buffer of its own, %s" \
+        $name $kind $distance [$buffer getName]]
       incr buffered
       continue
     }
     $iterm disconnect
     $iterm connect $best
     dict incr counts [$best getName]
+    if {[dict exists $counts [$from getName]]} {
+      dict incr counts [$from getName] -1
+    }
     incr moved
-    puts [format "cts: %s from an inner net %.0f um away to leaf %s %.0f um away" \
-      $name $distance [$best getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "cts: %s from %s %.0f um away to leaf %s %.0f um away" \
+      $name $kind $distance [$best getName] [expr {$best_distance / double($dbu)}]]
   }
-  puts "cts: of [llength $trunk_registers] registers on inner tree nets over $::env(FDE_TRUNK_SINK_DISTANCE) um from their driver, $moved moved to leaves and $buffered given leaf buffers"
+  puts "cts: of [llength $trunk_registers] registers on inner tree nets over $::env(FDE_TRUNK_SINK_DISTANCE) um or on leaves over $::env(FDE_LEAF_SINK_DISTANCE) um from their driver or over the sink limit, $moved moved to leaves and $buffered given leaf buffers"
 }
 
 # Nets of the tree that drive more than the kit's fanout limit

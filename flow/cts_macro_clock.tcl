@@ -28,7 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "cts: [llength $::fde_macro_clocks] bank clock pins taken off the tree"
 
 # Collect the inner nets of the tree below a root net, those that drive only
-# tree buffers, with the late arrival at their driver and its location
+# tree buffers, with each point where a bank's chain can start: the driver
+# and every buffer input on the net, with its late arrival and location. A
+# chain that starts at the far end of a long segment skips the delay of the
+# buffer there.
 proc fde_inner_clock_nets {root} {
   set nets {}
   set frontier [list $root]
@@ -53,12 +56,18 @@ proc fde_inner_clock_nets {root} {
       }
       set driver [$net getFirstOutput]
       if {!$leaf && [llength $buffers] > 0 && $driver ne "NULL"} {
-        set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-        set arrival ""
-        catch {set arrival [get_property [get_pins $driver_name] arrival_max_rise]}
-        lassign [[$driver getInst] getLocation] x y
-        if {[string is double -strict $arrival]} {
-          lappend nets [list $net $arrival $x $y]
+        set points [list [list [$driver getInst] [[$driver getMTerm] getName]]]
+        foreach buffer $buffers {
+          lappend points [list $buffer A]
+        }
+        foreach point $points {
+          lassign $point point_inst pin
+          set arrival ""
+          catch {set arrival [get_property [get_pins "[$point_inst getName]/$pin"] arrival_max_rise]}
+          lassign [$point_inst getLocation] x y
+          if {[string is double -strict $arrival]} {
+            lappend nets [list $net $arrival $x $y]
+          }
         }
       }
       foreach buffer $buffers {
@@ -115,15 +124,16 @@ proc fde_key_less {key other} {
 # wrapper registers' mean, and among those within the window, the nearest.
 # Nets further than FDE_BANK_STUB_MAX are taken only when there is no other.
 # The chain keeps the long stub off the tree's trunk, whose stages would
-# otherwise slow for every register below them.
+# otherwise slow for every register below them. A chain stage is estimated
+# as a buf_16 at the slow corner, 0.085 ns and 0.21 ns a mm of its span,
+# fitted to repeated lines of 300 to 1,200 um.
 proc fde_connect_macro_clock {inst_name pins net_name means} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set window $::env(FDE_BANK_LEAD_WINDOW)
   set step $::env(FDE_BANK_STUB_STEP)
-  set stage_delay 0.15
-  set ohm_per_um 2.486
-  set ff_per_um 0.1448
+  set stage_delay 0.085
+  set ns_per_um 0.00021
   set inst [$block findInst $inst_name]
   set wrapper [lindex [split $inst_name /] 0]
   if {![dict exists $means $wrapper]} {
@@ -148,8 +158,7 @@ proc fde_connect_macro_clock {inst_name pins net_name means} {
     set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
     set stages [expr {max(1, int(ceil($distance / $step)))}]
     set span [expr {$distance / $stages}]
-    set wire [expr {0.5 * $ohm_per_um * $ff_per_um * $span * $span * 1e-6}]
-    set estimate [expr {$arrival + $stages * ($stage_delay + $wire)}]
+    set estimate [expr {$arrival + $stages * ($stage_delay + $ns_per_um * $span)}]
     set error [expr {abs($estimate - $target)}]
     set key [list [expr {$distance > $::env(FDE_BANK_STUB_MAX)}] [expr {$error > $window}] \
       [expr {$error > $window ? $error : $distance}]]

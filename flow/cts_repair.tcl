@@ -2,12 +2,19 @@
 
 source [file join [file dirname [info script]] route_figures.tcl]
 source [file join [file dirname [info script]] cts_leaves.tcl]
+source [file join [file dirname [info script]] cts_balance.tcl]
 
-# Split tree nets over the fanout limit, move registers off the tree's inner
-# nets, then put the bank clocks back on the tree
+# Split tree nets over the fanout limit, and move registers off the tree's
+# inner nets and off leaves that are far or full
 fde_split_wide_clock_nets $::env(FDE_CLOCK_FANOUT)
 fde_reattach_trunk_registers
+
+# Balance the branches below the trunk, put the bank clocks back on the
+# tree ahead of the balanced registers, and balance again for the banks'
+# load on the spines
+fde_balance_branches
 fde_reconnect_macro_clocks
+fde_balance_branches
 
 # Read the constraints again with the tree built, so that port budgets count
 # from the clock arrival. The flow mode leaves scan_en and test_mode free, so
