@@ -36,6 +36,9 @@ r12b trial, global routes   global rt  -1.38     -161      +0.029   0          n
 r13_route                   routed     -1.082    -27.2     -0.012   0          0 (DRT)  see rec.
 r12_eco                     ECO        -0.974    -23.8     -0.017   0          0 (DRT)  6,879,627 um2
 r13b trial, global routes   global rt  -0.222    -1.9      +0.048   0          not run  6,892,220 um2
+r14 placed                  placement  -1.134    -41.2     not run  not run    not run  see rec.
+r14 global-route repair     global rt  -0.502    -2.1      +0.050   0          not run  6,909,971 um2
+r14_route                   routed     -0.153    -0.42     -0.017   0          0 (DRT)  see rec.
 =========================== ========== ========= ========= ======== ========== ======== ===============
 
 The placed rows of runs 06, 07 and 09 give the overflow of a global route
@@ -56,6 +59,6 @@ routes on run 11's floorplan (runs/r12b_trial.rst). The r12_eco row is
 routing, where run 12's layout gives -1.004 ns, -24.8 ns and -0.083 ns
 (runs/r12_eco.rst). Trial r13b is the flow
 with fitted wire values and setup repair on global routes, from run 13's
-placement to that repair (runs/r13b_trial.rst). Runs 05 and 05c went on into global routing, which ended with the overflow
+placement to that repair (runs/r13b_trial.rst). Run 14's routed row gives its sign-off timer's func setup at the slow corner and hold at the fast corner (runs/r14_route.rst), whose verdict is not recorded. Run 15 repeated run 14 up to global routing and was stopped there. Runs 05 and 05c went on into global routing, which ended with the overflow
 shown and was stopped during antenna repair. Their timing figures are from
 the tree's own repair, with placement parasitics.

@@ -8,170 +8,111 @@ transforms the sum back, and sends 3,780 soft symbols and a status packet south.
 Between passes it slices the symbols and regenerates the body's own echo. The
 block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
-![Routed layout, run 13](runs/r13_route.png)
+![Routed layout, run 14](runs/r14_route.png)
 
 ## Targets and results
 
-Figures come from run 13 (runs/r13_route.rst): one `make signoff` in a
-fresh clone of commit `d1c68e9`, unchanged through the run, on the RTL
-freeze (`7e02fd7`). It took 2 h 36 min to the stream on eight threads and
-2 h 6 min of sign-off on four cores.
+Figures come from run 14 (runs/r14_route.rst): one `make signoff` in a
+fresh clone of commit `e85c8cc`, unchanged through the run. It took 3 h 36
+min to the stream on eight threads and over 2 h 13 min of sign-off on four cores.
+That commit's `make signoff` judged the routed layout itself. The ECO stage
+that now follows the stream (commit `64431cf`) has not run in a whole run
+yet.
 
-The design is **not signed off**. Run 13's sign-off ran every check. 23
-passed, and the clocks check passed every item. Size, rtl, antenna, slack
-and electrical are open, each under its row in signoff/pending with its
-figure. The command's verdict was SIGNOFF FAIL, only because the pending
-list still held a row for the clocks check, which a row with nothing
-failing under it fails. That row is now removed. Its figures are in runs/signoff.csv, written by the command's
-`--record`. The project's clock-tree check fails on clk too.
-
-Commits after run 13 change the flow and the RTL. No whole run has used
-them yet; each has a trial:
-
-| Commit | Change | Trial |
-|---|---|---|
-| `4b39d40` | antenna repair after routing in up to three rounds at a 20% ratio margin | on run 12's routed database, 3 nets over the ratio to none |
-| `a4373c3` | packed register arrays and compared stage lookups, so that register names survive synthesis (a reason from run 12's rtl check) | the rtl check on the synthesized netlist: 0 registers differ, 2 unpaired, against 611 and 467 |
-| `7c9cb23` | wire estimates fitted to the sign-off extraction, setup repair on every failing endpoint after the tree and on the global routes | trial r13b: WNS -0.222 ns on the global routes, against -1.377 ns in run 13 (runs/r13b_trial.rst) |
-| `23ec417` | hand-off timing views from sign-off's extraction of each corner | `make views` on run 12's layout |
-| `7c96727` | an ECO on the routed layout that routes only its changes | `make eco` on run 12's layout: the route converges, sign-off setup -1.051 ns against -1.349 ns (runs/r12_eco.rst) |
+The design is **not signed off**. Run 14's sign-off command had not ended when this commit was made. Its routing check's last tiles were still running after 2 h 13 min, so its verdict, runs/signoff.csv and the checks that report only through it (size, rtl, equiv, gatesim, drc, lvs, clocks, power) are not recorded for run 14. The figures below come from the reports that its finished checks wrote: timing and electrical from its timer, antennas from its antenna run, and static drop from its drop analysis. The project's clock-tree check
+fails on clk. Each miss stands in signoff/pending with its figure, and the
+command's figures are in runs/signoff.csv, written by its `--record`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -0.63 ns, TNS -3.4 ns | run 13, placed |
-| Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.767 ns (placement parasitics, flow mode) | run 13 |
-| Core clock, global routes | 10.0 ns, WNS 0 | -1.377 ns, TNS -161 ns (global-route parasitics, flow mode); -0.222 ns, TNS -1.9 ns with commit `7c9cb23` (estimate) | run 13; trial r13b |
-| Core clock, routed, extracted | 10.0 ns, WNS 0 | func -1.082 ns at the slow corner (114 endpoints, TNS -27.2 ns, the lanes' accumulators), +3.05 typical; shift +0.80 ns slow | run 13 sign-off |
-| Hold, routed, every corner | 0 | -0.012 ns at the fast corner in both modes (1 endpoint, a scan data input in the weight unit); +0.02 typical, +0.11 slow | run 13 sign-off |
-| Link clock | 16.534 ns, WNS 0 | met at every corner | run 13 sign-off |
+| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -1.134 ns, TNS -41.2 ns, with the wire estimates fitted to the extraction | run 14, placed |
+| Core clock after the tree and its repair | 10.0 ns, WNS 0 | clk group -0.63 ns (placement parasitics, flow mode) | run 14 |
+| Core clock, global routes | 10.0 ns, WNS 0 | -1.519 ns before the repair, -0.502 ns and TNS -2.1 ns after it (global-route parasitics, flow mode) | run 14 |
+| Core clock, routed, extracted | 10.0 ns, WNS 0 | func -0.153 ns at the slow corner (3 endpoints, TNS -0.42 ns, lane 1's coefficient registers and the weight unit's scale register), +2.79 ns typical; shift +1.62 ns slow | run 14 sign-off |
+| Hold, routed, every corner | 0 | -0.017 ns at the fast corner in both modes (2 endpoints, a link_clk receiver register and a scan input path); +0.065 ns typical, +0.22 ns slow | run 14 sign-off |
+| Link clock | 16.534 ns, WNS 0 | met at every corner | run 14 sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
 | PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run |
-| Transform issue sequence | equal to the model | equal, all 57 transforms of four cases | `make trace` |
-| Planned size | 35,000 cells (limit 105,000 synthesized) | 153,380 logic cells by the size check | synthesis of `7e02fd7` |
-| Outline | 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | `make check-outline` on run 13 |
-| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.727 and 3.55 ns; link_clk 0.035 and 1.90 ns | run 13, `make check-clock-tree` |
-| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met: link_clk 0.016 ns, clk 0.326 ns at the slow corner; 97 ps | run 13 sign-off |
-| Slew and capacitance (sign-off electrical) | Liberty limits | 6 pins over slew (slow); 10, 3, 0 pins over 300 fF (slow, typical, fast) | run 13 sign-off |
-| Free slots on sequencer clock leaves | 2 on every leaf | met (161 registers on 49 leaves) | run 13, `make check-leaves` |
-| Global routing overflow | 0 | 0 | run 13, `make grt` and the incremental route after the repair |
-| Detailed routing | no violation | 0 after 5 passes, and after the antenna repair's 4; sign-off routing check passes | run 13 |
-| Antennas | none | 9 nets over the ratio (up to 281 against 200), from 124 before the repair after routing | run 13 sign-off |
-| Power | none set | 156.2 mW in the workload at the typical corner | run 13 sign-off |
-| Static IR drop | 2% per rail (the limits file) | 0.12%, fed at the block's TopMetal1 pins | run 13 sign-off |
-| DRC, LVS | clean | DRC with the main rules (3 of 3 items) and LVS (11 of 11) pass, the banks as the kit's black boxes; the extra rules left out | run 13 sign-off |
+| Transform issue sequence | equal to the model | equal, all 57 transforms of revision A's four cases and 72 of revision B's five | `make trace` |
+| Planned size | 155,000 cells (limit 310,000) | 153,380 logic cells by run 13's size check at RTL freeze; run 14's count not recorded | run 14 sign-off |
+| Outline | at most 11,988,768 um2 (goal), 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | `make check-outline` on run 14 |
+| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.821 and 3.501 ns | run 14, `make check-clock-tree` |
+| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | not recorded for run 14 (met in run 13) | run 14 sign-off |
+| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | no pin over 300 fF at any corner; 2 bank input pins over their slew limit at the slow corner; 5 pins over the fanout limit of 8 in the timer's report, each with antenna diodes among its loads | run 14 sign-off |
+| Free slots on sequencer clock leaves | 2 on every leaf | met | run 14, `make check-leaves` |
+| Global routing overflow | 0 | 0 | run 14, `make grt` and the incremental route after the repair |
+| Detailed routing | no violation | 0 after 5 passes, and after each of the two antenna rounds; sign-off's routing check had not ended | run 14 |
+| Antennas | none | 0 nets over the ratio in sign-off's antenna run, from 87 before the repair after routing | run 14 sign-off |
+| Power | none set | not recorded for run 14 (156.2 mW in run 13) in the workload at the typical corner | run 14 sign-off |
+| Static IR drop | 2% per rail (the limits file) | 0.16%, fed at the block's TopMetal1 pins | run 14 sign-off |
+| DRC, LVS | clean | not recorded for run 14 (both passed in run 13); the extra rules left out | run 14 sign-off |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface and unit documents, and the design review table
-  (doc/design_review.rst) with both review rounds.
-- A bit-exact reference model and its vectors. The RTL matches it on every
-  output word of every bench run.
+  (doc/design_review.rst) with both review rounds. The specification states
+  the planned size (155,000 logic cells) with its reason, and revision B's
+  early exit beside revision A.
+- A bit-exact reference model of either revision and its vectors. The RTL
+  matches it on every output word of every bench run.
 - The self-checking testbench and `signoff run --only
   lock,design,bench,coverage,mutants` pass. `make trace` matches the model's
-  issue sequence cycle for cycle. Line and branch coverage runs in CI.
+  issue sequence cycle for cycle for both revisions. Line and branch
+  coverage runs in CI, whose parts run side by side (about 14.5 min
+  estimated on an idle machine, 24 min measured under load).
 - RTL freeze, declared at commit `7e02fd7`. Later RTL changes need a reason
-  from a report, a review or a failing test. The outline at freeze is a goal
-  on `die_area_um2` in signoff/medano.toml.
+  from a report, a review or a failing test. The outline at freeze is the
+  goal `die_area_um2` in the limits file.
 - Synthesis, floorplan, macro placement, pins, power grid, scan flop
   replacement and global placement at full size, in CI, with the early
   sign-off run and the floorplan rules.
-- Clock tree with the planned bank clock lead (0.73 to 1.25 ns on all 16
-  banks in run 10), leaves of at most six sinks, hold repaired at both
-  corners on placement parasitics.
-- Global and detailed routing without overflow or router violations, fill,
-  and GDS with the banks' layouts (run 10). Run 09, on the RTL before
-  freeze, also routed clean (runs/r09_route.rst).
-- Sign-off timing of the routed layout in both modes at the slow, typical
-  and fast corners, with the sign-off command's own extraction (runs 10
-  and 11).
-- On run 13's layout, in one whole `make signoff` from a clean checkout
-  with a complete sign-off report in both modes at every corner (as on
-  runs 11 and 12): structure, equivalence with the synthesized netlist, gate
-  simulation, placement, grid, macros, routing (no router violation, no open
-  or short), LVS, DRC with the main rules, power (156.2 mW), static IR drop
-  (0.12%), corners, crossings, the SDC checks and, for the first time, the
-  clocks check (port skew and clock slew in both modes) pass.
-- The scan shift simulation through all eight chains (1,624 to 1,625 flops
-  on clk, 954 on link_clk), the four-state reset simulation, the outline and
-  pin rules and the sequencer's leaf slots, on the final netlists and
-  databases of runs 10 to 13; `make trace` on the frozen RTL.
-- Repair of design rules and hold on the global routes, before detailed
-  routing (`flow/route_repair.tcl`, run 11): 92 slew and 6 fanout misses
-  and 111 of 112 hold endpoints repaired in 7 minutes. With it, and with the
-  scan port buffers named so that the sign-off extraction matches them,
-  run 11's shift mode misses hold by 0.014 ns on 3 endpoints where run 10
-  missed by 0.18 ns on 22.
-- `make signoff` and the project's own checks beside the sign-off command:
-  a scan shift simulation through all eight chains, a four-state reset
-  simulation in Icarus, the outline and pin rules, the clock tree's spread
-  and insertion, and the free fanout on the sequencer's clock leaves. Each is
-  shown failing on a broken input by its `-test` target. `make grt` refuses
-  to start detailed routing on any overflow, and `make grt-test` shows it.
-- `make eco`, the timing and antenna ECO on the routed layout, routes only
-  what it changes. On run 12's layout its route converged (8,104
-  violations in the first pass, none after five, no antenna left) and
-  sign-off's timing group gave func setup -1.051 ns against -1.349 ns and
-  hold met at every corner (runs/r12_eco.rst). No whole `make signoff` runs
-  it yet.
-- `make views` writes the GDS, LEF, netlist, SDC and a Liberty model and
-  SPEF for each corner, each corner in a session of its own from sign-off's
-  extraction of that corner. On run 12's layout it took 4.6 minutes;
-  `s_sym_valid`'s clock-to-output at the smallest load is 3.96, 2.66 and
-  1.92 ns at the slow, typical and fast corners.
+- Global and detailed routing without overflow or router violations, fill
+  and GDS (runs 09 to 14). Run 14's antenna repair took 87 nets over the
+  ratio to none in two rounds.
+- Capacitance: no pin over 300 fF at any corner in run 14, where run 13 had
+  10, 3 and 0. The wire estimates fitted to the extraction (`7c9cb23`)
+  let the repair see the weight unit's bank address buses.
+- Setup in the lanes' accumulators, run 13's worst paths, now met after
+  routing. Run 14 misses func setup by 0.153 ns on 3 endpoints only.
+- The scan shift simulation through all eight chains, the four-state reset
+  simulation, the outline and pin rules and the sequencer's leaf slots, on
+  the final netlists and databases of runs 10 to 14; `make trace`.
+- `make signoff` as one chain of stages: the flow to GDS, sign-off's
+  extraction of the routed layout, the timing and antenna ECO on it, then
+  the sign-off command, the project's checks and the views on the ECO's
+  layout. A stage runs again only when the content of its inputs has
+  changed, so a stopped run goes on from the stage it reached. Run 15
+  repeated run 14's synthesis, placement, tree and global route exactly.
+- Revision B as an ECO: the RTL and test changes are patches in eco/revb,
+  applied to a copy by `make revb-src`. Its sequencer tests, its bench on
+  the model's revision B cases, `make trace`, and a proof that it equals
+  revision A wherever no exit can fire pass, and each is shown failing on a
+  broken copy. The layout ECO script (eco/revb/eco.tcl) and
+  signoff/medano_b.toml exist. Their trial on run 13's layout did not
+  finish and has no record.
 
 Open (each sign-off miss is in signoff/pending with its figure):
 
-- Sign-off. Run 13 is one whole `make signoff` of one commit with a
-  complete report (runs/r13_route.rst). Size, rtl, antenna, slack and
-  electrical are open. The commits listed above act on all but size, and
-  the next whole run judges them.
-- Timing after routing (run 13): func setup -1.082 ns at the slow corner on
-  114 endpoints (TNS -27.2 ns), in the lanes' accumulators, where run 12
-  missed by 1.349 ns on 188. Shift mode meets setup at every corner. Hold
-  misses by 0.012 ns at the fast corner in both modes on 1 endpoint, a
-  scan data input in the weight unit. Run 13's flow repaired setup only
-  after the tree, on the worst 1% of endpoints, and on wire estimates that
-  put Metal5 at less than half the extracted capacitance. Commit `7c9cb23`
-  fits the estimates to the extraction and repairs setup on every failing
-  endpoint after the tree and on the global routes (trial r13b: -0.222 ns,
-  TNS -1.9 ns there, an estimate). `make eco` then sizes the rest on the
-  routed layout. Run 13's placement also missed its -0.5 ns target, at
-  -0.63 ns, in a lane's partner-select fan-out.
-- Antennas: 9 nets over the ratio in run 13 (up to 281 against 200) after
-  one round of repair after routing, which placed 190 diodes for 124 nets.
-  Commit `4b39d40` repairs in up to three rounds at a 20% margin; on run
-  12's routed database a second round cleared its 3 remaining nets.
-- rtl: 611 of 12,106 registers differ from the RTL in run 13, with 467 RTL
-  and 636 netlist registers unpaired. Synthesis stored the tail unit's
-  unpacked register arrays as memories of wider words, and turned the issue
-  loop's stage tables into ROMs with the stage registers moved behind them,
-  so the registers that these feed rest on random runs. Commit `a4373c3`
-  packs those arrays and selects the stage rows by comparison, with no
-  output changed in any cycle (bench, coverage, mutants, trace and an
-  equivalence proof of the issue loop pass). On its synthesized netlist the
-  rtl check proves 12,548 of 12,571 registers, every output and every bank
-  input, and finds no difference in its random runs for the other 23. No
-  whole run has judged a routed layout of it yet.
+- Sign-off. Run 14 is one whole `make signoff` of one commit with a
+  complete report (runs/r14_route.rst). Its verdict is not recorded, since the command had not ended. From the finished reports, slack and electrical stay open and antennas pass. The ECO stage that
+  sizes the last setup paths and mends the hold misses has not run in a
+  whole run yet; run 15 stopped at detailed routing and goes on from there.
+- Timing after routing (run 14): func setup -0.153 ns at the slow corner on
+  3 endpoints (TNS -0.42 ns), from lane 1's twiddle index register to its
+  coefficient registers and into the weight unit's scale register. Hold
+  misses by 0.017 ns at the fast corner on 2 endpoints in both modes.
+- Placed timing: the -0.5 ns placement target is not held. Run 14's
+  placement gave -1.134 ns with the fitted wire values, which read long
+  nets slower than run 13's estimates (-0.63 ns), in single-strength
+  fan-out buffers of lane 2's coefficient multiplier.
+- Electrical (run 14): 2 bank input pins over their slew limit at the slow corner (`u_is0/u_macro/A_DIN[12]`, 0.660 ns against 0.595). The timer also reports 5 pins over the fanout limit of 8, where the antenna repair after routing hung up to 16 diodes on a net; in run 13 the electrical check counted diodes as capacitance and not as fanout.
 - Clock tree: the project's target on clk is missed, with a spread of
-  0.727 ns and a mean insertion of 3.551 ns against 0.5 and 3.0 ns (run 13).
-  Its latest registers are at the band's west end, 3 mm from the tree's
-  root, and its earliest are behind the tail unit's clock gates, so the
-  spread follows the die's 6.9 mm length. link_clk meets both targets
-  (0.035 and 1.897 ns). Sign-off's clocks check passes.
-- Electrical (run 13): 6 pins over the slew limit at the slow corner, and
-  10 pins over the 300 fF capacitance limit at the slow corner and 3 at the
-  typical, mostly the weight unit's bank address registers. Their repair
-  judged them with Metal5 at 86 aF/um where the extraction gives 204, which
-  commit `7c9cb23` corrects (doc/floorplan.rst).
-- Placed timing: the -0.5 ns placement target is not held. Run 10's
-  placement gave -0.35 ns at the slow corner with scan flops, clock gates,
-  OCV and uncertainty, but run 13's gave -0.63 ns, in a lane's
-  partner-select fan-out.
-- Size: 153,380 logic cells at `LANES = 3` against the 105,000 that the size
-  check allows. The lanes, the weight unit and the tail removers are each two
-  to three times their planned size.
+  0.821 ns and a mean insertion of 3.501 ns against 0.5 and 3.0 ns (run
+  14). Commit `2edba3a` builds the trunk and spines by placed buffers and
+  balances the branches; on run 14's placement it gave 0.37 and 3.25 ns on
+  placement parasitics (runs/r14c_clock_tree.rst). No whole run has used it.
 - The bench takes 42 to 45 s in the sign-off run, over the 40 s that keeps
   gate simulation and mutant runs short.
 - Mutants. The benches catch enough mutants to pass, but six survive
@@ -188,7 +129,9 @@ Open (each sign-off miss is in signoff/pending with its figure):
     loop never does;
   - the sequencer's idle test stuck at 1, since both waiting flags can only be
     set in the idle state.
-- Revision B (early exit) is not built.
+- Revision B is not signed off. Its layout ECO has not finished a trial,
+  and `make signoff` does not run it yet; its start is revision A's
+  signed-off layout, which does not exist yet.
 
 ## Using the repository
 
@@ -202,10 +145,13 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make final`, `make gds` | the later flow stages, each on the stored result of the one before |
 | `make grt`, `make droute` | the two halves of `make route`; `make grt` stops on any global-route overflow |
-| `make eco` | the timing and antenna ECO on the routed layout, as the flow variant `eco`, with its own final report and GDS; it reads sign-off's extraction from `build/signoff/medano/parasitics` (`ECO_SPEF_DIR`), and `signoff run signoff/medano.toml -D layout=eco` judges it |
+| `make extract` | sign-off's extraction of the routed layout (`signoff run --only parasitics -D layout=base`), into build/signoff/extract |
+| `make eco` | the timing and antenna ECO on the routed layout, as the flow variant `eco`, with its own final report and GDS; it reads the extraction of `make extract` (`ECO_SPEF_DIR`), and `signoff run signoff/medano.toml` judges its layout by default |
 | `make views` | the hand-off views of the final layout, after a sign-off run: GDS, LEF, netlist, SDC, and a Liberty model and SPEF per corner |
 | `make layer-rc` | fits the flow's wire estimates (flow/layer_rc.tcl) to the final layout's sign-off extraction |
-| `make signoff` | rebuilds the design to GDS, then runs the sign-off command (on `SIGNOFF_CORES`, default 4), the project's checks and the trace side by side |
+| `make signoff` | rebuilds the design to GDS, extracts it, runs the ECO, then the sign-off command on the ECO's layout (on `SIGNOFF_CORES`, default 4), the project's checks and the trace side by side, and the views. Each stage before the sign-off runs again only when the content of its inputs, or an earlier stage's, has changed (scripts/stage.py, stamps in build/medano/stamps), so a stopped run goes on from the stage it reached |
+| `make revb-src`, `make revb-synth` | revision B's sources (revision A's with the patches in eco/revb applied, in build/revb/src) and their synthesis with revision A's settings |
+| `make revb-seq-test`, `make revb-equiv`, `make revb-equiv-test`, `make revb-bench-test` | revision B's sequencer tests, the proof that revision B equals A wherever no exit can fire, that proof failing on a wrong compare, and revision B's bench and trace failing on broken copies |
 | `make signoff-checks`, `make signoff-checks-test` | the project's checks on the final database, and each check on a broken input |
 
 CI runs `.ci/run`, which calls `make check`.
