@@ -56,7 +56,13 @@ does not time that path. The clk group read -0.63 ns there.
 Sign-off
 --------
 
-The sign-off command had not ended when this record was written: its routing check's last tiles were still running after 2 h 13 min, and the session's run time ended there. Its verdict and the checks that report only through it (size, rtl, equiv, gatesim, drc, lvs, clocks, power) are not recorded. The figures below come from the reports that its finished checks wrote: the timer's setup, hold, slew, capacitance and fanout reports in both modes at every corner, the antenna run and the drop analysis.
+The command's verdict was SIGNOFF FAIL after 2 h 22 min. Slack and
+electrical are open as listed. rtl fails with 2,319 of 12,255 registers,
+the output ``s_sym_valid`` and 420 bank inputs differing from the RTL,
+which commit ``a4373c3``'s synthesized netlist did not show; it is not yet
+diagnosed. lock fails because the clone's neighbouring lock copy was an
+old one. Size (153,429 logic cells), antenna, routing, DRC, LVS, clocks,
+power (156.3 mW) and static drop pass.
 
 ====================================== ======================== ========================
 Figure                                 Run 13                   Run 14
@@ -68,8 +74,8 @@ Pins over the slew limit, slow         6                        2 (bank inputs)
 Pins over 300 fF, slow, typical, fast  10, 3, 0                 0, 0, 0
 Pins over the fanout limit of 8        0                        5
 Nets over the antenna ratio            9                        0
-rtl, registers differing               611 of 12,106            not recorded
-Power, workload, typical               156.2 mW                 not recorded
+rtl, registers differing               611 of 12,106            2,319 of 12,255
+Power, workload, typical               156.2 mW                 156.3 mW
 Static IR drop                         0.12%                    0.16%
 ====================================== ======================== ========================
 
@@ -102,9 +108,8 @@ hung up to 16 of them beside the logic loads:
    u_tail/wire23155/X                        8     23    -15 (VIOLATED)
    fanout_tree_233/X                         8     12     -4 (VIOLATED)
 
-``u_tail/net23154`` drives 7 gates and 16 diodes. In run 13 the electrical
-check noted that it counts diodes as capacitance and not as fanout, so these
-may not fail it. Buffering such long nets before the repair would need no
+``u_tail/net23154`` drives 7 gates and 16 diodes. The electrical check counts diodes as capacitance and not as fanout, and
+passes these pins. Buffering such long nets before the repair would need no
 diodes there.
 
 Project checks

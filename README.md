@@ -14,14 +14,20 @@ block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
 Figures come from run 14 (runs/r14_route.rst): one `make signoff` in a
 fresh clone of commit `e85c8cc`, unchanged through the run. It took 3 h 36
-min to the stream on eight threads and over 2 h 13 min of sign-off on four cores.
+min to the stream on eight threads and 2 h 22 min of sign-off on four cores.
 That commit's `make signoff` judged the routed layout itself. The ECO stage
 that now follows the stream (commit `64431cf`) has not run in a whole run
 yet.
 
-The design is **not signed off**. Run 14's sign-off command had not ended when this commit was made. Its routing check's last tiles were still running after 2 h 13 min, so its verdict, runs/signoff.csv and the checks that report only through it (size, rtl, equiv, gatesim, drc, lvs, clocks, power) are not recorded for run 14. The figures below come from the reports that its finished checks wrote: timing and electrical from its timer, antennas from its antenna run, and static drop from its drop analysis. The project's clock-tree check
-fails on clk. Each miss stands in signoff/pending with its figure, and the
-command's figures are in runs/signoff.csv, written by its `--record`.
+The design is **not signed off**. Run 14's sign-off ran every check in 2 h
+22 min and gave SIGNOFF FAIL. Slack and electrical are open, each under its
+row in signoff/pending. rtl fails: 2,319 of 12,255 registers, the output
+`s_sym_valid` and 420 bank inputs differ from the RTL in the check's
+proof, a new fault of commit `a4373c3`'s routed netlist that is listed as
+pending and not yet diagnosed. lock fails only because the clone's
+neighbouring lock copy was an old one. The other checks pass, size,
+antenna, routing, DRC, LVS, clocks, power and static drop among them. The
+project's clock-tree check fails on clk.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,18 +40,18 @@ command's figures are in runs/signoff.csv, written by its `--record`.
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
 | PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run |
 | Transform issue sequence | equal to the model | equal, all 57 transforms of revision A's four cases and 72 of revision B's five | `make trace` |
-| Planned size | 155,000 cells (limit 310,000) | 153,380 logic cells by run 13's size check at RTL freeze; run 14's count not recorded | run 14 sign-off |
+| Planned size | 155,000 cells (limit 310,000) | 153,429 logic cells by the size check (passes) | run 14 sign-off |
 | Outline | at most 11,988,768 um2 (goal), 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | `make check-outline` on run 14 |
 | Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.821 and 3.501 ns | run 14, `make check-clock-tree` |
-| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | not recorded for run 14 (met in run 13) | run 14 sign-off |
-| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | no pin over 300 fF at any corner; 2 bank input pins over their slew limit at the slow corner; 5 pins over the fanout limit of 8 in the timer's report, each with antenna diodes among its loads | run 14 sign-off |
+| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 14 sign-off |
+| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | 2 bank input pins over their slew limit at the slow corner; no pin over 300 fF or over the fanout limit (diodes not counted as fanout) | run 14 sign-off |
 | Free slots on sequencer clock leaves | 2 on every leaf | met | run 14, `make check-leaves` |
 | Global routing overflow | 0 | 0 | run 14, `make grt` and the incremental route after the repair |
-| Detailed routing | no violation | 0 after 5 passes, and after each of the two antenna rounds; sign-off's routing check had not ended | run 14 |
-| Antennas | none | 0 nets over the ratio in sign-off's antenna run, from 87 before the repair after routing | run 14 sign-off |
-| Power | none set | not recorded for run 14 (156.2 mW in run 13) in the workload at the typical corner | run 14 sign-off |
+| Detailed routing | no violation | 0 after 5 passes, and after each of the two antenna rounds; sign-off routing check passes | run 14 |
+| Antennas | none | 0 nets over the ratio (sign-off antenna check passes), from 87 before the repair after routing | run 14 sign-off |
+| Power | none set | 156.3 mW in the workload at the typical corner | run 14 sign-off |
 | Static IR drop | 2% per rail (the limits file) | 0.16%, fed at the block's TopMetal1 pins | run 14 sign-off |
-| DRC, LVS | clean | not recorded for run 14 (both passed in run 13); the extra rules left out | run 14 sign-off |
+| DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 14 sign-off |
 
 ## What is closed and what is open
 
@@ -96,7 +102,7 @@ Closed:
 Open (each sign-off miss is in signoff/pending with its figure):
 
 - Sign-off. Run 14 is one whole `make signoff` of one commit with a
-  complete report (runs/r14_route.rst). Its verdict is not recorded, since the command had not ended. From the finished reports, slack and electrical stay open and antennas pass. The ECO stage that
+  complete report (runs/r14_route.rst). Its verdict was SIGNOFF FAIL on lock (an old neighbouring lock copy), rtl, slack and electrical. The ECO stage that
   sizes the last setup paths and mends the hold misses has not run in a
   whole run yet; run 15 stopped at detailed routing and goes on from there.
 - Timing after routing (run 14): func setup -0.153 ns at the slow corner on
@@ -107,7 +113,8 @@ Open (each sign-off miss is in signoff/pending with its figure):
   placement gave -1.134 ns with the fitted wire values, which read long
   nets slower than run 13's estimates (-0.63 ns), in single-strength
   fan-out buffers of lane 2's coefficient multiplier.
-- Electrical (run 14): 2 bank input pins over their slew limit at the slow corner (`u_is0/u_macro/A_DIN[12]`, 0.660 ns against 0.595). The timer also reports 5 pins over the fanout limit of 8, where the antenna repair after routing hung up to 16 diodes on a net; in run 13 the electrical check counted diodes as capacitance and not as fanout.
+- Electrical (run 14): 2 bank input pins over their slew limit at the slow corner (`u_is0/u_macro/A_DIN[12]`, 0.660 ns against 0.595). The timer also reports 5 pins over the fanout limit of 8, where the antenna repair after routing hung up to 16 diodes on a net; the electrical check counts diodes as capacitance and not as fanout, and passes them.
+- rtl (run 14): 2,319 of 12,255 registers, the output `s_sym_valid` and 420 bank inputs differ from the RTL, where commit `a4373c3`'s synthesized netlist passed the same check. Not yet diagnosed.
 - Clock tree: the project's target on clk is missed, with a spread of
   0.821 ns and a mean insertion of 3.501 ns against 0.5 and 3.0 ns (run
   14). Commit `2edba3a` builds the trunk and spines by placed buffers and
