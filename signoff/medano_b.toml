@@ -20,7 +20,7 @@ gds = "$build/results/ihp-sg13g2/medano/revb/6_final.gds"
 # Clock tree, pins, outline and placement stay as revision A left them,
 # but for the five threshold flops, which join the sequencer's clock leaves,
 # and the sequencer's next-state gates that the ECO replaces and removes.
-# Its own cells are new and move nothing; goals below bound their counts.
+# The goals below bound the cells that the ECO adds and moves.
 [frozen]
 start = "$build/results/ihp-sg13g2/medano/base/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
