@@ -96,8 +96,9 @@ Closed:
   the model's revision B cases, `make trace`, and a proof that it equals
   revision A wherever no exit can fire pass, and each is shown failing on a
   broken copy. The layout ECO script (eco/revb/eco.tcl) and
-  signoff/medano_b.toml exist. Their trial on run 13's layout did not
-  finish and has no record.
+  signoff/medano_b.toml exist. On run 13's layout they added 131 cells,
+  moved none, routed clean and proved the layout equal to revision B's
+  netlist (runs/r13_revb_trial.rst).
 
 Open (each sign-off miss is in signoff/pending with its figure):
 
@@ -136,8 +137,9 @@ Open (each sign-off miss is in signoff/pending with its figure):
     loop never does;
   - the sequencer's idle test stuck at 1, since both waiting flags can only be
     set in the idle state.
-- Revision B is not signed off. Its layout ECO has not finished a trial,
-  and `make signoff` does not run it yet; its start is revision A's
+- Revision B is not signed off. Its layout ECO has run only as a trial on
+  run 13's layout, where the scan-shift chain split and leaf-slot checks need
+  revision B settings, and `make signoff` does not run it yet; its start is revision A's
   signed-off layout, which does not exist yet.
 
 ## Using the repository
