@@ -34,22 +34,29 @@ include eco/revb.mk
 include eco/revb_layout.mk
 
 # Clean checkout to GDS, sign-off's extraction of the routed layout, the
-# timing and antenna ECO on it, then the sign-off command, the project's own
-# checks and the hand-off views on the ECO's layout. Each stage runs again
-# only when the content of its inputs or of an earlier stage's has changed
+# timing ECO on it, and revision B's early-exit ECO on the timing ECO's
+# layout; then, for each revision in turn, the sign-off command and the
+# project's own checks, and the hand-off views. Each stage runs again only
+# when the content of its inputs or of an earlier stage's has changed
 # (scripts/stage.py), so a stopped run goes on from the stage it reached.
 # Every check runs, so that one report lists every miss; each one's output
-# is printed whole when it ends.
-FLOW_STAGES := synth floorplan place cts grt droute final gds extract eco
+# is printed whole when it ends, and the target fails if any failed. The two
+# sign-off runs follow each other, since side by side they outgrow the
+# machine's memory.
+FLOW_STAGES := synth floorplan place cts grt droute final gds extract eco revb
 HANDOFF := build/medano/results/ihp-sg13g2/medano/eco
 signoff:
 	for stage in $(FLOW_STAGES); do \
 	  FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) \
 	    $(PYTHON) scripts/stage.py $$stage -- $(MAKE) --no-print-directory stage-$$stage || exit 1; \
 	done
+	status=0; \
 	$(MAKE) -k -j 3 --output-sync=target signoff-run signoff-checks trace \
-	  SIGNOFF_LAYOUT=eco CHECK_LAYOUT=$(HANDOFF)
-	$(MAKE) views VIEW_RESULTS=$(HANDOFF)
+	  SIGNOFF_LAYOUT=eco CHECK_LAYOUT=$(HANDOFF) || status=1; \
+	$(MAKE) -k --output-sync=target revb-signoff revb-checks || status=1; \
+	$(MAKE) views VIEW_RESULTS=$(HANDOFF) || status=1; \
+	$(MAKE) revb-views || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/medano $(BUILD)/signoff $(BUILD)/sim

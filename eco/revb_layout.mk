@@ -1,8 +1,9 @@
 # Revision B layout: the early-exit ECO on revision A's routed layout
 
-# The ECO takes revision A's final database from REVB_LAYOUT_BASE and writes
-# the flow variant 'revb' beside it. Revision A's own variants stay as they are.
-REVB_LAYOUT_BASE ?= $(FLOW_RESULTS)
+# The ECO takes revision A's final database from REVB_LAYOUT_BASE, the timing
+# ECO's layout that make signoff signs off and hands over, and writes the
+# flow variant 'revb' beside it. Revision A's own variants stay as they are.
+REVB_LAYOUT_BASE ?= $(MEDANO_BUILD)/results/ihp-sg13g2/medano/eco
 REVB_REGISTERS ?= eco/revb/changed_registers.txt
 REVB_LAYOUT_RESULTS = $(MEDANO_BUILD)/results/ihp-sg13g2/medano/revb
 REVB_LAYOUT_LOGS = $(MEDANO_BUILD)/logs/ihp-sg13g2/medano/revb
@@ -12,7 +13,7 @@ REVB_CONES = $(REVB_LAYOUT_RESULTS)/6_0_cones.tcl
 REVB_MAX_ADDED ?= 150
 REVB_MAX_MOVED ?= 300
 
-.PHONY: revb-eco revb-layout revb-signoff
+.PHONY: revb-eco revb-layout revb-signoff revb-checks revb-views
 
 revb-eco: revb-synth
 	$(MAKE) --no-print-directory revb-layout
@@ -43,3 +44,19 @@ revb-layout:
 REVB_SIGNOFF_OUT ?= build/signoff/medano_b
 revb-signoff:
 	signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF_OUT)
+
+# The project's checks on revision B's layout. The five threshold flops join
+# one scan chain, so chains 0 to 6 may differ by six flops, and they take
+# the sequencer leaves' free slots, so a leaf may reach the kit's limit of 8.
+revb-checks:
+	$(MAKE) --no-print-directory signoff-checks CHECK_LAYOUT=$(REVB_LAYOUT_RESULTS) \
+	  CHECK_BUILD=$(MEDANO_BUILD)/checks_b CHECK_SPLIT_SPREAD=6 CHECK_FREE_SLOTS=0
+
+# Hand-off views of revision B, from its own sign-off extraction
+revb-views:
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(REVB_LAYOUT_RESULTS) VIEWS=$(MEDANO_BUILD)/views_b \
+	  VIEW_PARASITICS=$(REVB_SIGNOFF_OUT)/parasitics
+
+# Stage of make signoff (scripts/stage.py)
+.PHONY: stage-revb
+stage-revb: revb-eco

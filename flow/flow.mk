@@ -113,7 +113,7 @@ gds:
 # Hand-off views of the final layout. Each corner's timing model is written
 # in a session of its own, since with several corners loaded a model takes
 # another corner's delays.
-VIEWS = $(MEDANO_BUILD)/views
+VIEWS ?= $(MEDANO_BUILD)/views
 VIEW_RESULTS ?= $(FLOW_RESULTS)
 VIEW_PARASITICS ?= build/signoff/medano/parasitics
 views:

@@ -9,6 +9,10 @@ db=$1
 out=$2
 netlist=${3:-}
 threads=${CHECK_THREADS:-2}
+# The most by which chains 0 to 6 may differ in length: 1 for revision A,
+# whose flow splits them evenly; revision B's ECO adds its five threshold
+# flops to one chain.
+spread=${CHECK_SPLIT_SPREAD:-1}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 fail() {
@@ -44,10 +48,10 @@ for chain in 0 1 2 3 4 5 6; do
   [ "$length" -gt "$longest" ] && longest=$length
 done
 split_failures=0
-if [ "$core_sum" -eq "$clk_flops" ] && [ $((longest - shortest)) -le 1 ]; then
-  echo "scan_shift: pass  chains 0 to 6 hold the $clk_flops clk scan flops in equal parts ($shortest to $longest)"
+if [ "$core_sum" -eq "$clk_flops" ] && [ $((longest - shortest)) -le "$spread" ]; then
+  echo "scan_shift: pass  chains 0 to 6 hold the $clk_flops clk scan flops, $shortest to $longest each (at most $spread apart)"
 else
-  echo "scan_shift: FAIL  chains 0 to 6 hold $core_sum of $clk_flops clk scan flops, $shortest to $longest each"
+  echo "scan_shift: FAIL  chains 0 to 6 hold $core_sum of $clk_flops clk scan flops, $shortest to $longest each (at most $spread apart)"
   split_failures=1
 fi
 if [ "${lengths[7]}" -eq "$link_flops" ]; then

@@ -13,6 +13,11 @@ CHECK_ODB ?= $(if $(filter place,$(CHECK_STAGE)),$(CHECK_RESULTS)/3_place.odb,$(
 CHECK_BUILD ?= build/medano/checks
 CHECK_THREADS ?= 2
 
+# Revision A's bars for the scan split and the sequencer's leaves;
+# revision B's layout is judged with its own (eco/revb_layout.mk)
+CHECK_SPLIT_SPREAD ?= 1
+CHECK_FREE_SLOTS ?= 2
+
 # Bars for the clock tree, at the slow corner
 CHECK_SKEW_NS ?= 0.5
 CHECK_INSERTION_NS ?= 3.0
@@ -34,7 +39,7 @@ signoff-checks-test: check-scan-shift-test check-reset-x-test check-outline-test
 
 # Shift a pattern through every scan chain in Verilator
 check-scan-shift:
-	CHECK_THREADS=$(CHECK_THREADS) bash scripts/scan_shift.sh $(CHECK_ODB) $(CHECK_BUILD)/scan_shift
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_SPLIT_SPREAD=$(CHECK_SPLIT_SPREAD) bash scripts/scan_shift.sh $(CHECK_ODB) $(CHECK_BUILD)/scan_shift
 
 # No control output unknown after reset, in Icarus
 check-reset-x:
@@ -52,7 +57,7 @@ check-clock-tree:
 
 # Two free fanout slots on every clock leaf of the sequencer
 check-leaves:
-	CHECK_DB=$(CHECK_ODB) openroad -no_init -exit scripts/check_leaves.tcl
+	CHECK_DB=$(CHECK_ODB) CHECK_FREE_SLOTS=$(CHECK_FREE_SLOTS) openroad -no_init -exit scripts/check_leaves.tcl
 
 # Cut chain 3 in the netlist and simulate it against the database's chains
 check-scan-shift-test:

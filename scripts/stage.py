@@ -29,6 +29,8 @@ STAGES = [
      ["@extract/parasitics/slow_1p08V_125C.spef", "@extract/parasitics/typ_1p20V_25C.spef",
       "@extract/parasitics/fast_1p32V_m40C.spef"]),
     ("eco", [], ["flow/eco.tcl", "flow/flow.mk"], ["eco/6_final.odb", "eco/6_final.gds"]),
+    ("revb", [], ["eco/revb/*", "eco/revb.mk", "eco/revb_layout.mk", "scripts/revb_*.py"],
+     ["revb/6_final.odb", "revb/6_final.gds"]),
 ]
 
 # Settings that change a stage's result without being in a file

@@ -4,12 +4,14 @@ include = "signoff/medano.limits.toml"
 design = "design_b.json"
 patience = 4
 
-# Where the layouts lie: revision A's final database, the start of the ECO,
-# and revision B's ('revb', make revb-eco) beside it. The netlist is revision
+# Where the layouts lie: revision A's final database, the start of the ECO
+# (the timing ECO's layout, 'eco', which revision A's sign-off judges), and
+# revision B's ('revb', make revb-eco) beside it. The netlist is revision
 # B's synthesis (make revb-synth), so equivalence proves the layout against
 # the changed RTL.
 [vars]
 build = "build/medano"
+start = "eco"
 netlist = "build/revb/synth/1_synth.v"
 
 [files]
@@ -22,7 +24,7 @@ gds = "$build/results/ihp-sg13g2/medano/revb/6_final.gds"
 # and the sequencer's next-state gates that the ECO replaces and removes.
 # The goals below bound the cells that the ECO adds and moves.
 [frozen]
-start = "$build/results/ihp-sg13g2/medano/base/6_final.odb"
+start = "$build/results/ihp-sg13g2/medano/$start/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 except = ["u_loader/cfg_exit_exp*", "u_seq.*"]
 reason = "revision B stores the exit threshold in five new flops on the sequencer's clock leaves and replaces the sequencer's next-pass logic, whose old gates are removed"
