@@ -6,7 +6,7 @@ LANES ?= 3
 BUILD := build
 SIGNOFF := signoff run signoff/medano.toml
 
-.PHONY: all check vectors model-check trace signoff clean
+.PHONY: all check vectors model-check trace pin-table pin-table-check signoff clean
 
 all: check
 
@@ -23,6 +23,13 @@ model-check:
 # Issue and stall sequence against the model, for every case
 trace:
 	bash scripts/trace.sh
+
+# Pin order table of the integration note, from the flow's pin scripts
+pin-table:
+	$(PYTHON) scripts/pin_table.py
+
+pin-table-check:
+	$(PYTHON) scripts/pin_table.py --check
 
 # Checks run on every landing
 check:

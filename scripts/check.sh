@@ -42,6 +42,7 @@ declare -A title=(
   [early]="signoff early"
   [floorplan]="floorplan rules"
   [overflow]="overflow check"
+  [pins]="pin table"
 )
 declare -A heading=(
   [groups]="signoff lock,design,bench,coverage,mutants"
@@ -51,6 +52,7 @@ declare -A heading=(
   [early]="early sign-off on the placed database"
   [floorplan]="floorplan, scan, supply and macro rules"
   [overflow]="global-route overflow check against bad reports"
+  [pins]="integration note's pin table against the pin order"
 )
 
 groups_run() {
@@ -105,6 +107,13 @@ overflow_show() {
   tail -n 1 build/check-grt.log
 }
 
+pins_run() {
+  make -s pin-table-check > build/check-pins.log 2>&1
+}
+pins_show() {
+  tail -n 1 build/check-pins.log
+}
+
 # Start a part in the background
 start() {
   local part=$1
@@ -129,6 +138,7 @@ start groups
 start trace
 start model
 start overflow
+start pins
 
 # Collect the parts as they end
 while [ "${#part_of_pid[@]}" -gt 0 ]; do

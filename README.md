@@ -157,6 +157,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make extract` | sign-off's extraction of the routed layout (`signoff run --only parasitics -D layout=base`), into build/signoff/extract |
 | `make eco` | the timing and antenna ECO on the routed layout, as the flow variant `eco`, with its own final report and GDS; it reads the extraction of `make extract` (`ECO_SPEF_DIR`), and `signoff run signoff/medano.toml` judges its layout by default |
 | `make views` | the hand-off views of the final layout, after a sign-off run: GDS, LEF, netlist, SDC, and a Liberty model and SPEF per corner |
+| `make pin-table`, `make pin-table-check` | writes the integration note's pin table (doc/pin_table.rst) from the flow's pin scripts, or fails where the committed one differs |
 | `make layer-rc` | fits the flow's wire estimates (flow/layer_rc.tcl) to the final layout's sign-off extraction |
 | `make signoff` | rebuilds the design to GDS, extracts it, runs the ECO, then the sign-off command on the ECO's layout (on `SIGNOFF_CORES`, default 4), the project's checks and the trace side by side, and the views. Each stage before the sign-off runs again only when the content of its inputs, or an earlier stage's, has changed (scripts/stage.py, stamps in build/medano/stamps), so a stopped run goes on from the stage it reached |
 | `make revb-src`, `make revb-synth` | revision B's sources (revision A's with the patches in eco/revb applied, in build/revb/src) and their synthesis with revision A's settings |
