@@ -18,11 +18,16 @@ CHECK_THREADS ?= 2
 CHECK_SPLIT_SPREAD ?= 1
 CHECK_FREE_SLOTS ?= 2
 
-# Bars for the clock tree, at the slow corner
+# Bars for the clock tree, at the slow corner. Another corner needs its
+# extraction in CHECK_SPEF; by default the check reads the SPEF beside the
+# database.
 CHECK_SKEW_NS ?= 0.5
 CHECK_INSERTION_NS ?= 3.0
+CHECK_CORNER ?= slow
+CHECK_SPEF ?=
+CHECK_PARASITICS ?= build/signoff/medano/parasitics
 
-.PHONY: signoff-checks signoff-checks-test check-scan-shift check-reset-x check-outline check-clock-tree \
+.PHONY: signoff-checks signoff-checks-test check-scan-shift check-reset-x check-outline check-clock-tree clock-corners \
   check-scan-shift-test check-reset-x-test check-outline-test check-clock-tree-test check-leaves check-leaves-test
 
 signoff-checks:
@@ -53,7 +58,25 @@ check-outline:
 # Clock arrival spread and mean insertion per clock
 check-clock-tree:
 	CHECK_DB=$(CHECK_ODB) CHECK_SKEW_NS=$(CHECK_SKEW_NS) CHECK_INSERTION_NS=$(CHECK_INSERTION_NS) \
+	  CHECK_CORNER=$(CHECK_CORNER) CHECK_SPEF=$(CHECK_SPEF) \
 	  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/check_clock_tree.tcl
+
+# The same at every corner from sign-off's extraction, one session each.
+# The bars are the slow corner's, so only that corner's verdict counts.
+clock-corners:
+	mkdir -p $(CHECK_BUILD)
+	for corner in slow typ fast; do \
+	  spef=$$(ls $(CHECK_PARASITICS)/$${corner}_*.spef) || exit 1; \
+	  echo "clock-corners: $$corner from $$spef"; \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-clock-tree CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	    > $(CHECK_BUILD)/clock_tree_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^clock_tree: (corner|pass|FAIL|info  [a-z_]+ (earliest|latest))' $(CHECK_BUILD)/clock_tree_$$corner.log; \
+	  measured=$$(grep -c 'mean insertion' $(CHECK_BUILD)/clock_tree_$$corner.log); \
+	  if [ "$$measured" -ne 2 ]; then echo "clock-corners: FAIL no figures at the $$corner corner"; tail -n 20 $(CHECK_BUILD)/clock_tree_$$corner.log; exit 1; fi; \
+	  if [ $$corner = slow ] && [ $$status -ne 0 ]; then failed=1; fi; \
+	done; \
+	exit $${failed:-0}
 
 # Two free fanout slots on every clock leaf of the sequencer
 check-leaves:
