@@ -68,28 +68,12 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
 read_db $db_path
 puts "clock_tree: corner $corner"
 
-# Give the tree's cells and nets sign-off's names. Its extraction takes the
-# escaped slashes out of the names that the tree builder writes, and uses
-# another divider, so its nets are found only in that form.
-if {$own_spef} {
-  set renamed 0
-  foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-    set name [$object getName]
-    if {[regsub -all {\\/} $name / plain]} {
-      $object rename $plain
-      incr renamed
-    }
-  }
-  puts "clock_tree: info  $renamed names mapped to the extraction's form"
-}
 read_sdc $sdc_path
 puts "clock_tree: database $db_path, constraints $sdc_path"
 
 # Wires from the extraction if there is one
 if {[file exists $spef_path]} {
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef_path] 1]
   read_spef $spef_path
-  sta::set_path_divider /
   puts "clock_tree: parasitics from $spef_path"
   report_parasitic_annotation
 } else {
