@@ -46,10 +46,11 @@ include eco/revb_layout.mk
 # project's own checks, and the hand-off views. Each stage runs again only
 # when the content of its inputs or of an earlier stage's has changed
 # (scripts/stage.py), so a stopped run goes on from the stage it reached.
-# Every check runs, so that one report lists every miss; each one's output
-# is printed whole when it ends, and the target fails if any failed. The two
-# sign-off runs follow each other, since side by side they outgrow the
-# machine's memory.
+# Every check runs, so that one report lists every miss, and the target
+# fails if any failed. The sign-off command runs alone: in run 14 the
+# project's checks and the trace ran beside it, and its rtl check failed
+# where the same layout alone passes. The clock-tree check reads sign-off's
+# extraction of the slow corner.
 FLOW_STAGES := synth floorplan place cts grt droute final gds extract eco revb
 HANDOFF := build/medano/results/ihp-sg13g2/medano/eco
 signoff:
@@ -58,9 +59,12 @@ signoff:
 	    $(PYTHON) scripts/stage.py $$stage -- $(MAKE) --no-print-directory stage-$$stage || exit 1; \
 	done
 	status=0; \
-	$(MAKE) -k -j 3 --output-sync=target signoff-run signoff-checks trace \
-	  SIGNOFF_LAYOUT=eco CHECK_LAYOUT=$(HANDOFF) || status=1; \
-	$(MAKE) -k --output-sync=target revb-signoff revb-checks || status=1; \
+	$(MAKE) signoff-run SIGNOFF_LAYOUT=eco || status=1; \
+	spef=$$(ls build/signoff/medano/parasitics/slow_*.spef) || status=1; \
+	$(MAKE) -k -j 2 --output-sync=target signoff-checks trace CHECK_LAYOUT=$(HANDOFF) CHECK_SPEF=$$spef || status=1; \
+	$(MAKE) clock-corners CHECK_LAYOUT=$(HANDOFF) || status=1; \
+	$(MAKE) revb-signoff || status=1; \
+	$(MAKE) revb-checks || status=1; \
 	$(MAKE) views VIEW_RESULTS=$(HANDOFF) || status=1; \
 	$(MAKE) revb-views || status=1; \
 	exit $$status

@@ -48,9 +48,11 @@ revb-signoff:
 # The project's checks on revision B's layout. The five threshold flops join
 # one scan chain, so chains 0 to 6 may differ by six flops, and they take
 # the sequencer leaves' free slots, so a leaf may reach the kit's limit of 8.
+# The clock-tree check reads revision B's sign-off extraction.
 revb-checks:
+	spef=$$(ls $(REVB_SIGNOFF_OUT)/parasitics/slow_*.spef) && \
 	$(MAKE) --no-print-directory signoff-checks CHECK_LAYOUT=$(REVB_LAYOUT_RESULTS) \
-	  CHECK_BUILD=$(MEDANO_BUILD)/checks_b CHECK_SPLIT_SPREAD=6 CHECK_FREE_SLOTS=0
+	  CHECK_BUILD=$(MEDANO_BUILD)/checks_b CHECK_SPLIT_SPREAD=6 CHECK_FREE_SLOTS=0 CHECK_SPEF=$$spef
 
 # Hand-off views of revision B, from its own sign-off extraction
 revb-views:
