@@ -6,7 +6,7 @@ LANES ?= 3
 BUILD := build
 SIGNOFF := signoff run signoff/medano.toml
 
-.PHONY: all check vectors model-check trace pin-table pin-table-check signoff clean
+.PHONY: all check vectors model-check trace pin-table pin-table-check power-sources signoff clean
 
 all: check
 
@@ -30,6 +30,15 @@ pin-table:
 
 pin-table-check:
 	$(PYTHON) scripts/pin_table.py --check
+
+# Feed points of the top's TopMetal2 pairs on the block's TopMetal1 straps,
+# for sign-off's static drop. Run it after a change to the grid or the banks'
+# places and commit signoff/power_sources.toml.
+POWER_PITCH_UM ?= 200
+POWER_DB ?= build/medano/results/ihp-sg13g2/medano/base/2_floorplan.odb
+power-sources:
+	SOURCES_DB=$(POWER_DB) SOURCES_PITCH_UM=$(POWER_PITCH_UM) \
+	  SOURCES_OUT=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
 # Checks run on every landing
 check:

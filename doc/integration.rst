@@ -173,18 +173,15 @@ of both CS0 and CS3. In run 14 VDD has 92 straps centred from x = 26.49 um to
 6,898.81 um, and VSS 91 straps from x = 64.25 um to 6,861.05 um. Connect them
 from TopMetal2.
 
-The specification's limit on static drop is 2% per rail. Run 14's sign-off
-measured 0.16% on VSS (1.89 mV) and 0.13% on VDD (1.57 mV) at 156.3 mW, the
-workload's power at the typical corner. The sign-off configuration names no
-feed points, so that analysis held every TopMetal1 strap at the supply over
-its whole length, as a dense TopMetal2 grid would. It therefore covers the
-block's grid below TopMetal1 only.
-
-The floorplan assumes the top's TopMetal2 pairs every 200 um across the block
-(see :doc:`floorplan`). Fed only at those crossings, a strap adds about 0.04 mV between them, by estimate
-from its 1.4 mA spread over its length and the kit's 0.021 ohm per square.
-Your own drop down to the straps adds to the block's, so the chip's budget for
-each rail must cover both.
+The specification's limit on static drop is 2% per rail. Sign-off feeds
+each rail only where the top's TopMetal2 pairs cross its straps, assumed every
+200 um across the block (see :doc:`floorplan`), at nine heights from y = 65.62
+um. ``make power-sources`` writes those 828 VDD and 819 VSS feed points from
+the floorplan into ``signoff/power_sources.toml``. On run 14's layout, at
+156.3 mW, the workload's power at the typical corner, fed so, VSS drops 1.94
+mV (0.16%) and VDD 1.64 mV (0.14%), against 1.89 and 1.57 mV with every strap
+held at the supply over its whole length as in run 14's own sign-off. Your own drop down to the straps
+adds to the block's, so the chip's budget for each rail must cover both.
 
 Test
 ----

@@ -1,6 +1,6 @@
 # Medano-FDE revision A: sign-off configuration
 
-include = "signoff/medano.limits.toml"
+include = ["signoff/medano.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

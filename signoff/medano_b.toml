@@ -1,6 +1,6 @@
 # Medano-FDE revision B: sign-off configuration
 
-include = "signoff/medano.limits.toml"
+include = ["signoff/medano.limits.toml", "signoff/power_sources.toml"]
 design = "design_b.json"
 patience = 4
 
