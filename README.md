@@ -17,14 +17,16 @@ fresh clone of commit `e85c8cc`, unchanged through the run. It took 3 h 36
 min to the stream on eight threads and 2 h 22 min of sign-off on four cores.
 That commit's `make signoff` judged the routed layout itself. The ECO stage
 that now follows the stream (commit `64431cf`) has not run in a whole run
-yet.
+yet. Run 16, a whole `make signoff` of commit `1e1469a` with the ECO stages
+and revision B, was under way when these figures were written, and its
+stages repeat when a later commit leaves their inputs unchanged.
 
 The design is **not signed off**. Run 14's sign-off ran every check in 2 h
 22 min and gave SIGNOFF FAIL. Slack and electrical are open, each under its
-row in signoff/pending. rtl fails: 2,319 of 12,255 registers, the output
-`s_sym_valid` and 420 bank inputs differ from the RTL in the check's
-proof, a new fault of commit `a4373c3`'s routed netlist that is listed as
-pending and not yet diagnosed. lock fails only because the clone's
+row in signoff/pending. rtl failed in that run, with 2,319 of 12,255
+registers reported as differing, but run 14's routed layout passes the same
+check run alone, as do its databases after every stage (trial r14r,
+runs/r14r_rtl_check.rst). lock failed only because the clone's
 neighbouring lock copy was an old one. The other checks pass, size,
 antenna, routing, DRC, LVS, clocks, power and static drop among them. The
 project's clock-tree check fails on clk.
@@ -50,7 +52,7 @@ project's clock-tree check fails on clk.
 | Detailed routing | no violation | 0 after 5 passes, and after each of the two antenna rounds; sign-off routing check passes | run 14 |
 | Antennas | none | 0 nets over the ratio (sign-off antenna check passes), from 87 before the repair after routing | run 14 sign-off |
 | Power | none set | 156.3 mW in the workload at the typical corner | run 14 sign-off |
-| Static IR drop | 2% per rail (the limits file) | 0.16%, fed at the block's TopMetal1 pins | run 14 sign-off |
+| Static IR drop | 2% per rail (the limits file) | 0.16% on VSS, 0.14% on VDD, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (0.16% with every strap held at the supply) | trial r14p on run 14's layout (run 14 sign-off) |
 | DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 14 sign-off |
 
 ## What is closed and what is open
@@ -77,6 +79,11 @@ Closed:
 - Global and detailed routing without overflow or router violations, fill
   and GDS (runs 09 to 14). Run 14's antenna repair took 87 nets over the
   ratio to none in two rounds.
+- doc/integration.rst for the chip team: the pin order as a table written
+  from the flow's pin scripts (`make pin-table`, checked in CI), clocks with
+  their insertion at every corner (`make clock-corners`, run 14's figures),
+  port budgets, resets, the supply straps and the feed that the drop
+  figure assumes, and how the revisions differ.
 - Capacitance: no pin over 300 fF at any corner in run 14, where run 13 had
   10, 3 and 0. The wire estimates fitted to the extraction (`7c9cb23`)
   let the repair see the weight unit's bank address buses.
@@ -115,7 +122,13 @@ Open (each sign-off miss is in signoff/pending with its figure):
   nets slower than run 13's estimates (-0.63 ns), in single-strength
   fan-out buffers of lane 2's coefficient multiplier.
 - Electrical (run 14): 2 bank input pins over their slew limit at the slow corner (`u_is0/u_macro/A_DIN[12]`, 0.660 ns against 0.595). The timer also reports 5 pins over the fanout limit of 8, where the antenna repair after routing hung up to 16 diodes on a net; the electrical check counts diodes as capacitance and not as fanout, and passes them.
-- rtl (run 14): 2,319 of 12,255 registers, the output `s_sym_valid` and 420 bank inputs differ from the RTL, where commit `a4373c3`'s synthesized netlist passed the same check. Not yet diagnosed.
+- rtl: in run 14's whole sign-off the check reported 2,319 of 12,255
+  registers, the output `s_sym_valid` and 420 bank inputs as differing,
+  after 5,957 s beside the project's checks and the trace. Run alone on the
+  same layout, and on the databases of every stage from placement on, it
+  passes in 12 to 14 minutes (trial r14r). The cause inside the sign-off
+  run was not found. `make signoff` now runs the command alone and the
+  project's checks after it, and the row is off the pending list.
 - Clock tree: the project's target on clk is missed, with a spread of
   0.821 ns and a mean insertion of 3.501 ns against 0.5 and 3.0 ns (run
   14). Commit `2edba3a` builds the trunk and spines by placed buffers and
@@ -138,9 +151,10 @@ Open (each sign-off miss is in signoff/pending with its figure):
   - the sequencer's idle test stuck at 1, since both waiting flags can only be
     set in the idle state.
 - Revision B is not signed off. Its layout ECO has run only as a trial on
-  run 13's layout, where the scan-shift chain split and leaf-slot checks need
-  revision B settings, and `make signoff` does not run it yet; its start is revision A's
-  signed-off layout, which does not exist yet.
+  run 13's layout. `make signoff` now runs it as a stage on the timing
+  ECO's layout, then signs off revision B with its own settings of the
+  scan split (chains 0 to 6 within six flops) and the leaf slots (the kit's
+  limit of 8), and builds its views. Run 16 is the first whole run to do so.
 
 ## Using the repository
 
@@ -159,7 +173,10 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make views` | the hand-off views of the final layout, after a sign-off run: GDS, LEF, netlist, SDC, and a Liberty model and SPEF per corner |
 | `make pin-table`, `make pin-table-check` | writes the integration note's pin table (doc/pin_table.rst) from the flow's pin scripts, or fails where the committed one differs |
 | `make layer-rc` | fits the flow's wire estimates (flow/layer_rc.tcl) to the final layout's sign-off extraction |
-| `make signoff` | rebuilds the design to GDS, extracts it, runs the ECO, then the sign-off command on the ECO's layout (on `SIGNOFF_CORES`, default 4), the project's checks and the trace side by side, and the views. Each stage before the sign-off runs again only when the content of its inputs, or an earlier stage's, has changed (scripts/stage.py, stamps in build/medano/stamps), so a stopped run goes on from the stage it reached |
+| `make signoff` | rebuilds the design to GDS, extracts it, runs the timing ECO and revision B's ECO on the timing ECO's layout, then the sign-off command on the timing ECO's layout (on `SIGNOFF_CORES`, default 4) and after it the project's checks, the trace and the clock figures of every corner; then revision B's sign-off and checks, and the views of both. Each stage before the sign-off runs again only when the content of its inputs, or an earlier stage's, has changed (scripts/stage.py, stamps in build/medano/stamps), so a stopped run goes on from the stage it reached |
+| `make revb-eco`, `make revb-signoff`, `make revb-checks`, `make revb-views` | revision B's layout ECO on revision A's handed-over layout, its sign-off (signoff/medano_b.toml), the project's checks with revision B's scan and leaf settings, and its views |
+| `make clock-corners` | clock insertion and spread of clk and link_clk at each corner, from sign-off's extraction, one session a corner |
+| `make power-sources` | writes sign-off's supply feed points (signoff/power_sources.toml) from the floorplan; the file is committed |
 | `make revb-src`, `make revb-synth` | revision B's sources (revision A's with the patches in eco/revb applied, in build/revb/src) and their synthesis with revision A's settings |
 | `make revb-seq-test`, `make revb-equiv`, `make revb-equiv-test`, `make revb-bench-test` | revision B's sequencer tests, the proof that revision B equals A wherever no exit can fire, that proof failing on a wrong compare, and revision B's bench and trace failing on broken copies |
 | `make signoff-checks`, `make signoff-checks-test` | the project's checks on the final database, and each check on a broken input |
