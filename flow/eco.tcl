@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_figures.tcl]
+source [file join [file dirname [info script]] eco_bank_slew.tcl]
 load_design 6_0_eco.odb 6_0_eco.sdc
 
 # Time the layout as sign-off does, with the tree built
@@ -57,6 +58,11 @@ foreach inst [$block getInsts] {
 # Repair slew and capacitance, then setup by sizing only, then hold at both
 # corners. Setup repair adds no buffer, to keep the change small.
 repair_design -slew_margin $::env(FDE_ECO_SLEW_MARGIN) -cap_margin $::env(FDE_ECO_CAP_MARGIN) -verbose
+
+# Strengthen the gates ahead of bank inputs that repair_design leaves over
+# their slew limit, at drive 4 or with a buf_8 where a gate has no drive 4,
+# wherever the pin driver's input edge is slower than 0.4 ns
+fde_bank_slew_repair $::env(REPORTS_DIR)/6_eco_bank_slew.rpt 4 sg13g2_buf_8 0.4
 repair_timing -setup -repair_tns $::env(FDE_ECO_TNS_PERCENT) -max_passes $::env(FDE_ECO_SETUP_PASSES) \
   -setup_margin 0 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
