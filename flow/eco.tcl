@@ -55,16 +55,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew and capacitance, then setup by sizing only, then hold at both
-# corners. Setup repair adds no buffer, to keep the change small.
+# Repair slew and capacitance, then setup, by sizing first to keep the change
+# small, then hold at both corners
 repair_design -slew_margin $::env(FDE_ECO_SLEW_MARGIN) -cap_margin $::env(FDE_ECO_CAP_MARGIN) -verbose
 
 # Strengthen the gates ahead of bank inputs that repair_design leaves over
 # their slew limit, at drive 4 or with a buf_8 where a gate has no drive 4,
 # wherever the pin driver's input edge is slower than 0.4 ns
 fde_bank_slew_repair $::env(REPORTS_DIR)/6_eco_bank_slew.rpt 4 sg13g2_buf_8 0.4
+
+# Size the gates on every failing setup path
 repair_timing -setup -repair_tns $::env(FDE_ECO_TNS_PERCENT) -max_passes $::env(FDE_ECO_SETUP_PASSES) \
   -setup_margin 0 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+
+# Let the endpoints still failing take buffers and cloned gates, to 30 ps
+# past zero. Sizing alone left run 14's lane accumulators 0.088 ns short in
+# sign-off's timing, 11 ps worse than the repair's own view.
+repair_timing -setup -repair_tns 100 -max_passes $::env(FDE_ECO_SETUP_PASSES) \
+  -setup_margin 0.03 -skip_last_gasp -skip_buffer_removal -verbose
+
+# Mend hold at both corners
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 fde_report_figures eco_repair
 
