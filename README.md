@@ -17,9 +17,14 @@ fresh clone of commit `e85c8cc`, unchanged through the run. It took 3 h 36
 min to the stream on eight threads and 2 h 22 min of sign-off on four cores.
 That commit's `make signoff` judged the routed layout itself. The ECO stage
 that now follows the stream (commit `64431cf`) has not run in a whole run
-yet. Run 16, a whole `make signoff` of commit `1e1469a` with the ECO stages
-and revision B, was under way when these figures were written, and its
-stages repeat when a later commit leaves their inputs unchanged.
+yet. Run 16, a whole `make signoff` started at commit `1e1469a` with the
+ECO stages and revision B, was under way when these figures were written.
+Its clone follows later commits that leave the inputs of its finished
+stages unchanged (scripts/stage.py checks them), so its ECO runs with
+commit `a25ad93`. It had routed by then: placement -1.134 ns as in run 14,
+the new tree with 2,333 hold buffers, -0.204 ns after the repair on global
+routes (run 14: -0.502 ns), no overflow, and detailed routing without a
+violation, with 1 net left over the antenna ratio for the ECO.
 
 The design is **not signed off**. Run 14's sign-off ran every check in 2 h
 22 min and gave SIGNOFF FAIL. Slack and electrical are open, each under its
@@ -116,12 +121,16 @@ Open (each sign-off miss is in signoff/pending with its figure):
 - Timing after routing (run 14): func setup -0.153 ns at the slow corner on
   3 endpoints (TNS -0.42 ns), from lane 1's twiddle index register to its
   coefficient registers and into the weight unit's scale register. Hold
-  misses by 0.017 ns at the fast corner on 2 endpoints in both modes.
+  misses by 0.017 ns at the fast corner on 2 endpoints in both modes. The
+  ECO stage on that layout (trial r14e, runs/r14e_eco_trial.rst) met hold
+  (+0.016 ns) and left setup at -0.088 ns on 3 endpoints of lane 2's
+  accumulator; its sizing stopped there, and commit `a25ad93` adds a pass
+  that may buffer.
 - Placed timing: the -0.5 ns placement target is not held. Run 14's
-  placement gave -1.134 ns with the fitted wire values, which read long
+  placement, and run 16's, which repeats it, gave -1.134 ns with the fitted wire values, which read long
   nets slower than run 13's estimates (-0.63 ns), in single-strength
   fan-out buffers of lane 2's coefficient multiplier.
-- Electrical (run 14): 2 bank input pins over their slew limit at the slow corner (`u_is0/u_macro/A_DIN[12]`, 0.660 ns against 0.595). The timer also reports 5 pins over the fanout limit of 8, where the antenna repair after routing hung up to 16 diodes on a net; the electrical check counts diodes as capacitance and not as fanout, and passes them.
+- Electrical (run 14): 2 bank input pins over their slew limit at the slow corner (`u_is0/u_macro/A_DIN[12]`, 0.660 ns against 0.595), unchanged by the ECO in trial r14e, since the slow edge comes from gates ahead of the pins' drivers; commit `39c01c4` strengthens those gates in the ECO. The timer also reports 5 pins over the fanout limit of 8, where the antenna repair after routing hung up to 16 diodes on a net; the electrical check counts diodes as capacitance and not as fanout, and passes them.
 - rtl: in run 14's whole sign-off the check reported 2,319 of 12,255
   registers, the output `s_sym_valid` and 420 bank inputs as differing,
   after 5,957 s beside the project's checks and the trace. Run alone on the
