@@ -152,6 +152,7 @@ signoff-run:
 # Sign-off's extraction of the routed layout, which the ECO reads
 EXTRACT_OUT = build/signoff/extract
 extract:
+	mkdir -p $(dir $(EXTRACT_OUT))
 	signoff run signoff/medano.toml --only parasitics -D layout=base -j $(SIGNOFF_CORES) --out $(EXTRACT_OUT) \
 	  > $(EXTRACT_OUT).log 2>&1 || { tail -n 20 $(EXTRACT_OUT).log; exit 1; }
 	tail -n 3 $(EXTRACT_OUT).log
