@@ -21,7 +21,8 @@ yet. Run 16, a whole `make signoff` started at commit `1e1469a` with the
 ECO stages and revision B, was under way when these figures were written.
 Its clone follows later commits that leave the inputs of its finished
 stages unchanged (scripts/stage.py checks them), so its ECO runs with
-commit `a25ad93`. It had routed by then: placement -1.134 ns as in run 14,
+commit `12b259d`, whose extraction stage makes its own folder, which stopped
+the run once. It had routed by then: placement -1.134 ns as in run 14,
 the new tree with 2,333 hold buffers, -0.204 ns after the repair on global
 routes (run 14: -0.502 ns), no overflow, and detailed routing without a
 violation, with 1 net left over the antenna ratio for the ECO.
