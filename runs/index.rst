@@ -63,6 +63,6 @@ routes on run 11's floorplan (runs/r12b_trial.rst). The r12_eco row is
 routing, where run 12's layout gives -1.004 ns, -24.8 ns and -0.083 ns
 (runs/r12_eco.rst). Trial r13b is the flow
 with fitted wire values and setup repair on global routes, from run 13's
-placement to that repair (runs/r13b_trial.rst). Run 14's routed row gives its sign-off timer's func setup at the slow corner and hold at the fast corner (runs/r14_route.rst), whose verdict was SIGNOFF FAIL. Trial r14r ran the rtl check alone on run 14's database after each stage, and the routed layout passes it (runs/r14r_rtl_check.rst). Trial r14e ran the ECO stage on run 14's layout, and its row gives sign-off's func setup at the slow corner and hold at the fast corner (runs/r14e_eco_trial.rst). Run 16 is the first whole run with the ECO stages and revision B; its rows so far are the flow's own figures in its mode, and its record follows when it ends. Run 15 repeated run 14 up to global routing and was stopped there. Runs 05 and 05c went on into global routing, which ended with the overflow
+placement to that repair (runs/r13b_trial.rst). Run 14's routed row gives its sign-off timer's func setup at the slow corner and hold at the fast corner (runs/r14_route.rst), whose verdict was SIGNOFF FAIL. Trial r14r ran the rtl check alone on run 14's database after each stage, and the routed layout passes it (runs/r14r_rtl_check.rst). Trial r14e ran the ECO stage on run 14's layout, and its row gives sign-off's func setup at the slow corner and hold at the fast corner (runs/r14e_eco_trial.rst). Run 16 is the first whole run with the ECO stages and revision B; its rows so far are the flow's own figures in its mode, runs/r16_route.png is its routed layout before the ECO (``scripts/place_image.tcl`` with ``PLACE_VIEW=route``), and its record follows when it ends. Run 15 repeated run 14 up to global routing and was stopped there. Runs 05 and 05c went on into global routing, which ended with the overflow
 shown and was stopped during antenna repair. Their timing figures are from
 the tree's own repair, with placement parasitics.
