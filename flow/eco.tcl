@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_figures.tcl]
-source [file join [file dirname [info script]] eco_bank_slew.tcl]
+source [file join [file dirname [info script]] eco_slew.tcl]
 load_design 6_0_eco.odb 6_0_eco.sdc
 
 # Time the layout as sign-off does, with the tree built
@@ -63,6 +63,10 @@ repair_design -slew_margin $::env(FDE_ECO_SLEW_MARGIN) -cap_margin $::env(FDE_EC
 # their slew limit, at drive 4 or with a buf_8 where a gate has no drive 4,
 # wherever the pin driver's input edge is slower than 0.4 ns
 fde_bank_slew_repair $::env(REPORTS_DIR)/6_eco_bank_slew.rpt 4 sg13g2_buf_8 0.4
+
+# Strengthen the drivers of the other nets still over a slew limit in
+# sign-off's extraction, at drive 4 or with a buf_8 beside them
+fde_net_slew_repair $::env(REPORTS_DIR)/6_eco_net_slew.rpt 4 sg13g2_buf_8
 
 # Size the gates on every failing setup path
 repair_timing -setup -repair_tns $::env(FDE_ECO_TNS_PERCENT) -max_passes $::env(FDE_ECO_SETUP_PASSES) \
