@@ -185,10 +185,13 @@ The extraction gave the mean 13% below the placement estimate on run 13's
 tree and 14% below on run 14's, but the spread 12% below on run 13's and
 28% above on run 14's. On the new tree that puts the extracted mean near
 2.8 ns, or 2.9 ns if the trunk's long stages keep more of their estimate,
-and the spread between 0.33 and 0.48 ns. The table gives the figures of
-trial r14c-9 on run 14's placement against run 14's own tree. They rest on
-placement and global-route parasitics, and no extraction of the new tree
-has been run.
+and the spread between 0.33 and 0.48 ns. Run 16, the first whole run with
+the new tree, gave 2.916 ns and 0.449 ns on sign-off's slow extraction of
+its routed layout, within both targets (``make check-clock-tree`` on the
+layout before the ECO, which keeps the tree). The table gives the figures
+of trial r14c-9 on run 14's placement against run 14's own tree, with
+placement and global-route parasitics, and the extracted figures of runs
+14 and 16, both from sign-off's slow extraction of the routed layout.
 
 =============================== ================= =================
 Figure, slow corner             Run 14's tree     Trunk and spines
@@ -197,8 +200,8 @@ Mean insertion, placement       4.086 ns          3.246 ns
 Spread, placement               0.640 ns          0.374 ns
 Mean insertion, global routes   4.266 ns          3.344 ns
 Spread, global routes           0.670 ns          0.408 ns
-Mean insertion, extracted       3.501 ns          not routed
-Spread, extracted               0.821 ns          not routed
+Mean insertion, extracted       3.635 ns          2.916 ns (run 16)
+Spread, extracted               0.868 ns          0.449 ns (run 16)
 Pin to the centre or tree root  1.35 ns           1.23 ns
 Hold buffers after the tree     2,621             2,333
 Worst register clock-pin slew   0.094 ns          0.096 ns
