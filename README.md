@@ -8,58 +8,54 @@ transforms the sum back, and sends 3,780 soft symbols and a status packet south.
 Between passes it slices the symbols and regenerates the body's own echo. The
 block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
-![Routed layout, run 14](runs/r14_route.png)
+![Routed layout, run 16](runs/r16_route.png)
 
 ## Targets and results
 
-Figures come from run 14 (runs/r14_route.rst): one `make signoff` in a
-fresh clone of commit `e85c8cc`, unchanged through the run. It took 3 h 36
-min to the stream on eight threads and 2 h 22 min of sign-off on four cores.
-That commit's `make signoff` judged the routed layout itself. The ECO stage
-that now follows the stream (commit `64431cf`) has not run in a whole run
-yet. Run 16, a whole `make signoff` started at commit `1e1469a` with the
-ECO stages and revision B, was under way when these figures were written.
-Its clone follows later commits that leave the inputs of its finished
-stages unchanged (scripts/stage.py checks them), so its ECO runs with
-commit `12b259d`, whose extraction stage makes its own folder, which stopped
-the run once. It had routed by then: placement -1.134 ns as in run 14,
-the new tree with 2,333 hold buffers, -0.204 ns after the repair on global
-routes (run 14: -0.502 ns), no overflow, and detailed routing without a
-violation, with 1 net left over the antenna ratio for the ECO.
+Figures come from run 16 (runs/r16_signoff.rst): one `make signoff` in a
+fresh clone, started at commit `1e1469a`. The clone took later commits that
+left the inputs of its finished stages unchanged, which scripts/stage.py
+checks by content, so its ECO and revision B stages ran with commit
+`78fa09c` and its sign-off with `15f1620`. It reached the stream in 4 h 6
+min on eight threads; the timing ECO took 1 h 19 min and revision B's ECO
+1 h 3 min; the sign-off command then judged the timing ECO's layout, the
+one that `make signoff` hands over, on four cores in 3 h 2 min.
 
-The design is **not signed off**. Run 14's sign-off ran every check in 2 h
-22 min and gave SIGNOFF FAIL. Slack and electrical are open, each under its
-row in signoff/pending. rtl failed in that run, with 2,319 of 12,255
-registers reported as differing, but run 14's routed layout passes the same
-check run alone, as do its databases after every stage (trial r14r,
-runs/r14r_rtl_check.rst). lock failed only because the clone's
-neighbouring lock copy was an old one. The other checks pass, size,
-antenna, routing, DRC, LVS, clocks, power and static drop among them. The
-project's clock-tree check fails on clk.
+The design is **not signed off**. Run 16's verdict for signoff/medano.toml
+was SIGNOFF OPEN after 3 h 2 min: 28 checks passed, and five had nothing
+to judge (frozen, rebuilt, levels, faults, record). One check is open under
+its row in signoff/pending: electrical, where one net in the in-store steering, a
+nor2_2 driving 1,030 um of wire, reaches 2.64 ns against its limit of
+2.507 ns at the slow corner. Every other check passed, slack, rtl, antenna,
+DRC, LVS and static drop among them. Commit `9dd8dce` strengthens in the
+ECO the driver of every net that sign-off's extraction still puts over a
+slew limit; run 16b, run 16's stages to the extraction followed by the ECO
+and revision B stages at commit `915d8ed`, has run that ECO and is not
+signed off yet. Revision B is not signed off either (see below).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -1.134 ns, TNS -41.2 ns, with the wire estimates fitted to the extraction | run 14, placed |
-| Core clock after the tree and its repair | 10.0 ns, WNS 0 | clk group -0.63 ns (placement parasitics, flow mode) | run 14 |
-| Core clock, global routes | 10.0 ns, WNS 0 | -1.519 ns before the repair, -0.502 ns and TNS -2.1 ns after it (global-route parasitics, flow mode) | run 14 |
-| Core clock, routed, extracted | 10.0 ns, WNS 0 | func -0.153 ns at the slow corner (3 endpoints, TNS -0.42 ns, lane 1's coefficient registers and the weight unit's scale register), +2.79 ns typical; shift +1.62 ns slow | run 14 sign-off |
-| Hold, routed, every corner | 0 | -0.017 ns at the fast corner in both modes (2 endpoints, a link_clk receiver register and a scan input path); +0.065 ns typical, +0.22 ns slow | run 14 sign-off |
-| Link clock | 16.534 ns, WNS 0 | met at every corner | run 14 sign-off |
+| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -1.134 ns, TNS -41.2 ns, with the wire estimates fitted to the extraction (runs 14 and 16) | run 16, placed |
+| Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.523 ns, TNS -2.4 ns (placement parasitics, flow mode) | run 16 |
+| Core clock, global routes | 10.0 ns, WNS 0 | -0.741 ns before the repair, -0.204 ns and TNS -0.7 ns after it (global-route parasitics, flow mode) | run 16 |
+| Core clock, routed, extracted | 10.0 ns, WNS 0 | func +0.296 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.39 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 16 sign-off, ECO layout |
+| Hold, routed, every corner | 0 | +0.016 ns at the fast corner in both modes (a channel receiver FIFO word); +0.143 ns typical, +0.227 ns slow | run 16 sign-off, ECO layout |
+| Link clock | 16.534 ns, WNS 0 | met at every corner | run 16 sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
 | PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run |
 | Transform issue sequence | equal to the model | equal, all 57 transforms of revision A's four cases and 72 of revision B's five | `make trace` |
-| Planned size | 155,000 cells (limit 310,000) | 153,429 logic cells by the size check (passes) | run 14 sign-off |
+| Planned size | 155,000 cells (limit 310,000) | 153,429 logic cells by the size check (passes) | run 16 sign-off |
 | Outline | at most 11,988,768 um2 (goal), 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | `make check-outline` on run 14 |
-| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.821 and 3.501 ns | run 14, `make check-clock-tree` |
-| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 14 sign-off |
-| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | 2 bank input pins over their slew limit at the slow corner; no pin over 300 fF or over the fanout limit (diodes not counted as fanout) | run 14 sign-off |
+| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.449 and 2.916 ns; link_clk 0.058 and 2.000 ns (sign-off's slow extraction) | run 16, `make check-clock-tree` on the layout before the ECO, which keeps the tree |
+| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 16 sign-off |
+| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | 2 pins over their slew limit at the slow corner, both on one net (`u_is_steer/_0404_`, 2.64 ns against 2.507); the two bank inputs of run 14 now within their limit; no pin over 300 fF or over the fanout limit (diodes not counted as fanout) | run 16 sign-off |
 | Free slots on sequencer clock leaves | 2 on every leaf | met | run 14, `make check-leaves` |
-| Global routing overflow | 0 | 0 | run 14, `make grt` and the incremental route after the repair |
-| Detailed routing | no violation | 0 after 5 passes, and after each of the two antenna rounds; sign-off routing check passes | run 14 |
-| Antennas | none | 0 nets over the ratio (sign-off antenna check passes), from 87 before the repair after routing | run 14 sign-off |
-| Power | none set | 156.3 mW in the workload at the typical corner | run 14 sign-off |
-| Static IR drop | 2% per rail (the limits file) | 0.16% on VSS, 0.14% on VDD, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (0.16% with every strap held at the supply) | trial r14p on run 14's layout (run 14 sign-off) |
-| DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 14 sign-off |
+| Global routing overflow | 0 | 0 | run 16, `make grt` and the incremental routes of both ECOs |
+| Detailed routing | no violation | 0 after 5 passes and after each of the three antenna rounds, and after each ECO's route; sign-off routing check passes | run 16 |
+| Antennas | none | 0 nets over the ratio (sign-off antenna check passes), from 80 after routing, in three rounds and two more in the ECO | run 16 sign-off |
+| Power | none set | 155.5 mW in the workload at the typical corner (clock 41.9 mW, banks 33.3 mW) | run 16 sign-off |
+| Static IR drop | 2% per rail (the limits file) | 1.47 mV, 0.12% on the worse rail, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (signoff/power_sources.toml) | run 16 sign-off |
+| DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 16 sign-off |
 
 ## What is closed and what is open
 
@@ -83,18 +79,32 @@ Closed:
   replacement and global placement at full size, in CI, with the early
   sign-off run and the floorplan rules.
 - Global and detailed routing without overflow or router violations, fill
-  and GDS (runs 09 to 14). Run 14's antenna repair took 87 nets over the
-  ratio to none in two rounds.
+  and GDS (runs 09 to 16). Run 16's antenna repair took 80 nets over the
+  ratio to 1 in three rounds, and the ECO the rest.
 - doc/integration.rst for the chip team: the pin order as a table written
   from the flow's pin scripts (`make pin-table`, checked in CI), clocks with
   their insertion at every corner (`make clock-corners`, run 14's figures),
   port budgets, resets, the supply straps and the feed that the drop
   figure assumes, and how the revisions differ.
-- Capacitance: no pin over 300 fF at any corner in run 14, where run 13 had
-  10, 3 and 0. The wire estimates fitted to the extraction (`7c9cb23`)
-  let the repair see the weight unit's bank address buses.
-- Setup in the lanes' accumulators, run 13's worst paths, now met after
-  routing. Run 14 misses func setup by 0.153 ns on 3 endpoints only.
+- Capacitance: no pin over 300 fF at any corner in runs 14 and 16, where
+  run 13 had 10, 3 and 0. The wire estimates fitted to the extraction
+  (`7c9cb23`) let the repair see the weight unit's bank address buses.
+- Setup and hold after routing (run 16's sign-off of the ECO layout): func
+  setup +0.296 ns at the slow corner, hold +0.016 ns at the fast corner,
+  both modes. Run 13 missed setup by 1.082 ns in the lanes' accumulators
+  and run 14 by 0.153 ns; the ECO stage on the routed layout, with
+  sign-off's extraction, takes the last paths in.
+- rtl: run 16's whole sign-off passes the check on the ECO layout, with the
+  command run alone in `make signoff`. In run 14 it had failed beside the
+  project's checks and the trace, while the same layout passed alone
+  (trial r14r); that cause was not found.
+- The clock tree's targets: the placed trunk and spines (`2edba3a`) give
+  clk 0.449 ns of spread and 2.916 ns of mean insertion on sign-off's slow
+  extraction of run 16's routed layout, within 0.5 and 3.0 ns. The
+  `clock_tree` row stays in signoff/pending until the check passes in a
+  whole run's `make signoff` on the layout it hands over.
+- The bank input slews of run 14 (`39c01c4`): both within their limit in
+  run 16's sign-off.
 - The scan shift simulation through all eight chains, the four-state reset
   simulation, the outline and pin rules and the sequencer's leaf slots, on
   the final netlists and databases of runs 10 to 14; `make trace`.
@@ -115,35 +125,25 @@ Closed:
 
 Open (each sign-off miss is in signoff/pending with its figure):
 
-- Sign-off. Run 14 is one whole `make signoff` of one commit with a
-  complete report (runs/r14_route.rst). Its verdict was SIGNOFF FAIL on lock (an old neighbouring lock copy), rtl, slack and electrical. The ECO stage that
-  sizes the last setup paths and mends the hold misses has not run in a
-  whole run yet; run 15 stopped at detailed routing and goes on from there.
-- Timing after routing (run 14): func setup -0.153 ns at the slow corner on
-  3 endpoints (TNS -0.42 ns), from lane 1's twiddle index register to its
-  coefficient registers and into the weight unit's scale register. Hold
-  misses by 0.017 ns at the fast corner on 2 endpoints in both modes. The
-  ECO stage on that layout (trial r14e, runs/r14e_eco_trial.rst) met hold
-  (+0.016 ns) and left setup at -0.088 ns on 3 endpoints of lane 2's
-  accumulator; its sizing stopped there, and commit `a25ad93` adds a pass
-  that may buffer.
-- Placed timing: the -0.5 ns placement target is not held. Run 14's
-  placement, and run 16's, which repeats it, gave -1.134 ns with the fitted wire values, which read long
-  nets slower than run 13's estimates (-0.63 ns), in single-strength
-  fan-out buffers of lane 2's coefficient multiplier.
-- Electrical (run 14): 2 bank input pins over their slew limit at the slow corner (`u_is0/u_macro/A_DIN[12]`, 0.660 ns against 0.595), unchanged by the ECO in trial r14e, since the slow edge comes from gates ahead of the pins' drivers; commit `39c01c4` strengthens those gates in the ECO. The timer also reports 5 pins over the fanout limit of 8, where the antenna repair after routing hung up to 16 diodes on a net; the electrical check counts diodes as capacitance and not as fanout, and passes them.
-- rtl: in run 14's whole sign-off the check reported 2,319 of 12,255
-  registers, the output `s_sym_valid` and 420 bank inputs as differing,
-  after 5,957 s beside the project's checks and the trace. Run alone on the
-  same layout, and on the databases of every stage from placement on, it
-  passes in 12 to 14 minutes (trial r14r). The cause inside the sign-off
-  run was not found. `make signoff` now runs the command alone and the
-  project's checks after it, and the row is off the pending list.
-- Clock tree: the project's target on clk is missed, with a spread of
-  0.821 ns and a mean insertion of 3.501 ns against 0.5 and 3.0 ns (run
-  14). Commit `2edba3a` builds the trunk and spines by placed buffers and
-  balances the branches; on run 14's placement it gave 0.37 and 3.25 ns on
-  placement parasitics (runs/r14c_clock_tree.rst). No whole run has used it.
+- Sign-off. Run 16 is one whole `make signoff` with a complete report on
+  the layout that it hands over (runs/r16_signoff.rst). Its verdict was
+  SIGNOFF OPEN, with electrical open and every other check passed or
+  with nothing to judge.
+- Electrical (run 16): 2 pins over their slew limit at the slow corner, on
+  one net of the in-store steering: `u_is_steer/_1214_`, a nor2_2 with no
+  stronger nor2 in the kit, drives 1,030 um of wire (400 fF) to one nand2
+  input at 2.64 ns against the limit of 2.507 ns. The net was over before
+  the ECO, whose repair_design judges wires by its own estimate and passed
+  it by. Commit `9dd8dce` strengthens, after that repair, the driver of
+  every net still over a limit in sign-off's extraction, here with a buf_8
+  beside the gate; in a trial of those steps on run 16's layout no pin was
+  left over, and run 16b's ECO did the same. No sign-off has judged it yet.
+- Placed timing: the -0.5 ns placement target is not held. Runs 14 and 16
+  gave -1.134 ns with the fitted wire values, which read long nets slower
+  than run 13's estimates (-0.63 ns), in single-strength fan-out buffers of
+  lane 2's coefficient multiplier. The later repairs take these paths in.
+- The clock-tree row (see above) until a whole run's check passes on the
+  handed-over layout. Run 16 was stopped before its project checks ended.
 - The bench takes 42 to 45 s in the sign-off run, over the 40 s that keeps
   gate simulation and mutant runs short.
 - Mutants. The benches catch enough mutants to pass, but six survive
@@ -160,11 +160,12 @@ Open (each sign-off miss is in signoff/pending with its figure):
     loop never does;
   - the sequencer's idle test stuck at 1, since both waiting flags can only be
     set in the idle state.
-- Revision B is not signed off. Its layout ECO has run only as a trial on
-  run 13's layout. `make signoff` now runs it as a stage on the timing
-  ECO's layout, then signs off revision B with its own settings of the
-  scan split (chains 0 to 6 within six flops) and the leaf slots (the kit's
-  limit of 8), and builds its views. Run 16 is the first whole run to do so.
+- Revision B is not signed off. In run 16 its layout ECO ran as a stage on
+  the timing ECO's layout: 135 cells added, none moved, 27 removed, the
+  five threshold flops on sequencer leaves of 7 and 8 sinks and in one scan
+  chain, the copied cones proved equal to revision B's netlist, and the
+  change's nets clean of antennas. Run 16 was stopped before revision B's
+  sign-off, since run 16b replaces that layout.
 
 ## Using the repository
 
