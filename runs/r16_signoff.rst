@@ -64,6 +64,11 @@ keeps the tree):
 
 Run 14's stock tree gave 0.868 ns and 3.635 ns on the same extraction.
 
+The same check on the timing ECO's layout, the one handed over, with the
+sign-off run's own slow extraction, run by hand after the sign-off (run 16
+was stopped before its own checks reached it): spread 0.449 ns, mean
+insertion 2.917 ns, both passing.
+
 Timing ECO
 ----------
 

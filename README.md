@@ -100,9 +100,10 @@ Closed:
   (trial r14r); that cause was not found.
 - The clock tree's targets: the placed trunk and spines (`2edba3a`) give
   clk 0.449 ns of spread and 2.916 ns of mean insertion on sign-off's slow
-  extraction of run 16's routed layout, within 0.5 and 3.0 ns. The
-  `clock_tree` row stays in signoff/pending until the check passes in a
-  whole run's `make signoff` on the layout it hands over.
+  extraction of run 16's routed layout, within 0.5 and 3.0 ns, and 0.449
+  and 2.917 ns on the ECO layout that it hands over, with the check run by
+  hand after the sign-off. The `clock_tree` row stays in signoff/pending
+  until the check passes inside a whole run's `make signoff`.
 - The bank input slews of run 14 (`39c01c4`): both within their limit in
   run 16's sign-off.
 - The scan shift simulation through all eight chains, the four-state reset
