@@ -203,7 +203,9 @@ the extraction, whose inputs that commit leaves unchanged
 (``scripts/stage.py`` reran none of them). Its ECO stage took the same
 repairs as run 16's and the new slew step, with 48 cells added, resized or
 moved and setup +0.279 ns, hold +0.010 ns at its end in the flow's view.
-Its revision B stage follows, and its sign-off is the next step.
+Its revision B stage then added 135 cells, moved none and removed 27, as
+in run 16, with no antenna left on the change's nets. Both stages are
+stamped; its sign-off of both revisions is the next step.
 
 Machine
 -------

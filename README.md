@@ -30,8 +30,8 @@ nor2_2 driving 1,030 um of wire, reaches 2.64 ns against its limit of
 DRC, LVS and static drop among them. Commit `9dd8dce` strengthens in the
 ECO the driver of every net that sign-off's extraction still puts over a
 slew limit; run 16b, run 16's stages to the extraction followed by the ECO
-and revision B stages at commit `915d8ed`, has run that ECO and is not
-signed off yet. Revision B is not signed off either (see below).
+and revision B stages at commit `915d8ed`, has run both ECO stages and
+is not signed off yet. Revision B is not signed off either (see below).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
