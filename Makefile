@@ -55,6 +55,11 @@ include eco/revb_layout.mk
 # project's own checks, and the hand-off views. Each stage runs again only
 # when the content of its inputs or of an earlier stage's has changed
 # (scripts/stage.py), so a stopped run goes on from the stage it reached.
+# The sign-off command's two runs are stages too: a verdict is kept while
+# the layout it judged, the files it reads, the command's version and its
+# command line are unchanged and the limits still equal the specification's
+# (signoff lock), so a run stopped after revision A's sign-off goes on with
+# revision B's.
 # Every check runs, so that one report lists every miss, and the target
 # fails if any failed. The sign-off command runs alone: in run 14 the
 # project's checks and the trace ran beside it, and its rtl check failed
@@ -62,17 +67,17 @@ include eco/revb_layout.mk
 # extraction of the slow corner.
 FLOW_STAGES := synth floorplan place cts grt droute final gds extract eco revb
 HANDOFF := build/medano/results/ihp-sg13g2/medano/eco
+STAGE_ENV = FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES)
 signoff:
 	for stage in $(FLOW_STAGES); do \
-	  FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) \
-	    $(PYTHON) scripts/stage.py $$stage -- $(MAKE) --no-print-directory stage-$$stage || exit 1; \
+	  $(STAGE_ENV) $(PYTHON) scripts/stage.py $$stage -- $(MAKE) --no-print-directory stage-$$stage || exit 1; \
 	done
 	status=0; \
-	$(MAKE) signoff-run SIGNOFF_LAYOUT=eco || status=1; \
+	$(STAGE_ENV) $(PYTHON) scripts/stage.py signoff -- $(SIGNOFF_COMMAND) || status=1; \
 	spef=$$(ls build/signoff/medano/parasitics/slow_*.spef) || status=1; \
 	$(MAKE) -k -j 2 --output-sync=target signoff-checks trace CHECK_LAYOUT=$(HANDOFF) CHECK_SPEF=$$spef || status=1; \
 	$(MAKE) clock-corners CHECK_LAYOUT=$(HANDOFF) || status=1; \
-	$(MAKE) revb-signoff || status=1; \
+	$(STAGE_ENV) $(PYTHON) scripts/stage.py signoff_b -- $(REVB_SIGNOFF_COMMAND) || status=1; \
 	$(MAKE) revb-checks || status=1; \
 	$(MAKE) views VIEW_RESULTS=$(HANDOFF) || status=1; \
 	$(MAKE) revb-views || status=1; \

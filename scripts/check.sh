@@ -86,7 +86,7 @@ flow_show() {
 }
 
 early_run() {
-  signoff run signoff/medano.toml --early "$(make -s gplaced-odb)" -j 6 > build/check-early.log 2>&1
+  signoff run signoff/medano.toml --early "$(make -s gplaced-odb)" -j 6 --out build/signoff/early > build/check-early.log 2>&1
   verdict_ok build/check-early.log
 }
 early_show() {

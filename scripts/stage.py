@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -12,9 +13,13 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CONFIG = ROOT / "flow/config.mk"
 
-# Stages in flow order: settings sections, own inputs, results that must exist.
-# Each stamp also holds the stamp of the stage before, so a change reruns
-# every later stage.
+SIGNOFF_INPUTS = ["signoff/*", "design.json", "rtl/*.sv", "tb/*", "tests/cases/**/*", "model/*.py",
+                  "doc/specification.rst", "constraints/*", "flow/config.mk"]
+
+# Stages in flow order: settings sections, own inputs, results that must exist,
+# and the stage that a stage follows when it is not the one listed before it.
+# Each stamp also holds the stamp of the stage that it follows, so a change
+# reruns every stage after it.
 STAGES = [
     ("synth", ["header", "Synthesis"], ["rtl/*.sv", "constraints/medano.sdc"],
      ["base/1_synth.v", "base/1_synth.odb"]),
@@ -31,6 +36,13 @@ STAGES = [
     ("eco", [], ["flow/eco.tcl", "flow/flow.mk"], ["eco/6_final.odb", "eco/6_final.gds"]),
     ("revb", [], ["eco/revb/*", "eco/revb.mk", "eco/revb_layout.mk", "scripts/revb_*.py"],
      ["revb/6_final.odb", "revb/6_final.gds"]),
+    # The sign-off command's runs, each after the layout that it judges. It
+    # reads its configuration, the design's JSON and what that names (RTL,
+    # bench, test cases, model, specification, constraints, flow settings),
+    # besides the layout and netlist that the stages before hand it; its
+    # own version and command line are part of the stamp.
+    ("signoff", [], SIGNOFF_INPUTS, ["@medano/report.json"], "eco"),
+    ("signoff_b", [], SIGNOFF_INPUTS + ["design_b.json"], ["@medano_b/report.json"], "revb"),
 ]
 
 # Settings that change a stage's result without being in a file
@@ -70,7 +82,7 @@ def referenced_files(text):
 
 
 def stage_inputs(index, sections):
-    name, keys, globs, _ = STAGES[index]
+    name, keys, globs = STAGES[index][:3]
     digest = hashlib.sha256()
     files = set()
     for key in keys:
@@ -85,11 +97,39 @@ def stage_inputs(index, sections):
         files |= set(ROOT.glob(pattern))
     if name == "eco":
         files |= referenced_files("$(FDE_FLOW)/eco.tcl")
+    files = {path for path in files if path.is_file()}
     for path in sorted(files):
         digest.update(f"file {path.relative_to(ROOT)} {hashlib.sha256(path.read_bytes()).hexdigest()}\n".encode())
     for variable in ENVIRONMENT:
         digest.update(f"env {variable}={os.environ.get(variable, '')}\n".encode())
     return digest, sorted(path.relative_to(ROOT) for path in files)
+
+
+def previous_stage(index):
+    """The stage that a stage follows: its own entry, else the one listed before it"""
+    if len(STAGES[index]) > 4:
+        return STAGES[index][4]
+    return STAGES[index - 1][0] if index > 0 else None
+
+
+def dependants(name):
+    """The stages after a stage in the chain of stamps, itself included"""
+    chain = [name]
+    for index, stage in enumerate(STAGES):
+        if stage[0] not in chain and previous_stage(index) in chain:
+            chain.append(stage[0])
+    return chain
+
+
+def signoff_version():
+    """The sign-off command's version line, which its stamps hold"""
+    try:
+        result = subprocess.run(["signoff", "--version"], capture_output=True, text=True, timeout=120)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        sys.exit(f"stage: signoff --version could not run: {error}")
+    if result.returncode != 0 or not result.stdout.strip():
+        sys.exit(f"stage: signoff --version gave status {result.returncode} and no version")
+    return result.stdout.strip()
 
 
 def stamp_path(stamps, name):
@@ -130,19 +170,33 @@ def main():
     if args.list:
         print("\n".join(str(path) for path in files))
         return 0
-    if index > 0:
-        previous = stamp_path(stamps, names[index - 1])
+    before = previous_stage(index)
+    if before is not None:
+        previous = stamp_path(stamps, before)
         if not previous.exists():
-            sys.exit(f"stage: {args.stage} needs a stamp of {names[index - 1]}, which has not run")
+            sys.exit(f"stage: {args.stage} needs a stamp of {before}, which has not run")
         digest.update(f"after {previous.read_text()}".encode())
+    judge = args.stage.startswith("signoff")
+    if judge:
+        digest.update(f"version {signoff_version()}\ncommand {' '.join(command)}\n".encode())
     stamp = digest.hexdigest() + "\n"
 
     # Keep the results when the inputs are unchanged
     outputs = [result_path(results, signoff, entry) for entry in STAGES[index][3]]
     own = stamp_path(stamps, args.stage)
     if own.exists() and own.read_text() == stamp and all(path.exists() for path in outputs):
-        print(f"stage {args.stage}: inputs unchanged since its last run, results kept")
-        return 0
+        if not judge:
+            print(f"stage {args.stage}: inputs unchanged since its last run, results kept")
+            return 0
+        # A kept verdict stands only while the project's copy of the limits
+        # equals the specification's, which the command itself compares
+        lock = subprocess.call(["signoff", "lock"], cwd=ROOT)
+        if lock == 0:
+            verdict = json.loads(outputs[0].read_text()).get("verdict")
+            print(f"stage {args.stage}: inputs unchanged since its last run, verdict SIGNOFF {verdict} "
+                  f"of {outputs[0].relative_to(ROOT)} kept")
+            return 0 if verdict in ("PASS", "OPEN") else 1
+        print(f"stage {args.stage}: signoff lock gave status {lock}, so the command runs again")
 
     # Only show the command under make -n, whose sub-makes print and run nothing
     words = os.environ.get("MAKEFLAGS", "").split()
@@ -152,7 +206,7 @@ def main():
 
     # Run it again, and every later stage after it
     stamps.mkdir(parents=True, exist_ok=True)
-    for later in names[index:]:
+    for later in dependants(args.stage):
         stamp_path(stamps, later).unlink(missing_ok=True)
     if not command:
         sys.exit("stage: give the stage's command after --")
