@@ -68,6 +68,11 @@ include eco/revb_layout.mk
 FLOW_STAGES := synth floorplan place cts grt droute final gds extract eco revb
 HANDOFF := build/medano/results/ihp-sg13g2/medano/eco
 STAGE_ENV = FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES)
+# The commands of make signoff-run and make revb-signoff, which stay in
+# flow/flow.mk and eco/revb_layout.mk, since those files are inputs of the
+# ECO stages
+SIGNOFF_COMMAND = signoff run signoff/medano.toml -D layout=eco -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+REVB_SIGNOFF_COMMAND = signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF_OUT)
 signoff:
 	for stage in $(FLOW_STAGES); do \
 	  $(STAGE_ENV) $(PYTHON) scripts/stage.py $$stage -- $(MAKE) --no-print-directory stage-$$stage || exit 1; \

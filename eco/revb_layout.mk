@@ -42,9 +42,8 @@ revb-layout:
 
 # Judge revision B's layout against revision B's RTL and revision A's database
 REVB_SIGNOFF_OUT ?= build/signoff/medano_b
-REVB_SIGNOFF_COMMAND = signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF_OUT)
 revb-signoff:
-	$(REVB_SIGNOFF_COMMAND)
+	signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF_OUT)
 
 # The project's checks on revision B's layout. The five threshold flops join
 # one scan chain, so chains 0 to 6 may differ by six flops, and they take

@@ -145,10 +145,9 @@ SIGNOFF_OUT ?=
 SIGNOFF_CORES ?= 4
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LAYOUT ?= eco
-SIGNOFF_COMMAND = signoff run signoff/medano.toml -D layout=$(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
-  $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 signoff-run:
-	$(SIGNOFF_COMMAND)
+	signoff run signoff/medano.toml -D layout=$(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	  $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
 # Sign-off's extraction of the routed layout, which the ECO reads
 EXTRACT_OUT = build/signoff/extract
