@@ -198,11 +198,14 @@ def main():
             return 0 if verdict in ("PASS", "OPEN") else 1
         print(f"stage {args.stage}: signoff lock gave status {lock}, so the command runs again")
 
-    # Only show the command under make -n, whose sub-makes print and run nothing
+    # Only show the command under make -n: a sub-make prints and runs
+    # nothing, any other command is not started
     words = os.environ.get("MAKEFLAGS", "").split()
     if words and not words[0].startswith("-") and "n" in words[0]:
         print(f"stage {args.stage}: would run {' '.join(command)}")
-        return subprocess.call(command, cwd=ROOT)
+        if command and Path(command[0]).name == "make":
+            return subprocess.call(command, cwd=ROOT)
+        return 0
 
     # Run it again, and every later stage after it
     stamps.mkdir(parents=True, exist_ok=True)
