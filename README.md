@@ -70,8 +70,7 @@ Closed:
 - The self-checking testbench and `signoff run --only
   lock,design,bench,coverage,mutants` pass. `make trace` matches the model's
   issue sequence cycle for cycle for both revisions. Line and branch
-  coverage runs in CI, whose parts run side by side (about 14.5 min
-  estimated on an idle machine, 24 min measured under load).
+  coverage runs in CI, whose parts run side by side.
 - RTL freeze, declared at commit `7e02fd7`. Later RTL changes need a reason
   from a report, a review or a failing test. The outline at freeze is the
   goal `die_area_um2` in the limits file.
@@ -145,6 +144,11 @@ Open (each sign-off miss is in signoff/pending with its figure):
   lane 2's coefficient multiplier. The later repairs take these paths in.
 - The clock-tree row (see above) until a whole run's check passes on the
   handed-over layout. Run 16 was stopped before its project checks ended.
+- CI time. The parts of `make check` run side by side, and the landing
+  run of commit `755a91e` took 1,358 s, over the 20 min aim. Its longest
+  chain is the flow to global placement and the early sign-off behind it:
+  synthesis alone took 11 min in the local CI of commit `915d8ed`, on one
+  thread, 370 s of it in ABC.
 - The bench takes 42 to 45 s in the sign-off run, over the 40 s that keeps
   gate simulation and mutant runs short.
 - Mutants. The benches catch enough mutants to pass, but six survive
@@ -185,7 +189,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make views` | the hand-off views of the final layout, after a sign-off run: GDS, LEF, netlist, SDC, and a Liberty model and SPEF per corner |
 | `make pin-table`, `make pin-table-check` | writes the integration note's pin table (doc/pin_table.rst) from the flow's pin scripts, or fails where the committed one differs |
 | `make layer-rc` | fits the flow's wire estimates (flow/layer_rc.tcl) to the final layout's sign-off extraction |
-| `make signoff` | rebuilds the design to GDS, extracts it, runs the timing ECO and revision B's ECO on the timing ECO's layout, then the sign-off command on the timing ECO's layout (on `SIGNOFF_CORES`, default 4) and after it the project's checks, the trace and the clock figures of every corner; then revision B's sign-off and checks, and the views of both. Each stage before the sign-off runs again only when the content of its inputs, or an earlier stage's, has changed (scripts/stage.py, stamps in build/medano/stamps), so a stopped run goes on from the stage it reached |
+| `make signoff` | rebuilds the design to GDS, extracts it, runs the timing ECO and revision B's ECO on the timing ECO's layout, then the sign-off command on the timing ECO's layout (on `SIGNOFF_CORES`, default 4) and after it the project's checks, the trace and the clock figures of every corner; then revision B's sign-off and checks, and the views of both. Each stage runs again only when the content of its inputs, or an earlier stage's, has changed (scripts/stage.py, stamps in build/medano/stamps), so a stopped run goes on from the stage it reached. The two sign-off runs are such stages: a verdict is kept while the layout it judged, the files the command reads (its configuration, the design's JSON, RTL, bench, test cases, model, specification, constraints and flow settings), the command's version and its command line are unchanged and `signoff lock` passes; the project's checks and the views run again each time |
 | `make revb-eco`, `make revb-signoff`, `make revb-checks`, `make revb-views` | revision B's layout ECO on revision A's handed-over layout, its sign-off (signoff/medano_b.toml), the project's checks with revision B's scan and leaf settings, and its views |
 | `make clock-corners` | clock insertion and spread of clk and link_clk at each corner, from sign-off's extraction, one session a corner |
 | `make power-sources` | writes sign-off's supply feed points (signoff/power_sources.toml) from the floorplan; the file is committed |
