@@ -81,7 +81,9 @@ def referenced_files(text):
     return files
 
 
-def stage_inputs(index, sections):
+def stage_inputs(index, sections, substitute=None):
+    """The digest of a stage's inputs, with the content of any file in substitute replaced"""
+    substitute = substitute or {}
     name, keys, globs = STAGES[index][:3]
     digest = hashlib.sha256()
     files = set()
@@ -99,7 +101,11 @@ def stage_inputs(index, sections):
         files |= referenced_files("$(FDE_FLOW)/eco.tcl")
     files = {path for path in files if path.is_file()}
     for path in sorted(files):
-        digest.update(f"file {path.relative_to(ROOT)} {hashlib.sha256(path.read_bytes()).hexdigest()}\n".encode())
+        relative = path.relative_to(ROOT)
+        content = substitute.get(str(relative), None)
+        if content is None:
+            content = path.read_bytes()
+        digest.update(f"file {relative} {hashlib.sha256(content).hexdigest()}\n".encode())
     for variable in ENVIRONMENT:
         digest.update(f"env {variable}={os.environ.get(variable, '')}\n".encode())
     return digest, sorted(path.relative_to(ROOT) for path in files)
@@ -130,6 +136,28 @@ def signoff_version():
     if result.returncode != 0 or not result.stdout.strip():
         sys.exit(f"stage: signoff --version gave status {result.returncode} and no version")
     return result.stdout.strip()
+
+
+PENDING = "signoff/pending"
+
+
+def pending_rows(content):
+    return {line.strip() for line in content.decode().splitlines() if line.strip() and not line.startswith("#")}
+
+
+def pending_versions():
+    """Every committed content of the pending list, newest first"""
+    try:
+        commits = subprocess.run(["git", "log", "--format=%H", "--", PENDING], cwd=ROOT,
+                                 capture_output=True, text=True, check=True).stdout.split()
+    except (OSError, subprocess.CalledProcessError):
+        return []
+    versions = []
+    for commit in commits:
+        shown = subprocess.run(["git", "show", f"{commit}:{PENDING}"], cwd=ROOT, capture_output=True)
+        if shown.returncode == 0 and shown.stdout not in versions:
+            versions.append(shown.stdout)
+    return versions
 
 
 def stamp_path(stamps, name):
@@ -165,26 +193,44 @@ def main():
         if key not in sections and key != "header files":
             sys.exit(f"stage: flow/config.mk has no section {key}")
 
-    # Chain the stamp of the stage before
-    digest, files = stage_inputs(index, sections)
     if args.list:
-        print("\n".join(str(path) for path in files))
+        print("\n".join(str(path) for path in stage_inputs(index, sections)[1]))
         return 0
     before = previous_stage(index)
-    if before is not None:
-        previous = stamp_path(stamps, before)
-        if not previous.exists():
-            sys.exit(f"stage: {args.stage} needs a stamp of {before}, which has not run")
-        digest.update(f"after {previous.read_text()}".encode())
+    if before is not None and not stamp_path(stamps, before).exists():
+        sys.exit(f"stage: {args.stage} needs a stamp of {before}, which has not run")
     judge = args.stage.startswith("signoff")
-    if judge:
-        digest.update(f"version {signoff_version()}\ncommand {' '.join(command)}\n".encode())
-    stamp = digest.hexdigest() + "\n"
+    version = signoff_version() if judge else None
+
+    def full_stamp(substitute=None):
+        """The stamp: the inputs' digest, chained to the stamp of the stage before"""
+        digest = stage_inputs(index, sections, substitute)[0]
+        if before is not None:
+            digest.update(f"after {stamp_path(stamps, before).read_text()}".encode())
+        if judge:
+            digest.update(f"version {version}\ncommand {' '.join(command)}\n".encode())
+        return digest.hexdigest() + "\n"
+    stamp = full_stamp()
 
     # Keep the results when the inputs are unchanged
     outputs = [result_path(results, signoff, entry) for entry in STAGES[index][3]]
     own = stamp_path(stamps, args.stage)
-    if own.exists() and own.read_text() == stamp and all(path.exists() for path in outputs):
+    kept = own.exists() and own.read_text() == stamp
+    if judge and own.exists() and not kept and all(path.exists() for path in outputs):
+        # A pass stands when rows have only left the pending list: a row
+        # turns a failed check into an open one, and a row over a check
+        # that passes fails the run, so without it the verdict is the same.
+        # The list that the run read is found among the committed ones by
+        # the stamp that it gives.
+        if json.loads(outputs[0].read_text()).get("verdict") == "PASS" and (ROOT / PENDING).exists():
+            rows = pending_rows((ROOT / PENDING).read_bytes())
+            for content in pending_versions():
+                if full_stamp({PENDING: content}) == own.read_text():
+                    kept = rows <= pending_rows(content)
+                    if kept:
+                        print(f"stage {args.stage}: rows have only left the pending list since the run that passed")
+                    break
+    if kept and all(path.exists() for path in outputs):
         if not judge:
             print(f"stage {args.stage}: inputs unchanged since its last run, results kept")
             return 0
@@ -193,8 +239,8 @@ def main():
         lock = subprocess.call(["signoff", "lock"], cwd=ROOT)
         if lock == 0:
             verdict = json.loads(outputs[0].read_text()).get("verdict")
-            print(f"stage {args.stage}: inputs unchanged since its last run, verdict SIGNOFF {verdict} "
-                  f"of {outputs[0].relative_to(ROOT)} kept")
+            print(f"stage {args.stage}: verdict SIGNOFF {verdict} of {outputs[0].relative_to(ROOT)} kept, "
+                  f"its inputs unchanged since that run")
             return 0 if verdict in ("PASS", "OPEN") else 1
         print(f"stage {args.stage}: signoff lock gave status {lock}, so the command runs again")
 
