@@ -4,9 +4,11 @@ Integration notes
 Medano-FDE is a hard block of 6,924.96 by 1,731.24 um, placed with its long
 edges north and south. The synchronization and channel-estimation partition
 connects to its north edge, the deinterleaver and LDPC partition to its south
-edge, and clocks, resets and test controls enter on the west edge. Release 1.0
-is not signed off. Its figures come from run 14, the last whole run, whose
-sign-off ended in SIGNOFF FAIL, as the README records.
+edge, and clocks, resets and test controls enter on the west edge. Its
+figures come from run 16b, whose ``make signoff`` gave SIGNOFF PASS for
+revision A on the layout that it hands over, as the README records; run 16b
+keeps run 14's floorplan, pins and power grid, so the figures that name run
+14 hold for it. Revision B's sign-off and release 1.0 have not run.
 
 Outline and layers
 ------------------
@@ -68,7 +70,7 @@ asynchronous, and every crossing between them is synchronized inside the
 block, so the top needs no phase relation between them.
 
 The table gives the late arrival from each clock pin to every register's
-clock pin on run 14's routed layout, with sign-off's extraction of each
+clock pin on run 16b's handed-over layout, with sign-off's extraction of each
 corner, propagated clocks and the 5% late derate. The budget reference is
 sign-off's mean arrival at the same registers, each register taken midway
 between its early and late arrival. It is the point from which the port
@@ -78,27 +80,26 @@ budgets count.
 Clock     Corner                 Registers  Mean late    Spread    Budget
                                             arrival                reference
 ========= ====================== ========== ============ ========= ==========
-clk       slow, 1.08 V, 125 C    11,333     3.635 ns     0.868 ns  3.430 ns
-clk       typical, 1.20 V, 25 C  11,333     2.408 ns     0.623 ns  2.267 ns
-clk       fast, 1.32 V, -40 C    11,333     1.706 ns     0.480 ns  1.601 ns
-link_clk  slow, 1.08 V, 125 C    954        2.131 ns     0.059 ns  2.014 ns
-link_clk  typical, 1.20 V, 25 C  954        1.466 ns     0.048 ns  1.385 ns
-link_clk  fast, 1.32 V, -40 C    954        1.066 ns     0.041 ns  1.004 ns
+clk       slow, 1.08 V, 125 C    11,333     2.916 ns     0.449 ns  2.741 ns
+clk       typical, 1.20 V, 25 C  11,333     1.999 ns     0.294 ns  1.873 ns
+clk       fast, 1.32 V, -40 C    11,333     1.462 ns     0.253 ns  1.364 ns
+link_clk  slow, 1.08 V, 125 C    954        2.000 ns     0.058 ns  1.887 ns
+link_clk  typical, 1.20 V, 25 C  954        1.355 ns     0.047 ns  1.275 ns
+link_clk  fast, 1.32 V, -40 C    954        0.977 ns     0.041 ns  0.917 ns
 ========= ====================== ========== ============ ========= ==========
 
-The arrivals were measured by ``make clock-corners``, which runs the
-clock-tree check once for each corner, each in a session of its own, since
-with several corners loaded a corner takes another corner's delays. The banks'
-clock pins lead the registers' mean by 0.59 to 1.10 ns at the slow corner and
-are not counted. The project's own check in run 14 read the flow's extraction,
-which does not scale capacitance by corner, and gave 3.501 and 0.821 ns for
-clk at the slow corner.
+The arrivals were measured by ``make clock-corners`` inside run 16b's ``make
+signoff``, which runs the clock-tree check once for each corner, each in a
+session of its own, since with several corners loaded a corner takes another
+corner's delays. The budget references are the sign-off clocks check's mean
+arrivals (``clock_arrival_*`` in its report). The banks' clock pins lead the
+registers' mean by 0.71 to 1.26 ns at the slow corner, 0.40 to 0.83 ns at the
+typical and 0.24 to 0.59 ns at the fast corner, and are not counted.
 
-Run 14 misses the project's clk targets of 3.0 ns mean and 0.5 ns spread at
-the slow corner. Commit ``2edba3a`` replaces the top of its tree with a trunk
-from the pin to the band's centre and two spines along the band (see
-:doc:`clocking`). The next whole run builds that tree, and its figures will
-replace this table.
+The tree's top is a trunk from the pin to the band's centre and two spines
+along the band (commit ``2edba3a``, :doc:`clocking`). It meets the project's
+clk targets of 3.0 ns mean and 0.5 ns spread at the slow corner, where run
+14's stock tree gave 3.635 and 0.868 ns.
 
 Port budgets
 ------------
@@ -177,10 +178,11 @@ The specification's limit on static drop is 2% per rail. Sign-off feeds
 each rail only where the top's TopMetal2 pairs cross its straps, assumed every
 200 um across the block (see :doc:`floorplan`), at nine heights from y = 65.62
 um. ``make power-sources`` writes those 828 VDD and 819 VSS feed points from
-the floorplan into ``signoff/power_sources.toml``. On run 14's layout, at
-156.3 mW, the workload's power at the typical corner, fed so, VSS drops 1.94
-mV (0.16%) and VDD 1.64 mV (0.14%), against 1.89 and 1.57 mV with every strap
-held at the supply over its whole length as in run 14's own sign-off. Your own drop down to the straps
+the floorplan into ``signoff/power_sources.toml``. On run 16b's handed-over
+layout, at 155.5 mW, the workload's power at the typical corner, fed so, VSS
+drops 1.46 mV (0.12%) and VDD 1.47 mV (0.12%) in its sign-off. On run 14's
+layout the same feed gave 1.94 and 1.64 mV, against 1.89 and 1.57 mV with
+every strap held at the supply over its whole length. Your own drop down to the straps
 adds to the block's, so the chip's budget for each rail must cover both.
 
 Test
@@ -188,7 +190,7 @@ Test
 
 Full scan has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 6 shift on ``clk`` with 1,619 flops each, and chain 7 on
-``link_clk`` with 954 flops (run 14's scan shift simulation).
+``link_clk`` with 954 flops (the scan shift simulation of runs 14 and 16b).
 
 ====== ============ ================= =========== =============
 Mode   clk period   link_clk period   ``scan_en`` ``test_mode``
@@ -259,5 +261,6 @@ banks. The banks are timed by the kit's own Liberty views of the SRAM macros,
 so every figure of a model that passes through a bank is an estimate to that
 extent. The models leave the source latency to you.
 
-No whole run has yet produced views from a signed-off layout. Run 14 was not
-signed off, and its ``make signoff`` did not yet write the views.
+No whole run has yet produced views from a signed-off layout: run 16b's
+layout is signed off for revision A, and its ``make signoff`` writes the views
+after revision B's sign-off, which had not run at the time of these figures.

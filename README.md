@@ -12,50 +12,54 @@ block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
 ## Targets and results
 
-Figures come from run 16 (runs/r16_signoff.rst): one `make signoff` in a
-fresh clone, started at commit `1e1469a`. The clone took later commits that
-left the inputs of its finished stages unchanged, which scripts/stage.py
-checks by content, so its ECO and revision B stages ran with commit
-`78fa09c` and its sign-off with `15f1620`. It reached the stream in 4 h 6
-min on eight threads; the timing ECO took 1 h 19 min and revision B's ECO
-1 h 3 min; the sign-off command then judged the timing ECO's layout, the
-one that `make signoff` hands over, on four cores in 3 h 2 min.
+Figures come from run 16b (runs/r16b_signoff.rst), one `make signoff` in a
+clone started at commit `915d8ed`. Its stages from synthesis to sign-off's
+extraction are run 16's (runs/r16_signoff.rst, started at `1e1469a`), kept
+by scripts/stage.py, which compared their inputs by content: run 16
+reached the stream in 4 h 6 min on eight threads. Run 16b's timing ECO
+and revision B's ECO then ran at `915d8ed`, and the sign-off command, a
+stage of its own, at commit `ea635f1` on four cores, alone on the
+machine, in 3 h 27 min.
 
-The design is **not signed off**. Run 16's verdict for signoff/medano.toml
-was SIGNOFF OPEN after 3 h 2 min: 28 checks passed, and five had nothing
-to judge (frozen, rebuilt, levels, faults, record). One check is open under
-its row in signoff/pending: electrical, where one net in the in-store steering, a
-nor2_2 driving 1,030 um of wire, reaches 2.64 ns against its limit of
-2.507 ns at the slow corner. Every other check passed, slack, rtl, antenna,
-DRC, LVS and static drop among them. Commit `9dd8dce` strengthens in the
-ECO the driver of every net that sign-off's extraction still puts over a
-slew limit; run 16b, run 16's stages to the extraction followed by the ECO
-and revision B stages at commit `915d8ed`, has run both ECO stages and
-is not signed off yet. Revision B is not signed off either (see below).
+Revision A is **signed off**: the verdict of `signoff run
+signoff/medano.toml` on the layout that `make signoff` hands over, the
+timing ECO's, was
+
+    SIGNOFF PASS medano: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.283 ns at the slow corner, hold +0.016 ns at the fast
+corner, no pin over a slew, capacitance or fanout limit, and rtl, antenna,
+DRC, LVS and static drop passing. After it, inside the same `make
+signoff`, the project's checks on that layout (scan shift, reset, outline,
+clock tree, leaf slots), `make trace` for both revisions and the clock
+figures of every corner passed. The run had not ended at the time of these
+figures: revision B's sign-off had started, and its checks and the views of
+both revisions had not run. The release run (`signoff run --release`) has not run
+for either revision. Revision B is not signed off (see below).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -1.134 ns, TNS -41.2 ns, with the wire estimates fitted to the extraction (runs 14 and 16) | run 16, placed |
 | Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.523 ns, TNS -2.4 ns (placement parasitics, flow mode) | run 16 |
 | Core clock, global routes | 10.0 ns, WNS 0 | -0.741 ns before the repair, -0.204 ns and TNS -0.7 ns after it (global-route parasitics, flow mode) | run 16 |
-| Core clock, routed, extracted | 10.0 ns, WNS 0 | func +0.296 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.39 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 16 sign-off, ECO layout |
-| Hold, routed, every corner | 0 | +0.016 ns at the fast corner in both modes (a channel receiver FIFO word); +0.143 ns typical, +0.227 ns slow | run 16 sign-off, ECO layout |
-| Link clock | 16.534 ns, WNS 0 | met at every corner | run 16 sign-off |
+| Core clock, routed, extracted | 10.0 ns, WNS 0 | func +0.283 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.77 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 16b sign-off, ECO layout |
+| Hold, routed, every corner | 0 | +0.016 ns at the fast corner in both modes (a channel receiver FIFO word); +0.143 ns typical, +0.227 ns slow | run 16b sign-off, ECO layout |
+| Link clock | 16.534 ns, WNS 0 | met at every corner | run 16b sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
 | PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run |
 | Transform issue sequence | equal to the model | equal, all 57 transforms of revision A's four cases and 72 of revision B's five | `make trace` |
-| Planned size | 155,000 cells (limit 310,000) | 153,429 logic cells by the size check (passes) | run 16 sign-off |
-| Outline | at most 11,988,768 um2 (goal), 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | `make check-outline` on run 14 |
-| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.449 and 2.916 ns; link_clk 0.058 and 2.000 ns (sign-off's slow extraction) | run 16, `make check-clock-tree` on the layout before the ECO, which keeps the tree |
-| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 16 sign-off |
-| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | 2 pins over their slew limit at the slow corner, both on one net (`u_is_steer/_0404_`, 2.64 ns against 2.507); the two bank inputs of run 14 now within their limit; no pin over 300 fF or over the fanout limit (diodes not counted as fanout) | run 16 sign-off |
-| Free slots on sequencer clock leaves | 2 on every leaf | met | run 14, `make check-leaves` |
+| Planned size | 155,000 cells (limit 310,000) | 153,429 logic cells by the size check (passes) | run 16b sign-off |
+| Outline | at most 11,988,768 um2 (goal), 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | run 16b, `make check-outline` on the handed-over layout |
+| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.449 and 2.916 ns; link_clk 0.058 and 2.000 ns (sign-off's slow extraction) | run 16b, `make check-clock-tree` on the handed-over layout inside `make signoff` |
+| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 16b sign-off |
+| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | no pin over at any corner; worst slew 0.510 ns against 0.595 at a bank input at the slow corner; run 16's net (`u_is_steer/_0404_`, 2.64 ns against 2.507) buffered by the ECO's net slew pass; no pin over 300 fF or over the fanout limit (diodes not counted as fanout) | run 16b sign-off |
+| Free slots on sequencer clock leaves | 2 on every leaf | met: 161 sequencer registers on 56 leaves, at most 6 sinks a leaf | run 16b, `make check-leaves` on the handed-over layout |
 | Global routing overflow | 0 | 0 | run 16, `make grt` and the incremental routes of both ECOs |
 | Detailed routing | no violation | 0 after 5 passes and after each of the three antenna rounds, and after each ECO's route; sign-off routing check passes | run 16 |
-| Antennas | none | 0 nets over the ratio (sign-off antenna check passes), from 80 after routing, in three rounds and two more in the ECO | run 16 sign-off |
-| Power | none set | 155.5 mW in the workload at the typical corner (clock 41.9 mW, banks 33.3 mW) | run 16 sign-off |
-| Static IR drop | 2% per rail (the limits file) | 1.47 mV, 0.12% on the worse rail, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (signoff/power_sources.toml) | run 16 sign-off |
-| DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 16 sign-off |
+| Antennas | none | 0 nets over the ratio (sign-off antenna check passes), from 80 after routing, in three rounds and two more in the ECO | run 16 flow, run 16b ECO and sign-off |
+| Power | none set | 155.5 mW in the workload at the typical corner (clock 41.8 mW, banks 33.3 mW) | run 16b sign-off |
+| Static IR drop | 2% per rail (the limits file) | 1.47 mV, 0.12% on the worse rail, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (signoff/power_sources.toml) | run 16b sign-off |
+| DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 16b sign-off |
 
 ## What is closed and what is open
 
@@ -82,37 +86,49 @@ Closed:
   ratio to 1 in three rounds, and the ECO the rest.
 - doc/integration.rst for the chip team: the pin order as a table written
   from the flow's pin scripts (`make pin-table`, checked in CI), clocks with
-  their insertion at every corner (`make clock-corners`, run 14's figures),
+  their insertion at every corner (`make clock-corners`, run 16b's figures),
   port budgets, resets, the supply straps and the feed that the drop
   figure assumes, and how the revisions differ.
-- Capacitance: no pin over 300 fF at any corner in runs 14 and 16, where
+- Revision A's sign-off: SIGNOFF PASS for signoff/medano.toml in run 16b's
+  `make signoff`, on the timing ECO's layout that it hands over
+  (runs/r16b_signoff.rst).
+- Electrical: no pin over a slew, capacitance or fanout limit at any
+  corner in run 16b's sign-off. Run 16's last two pins, on one net of the
+  in-store steering (a nor2_2, with no stronger nor2 in the kit, driving
+  1,030 um of wire to a nand2 input at 2.64 ns against 2.507 ns), were over
+  before the ECO too, since the ECO's repair_design judges wires by its own
+  estimate. The ECO's net slew pass (`9dd8dce`) strengthens the driver of
+  every net still over a limit in sign-off's extraction, here with a buf_8
+  beside the gate.
+- Capacitance: no pin over 300 fF at any corner in runs 14, 16 and 16b, where
   run 13 had 10, 3 and 0. The wire estimates fitted to the extraction
   (`7c9cb23`) let the repair see the weight unit's bank address buses.
-- Setup and hold after routing (run 16's sign-off of the ECO layout): func
-  setup +0.296 ns at the slow corner, hold +0.016 ns at the fast corner,
+- Setup and hold after routing (run 16b's sign-off of the ECO layout): func
+  setup +0.283 ns at the slow corner, hold +0.016 ns at the fast corner,
   both modes. Run 13 missed setup by 1.082 ns in the lanes' accumulators
   and run 14 by 0.153 ns; the ECO stage on the routed layout, with
   sign-off's extraction, takes the last paths in.
-- rtl: run 16's whole sign-off passes the check on the ECO layout, with the
-  command run alone in `make signoff`. In run 14 it had failed beside the
+- rtl: the sign-offs of runs 16 and 16b pass the check on the ECO layout,
+  with the command run alone in `make signoff`. In run 14 it had failed beside the
   project's checks and the trace, while the same layout passed alone
   (trial r14r); that cause was not found.
 - The clock tree's targets: the placed trunk and spines (`2edba3a`) give
   clk 0.449 ns of spread and 2.916 ns of mean insertion on sign-off's slow
-  extraction of run 16's routed layout, within 0.5 and 3.0 ns, and 0.449
-  and 2.917 ns on the ECO layout that it hands over, with the check run by
-  hand after the sign-off. The `clock_tree` row stays in signoff/pending
-  until the check passes inside a whole run's `make signoff`.
+  extraction of the layout that `make signoff` hands over, within 0.5 and
+  3.0 ns, with the check run inside run 16b's `make signoff`; run 14's
+  stock tree gave 0.868 and 3.635 ns.
 - The bank input slews of run 14 (`39c01c4`): both within their limit in
-  run 16's sign-off.
+  the sign-offs of runs 16 and 16b.
 - The scan shift simulation through all eight chains, the four-state reset
-  simulation, the outline and pin rules and the sequencer's leaf slots, on
-  the final netlists and databases of runs 10 to 14; `make trace`.
+  simulation, the outline and pin rules, the clock tree and the sequencer's
+  leaf slots, on the handed-over layout of run 16b inside its `make
+  signoff`, and `make trace` for both revisions there.
 - `make signoff` as one chain of stages: the flow to GDS, sign-off's
   extraction of the routed layout, the timing and antenna ECO on it, then
   the sign-off command, the project's checks and the views on the ECO's
-  layout. A stage runs again only when the content of its inputs has
-  changed, so a stopped run goes on from the stage it reached. Run 15
+  layout. A stage, the two sign-off runs among them, runs again only when
+  the content of its inputs has changed, so a stopped run goes on from the
+  stage it reached. Run 15
   repeated run 14's synthesis, placement, tree and global route exactly.
 - Revision B as an ECO: the RTL and test changes are patches in eco/revb,
   applied to a copy by `make revb-src`. Its sequencer tests, its bench on
@@ -125,25 +141,16 @@ Closed:
 
 Open (each sign-off miss is in signoff/pending with its figure):
 
-- Sign-off. Run 16 is one whole `make signoff` with a complete report on
-  the layout that it hands over (runs/r16_signoff.rst). Its verdict was
-  SIGNOFF OPEN, with electrical open and every other check passed or
-  with nothing to judge.
-- Electrical (run 16): 2 pins over their slew limit at the slow corner, on
-  one net of the in-store steering: `u_is_steer/_1214_`, a nor2_2 with no
-  stronger nor2 in the kit, drives 1,030 um of wire (400 fF) to one nand2
-  input at 2.64 ns against the limit of 2.507 ns. The net was over before
-  the ECO, whose repair_design judges wires by its own estimate and passed
-  it by. Commit `9dd8dce` strengthens, after that repair, the driver of
-  every net still over a limit in sign-off's extraction, here with a buf_8
-  beside the gate; in a trial of those steps on run 16's layout no pin was
-  left over, and run 16b's ECO did the same. No sign-off has judged it yet.
+- The end of run 16b's `make signoff`: revision B's sign-off, its checks
+  and the views of both revisions had not run at the time of these
+  figures. The sign-off runs are stages, so the run goes on with revision
+  B's sign-off and keeps revision A's verdict while what it read is
+  unchanged.
+- Release 1.0: `signoff run --release` has not run for either revision.
 - Placed timing: the -0.5 ns placement target is not held. Runs 14 and 16
   gave -1.134 ns with the fitted wire values, which read long nets slower
   than run 13's estimates (-0.63 ns), in single-strength fan-out buffers of
   lane 2's coefficient multiplier. The later repairs take these paths in.
-- The clock-tree row (see above) until a whole run's check passes on the
-  handed-over layout. Run 16 was stopped before its project checks ended.
 - CI time. The parts of `make check` run side by side, and the landing
   run of commit `755a91e` took 1,358 s, over the 20 min aim. Its longest
   chain is the flow to global placement and the early sign-off behind it:
@@ -165,12 +172,12 @@ Open (each sign-off miss is in signoff/pending with its figure):
     loop never does;
   - the sequencer's idle test stuck at 1, since both waiting flags can only be
     set in the idle state.
-- Revision B is not signed off. In run 16 its layout ECO ran as a stage on
-  the timing ECO's layout: 135 cells added, none moved, 27 removed, the
-  five threshold flops on sequencer leaves of 7 and 8 sinks and in one scan
-  chain, the copied cones proved equal to revision B's netlist, and the
-  change's nets clean of antennas. Run 16 was stopped before revision B's
-  sign-off, since run 16b replaces that layout.
+- Revision B is not signed off. In runs 16 and 16b its layout ECO ran as a
+  stage on the timing ECO's layout: 135 cells added, none moved, 27
+  removed, the five threshold flops on sequencer leaves of 7 and 8 sinks
+  and in one scan chain, the copied cones proved equal to revision B's
+  netlist, and the change's nets clean of antennas. Its sign-off
+  (signoff/medano_b.toml) comes next in run 16b's `make signoff`.
 
 ## Using the repository
 
@@ -191,7 +198,6 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make layer-rc` | fits the flow's wire estimates (flow/layer_rc.tcl) to the final layout's sign-off extraction |
 | `make signoff` | rebuilds the design to GDS, extracts it, runs the timing ECO and revision B's ECO on the timing ECO's layout, then the sign-off command on the timing ECO's layout (on `SIGNOFF_CORES`, default 4) and after it the project's checks, the trace and the clock figures of every corner; then revision B's sign-off and checks, and the views of both. Each stage runs again only when the content of its inputs, or an earlier stage's, has changed (scripts/stage.py, stamps in build/medano/stamps), so a stopped run goes on from the stage it reached. The two sign-off runs are such stages: a verdict is kept while the layout it judged, the files the command reads (its configuration, the design's JSON, RTL, bench, test cases, model, specification, constraints and flow settings), the command's version and its command line are unchanged and `signoff lock` passes; the project's checks and the views run again each time |
 | `make revb-eco`, `make revb-signoff`, `make revb-checks`, `make revb-views` | revision B's layout ECO on revision A's handed-over layout, its sign-off (signoff/medano_b.toml), the project's checks with revision B's scan and leaf settings, and its views |
-| `make clock-corners` | clock insertion and spread of clk and link_clk at each corner, from sign-off's extraction, one session a corner |
 | `make power-sources` | writes sign-off's supply feed points (signoff/power_sources.toml) from the floorplan; the file is committed |
 | `make revb-src`, `make revb-synth` | revision B's sources (revision A's with the patches in eco/revb applied, in build/revb/src) and their synthesis with revision A's settings |
 | `make revb-seq-test`, `make revb-equiv`, `make revb-equiv-test`, `make revb-bench-test` | revision B's sequencer tests, the proof that revision B equals A wherever no exit can fire, that proof failing on a wrong compare, and revision B's bench and trace failing on broken copies |
