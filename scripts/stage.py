@@ -236,11 +236,12 @@ def main():
             return 0
         # A kept verdict stands only while the project's copy of the limits
         # equals the specification's, which the command itself compares
+        if own.read_text() == stamp:
+            print(f"stage {args.stage}: inputs unchanged since its last run")
         lock = subprocess.call(["signoff", "lock"], cwd=ROOT)
         if lock == 0:
             verdict = json.loads(outputs[0].read_text()).get("verdict")
-            print(f"stage {args.stage}: verdict SIGNOFF {verdict} of {outputs[0].relative_to(ROOT)} kept, "
-                  f"its inputs unchanged since that run")
+            print(f"stage {args.stage}: verdict SIGNOFF {verdict} of {outputs[0].relative_to(ROOT)} kept")
             return 0 if verdict in ("PASS", "OPEN") else 1
         print(f"stage {args.stage}: signoff lock gave status {lock}, so the command runs again")
 
