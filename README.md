@@ -33,8 +33,9 @@ DRC, LVS and static drop passing. After it, inside the same `make
 signoff`, the project's checks on that layout (scan shift, reset, outline,
 clock tree, leaf slots), `make trace` for both revisions and the clock
 figures of every corner passed. The run had not ended at the time of these
-figures: revision B's sign-off had started, and its checks and the views of
-both revisions had not run. The release run (`signoff run --release`) has not run
+figures: revision B's sign-off was stopped soon after its start, and its
+checks and the views of both revisions had not run; the run goes on from
+there. The release run (`signoff run --release`) has not run
 for either revision. Revision B is not signed off (see below).
 
 | Target | Limit | Measured | Source |
