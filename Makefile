@@ -6,7 +6,7 @@ LANES ?= 3
 BUILD := build
 SIGNOFF := signoff run signoff/medano.toml
 
-.PHONY: all check vectors model-check trace pin-table pin-table-check power-sources signoff clean
+.PHONY: all check vectors model-check trace pin-table pin-table-check power-sources stages signoff release clean
 
 all: check
 
@@ -73,10 +73,13 @@ STAGE_ENV = FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES)
 # ECO stages
 SIGNOFF_COMMAND = signoff run signoff/medano.toml -D layout=eco -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 REVB_SIGNOFF_COMMAND = signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF_OUT)
-signoff:
+# The flow's stages in order, each kept or run again
+stages:
 	for stage in $(FLOW_STAGES); do \
 	  $(STAGE_ENV) $(PYTHON) scripts/stage.py $$stage -- $(MAKE) --no-print-directory stage-$$stage || exit 1; \
 	done
+signoff:
+	$(MAKE) --no-print-directory stages
 	status=0; \
 	$(STAGE_ENV) $(PYTHON) scripts/stage.py signoff -- $(SIGNOFF_COMMAND) || status=1; \
 	spef=$$(ls build/signoff/medano/parasitics/slow_*.spef) || status=1; \
@@ -86,6 +89,23 @@ signoff:
 	$(MAKE) revb-checks || status=1; \
 	$(MAKE) views VIEW_RESULTS=$(HANDOFF) || status=1; \
 	$(MAKE) revb-views || status=1; \
+	exit $$status
+
+# The release: the sign-off command's release bars for both revisions, on
+# the layouts that make signoff hands over and after its runs have passed.
+# A release runs every check, leaves nothing open and compares its figures
+# with runs/signoff.csv, which make signoff's runs write: commit that file
+# first. The flow stages and both sign-off runs are kept, or run again here
+# if their inputs have changed; the project's checks and views are not run.
+RELEASE_COMMAND = signoff run signoff/medano.toml -D layout=eco -j $(SIGNOFF_CORES) --release --out build/signoff/release
+REVB_RELEASE_COMMAND = signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_b
+release:
+	$(MAKE) --no-print-directory stages
+	$(STAGE_ENV) $(PYTHON) scripts/stage.py signoff -- $(SIGNOFF_COMMAND)
+	$(STAGE_ENV) $(PYTHON) scripts/stage.py signoff_b -- $(REVB_SIGNOFF_COMMAND)
+	status=0; \
+	$(STAGE_ENV) $(PYTHON) scripts/stage.py release -- $(RELEASE_COMMAND) || status=1; \
+	$(STAGE_ENV) $(PYTHON) scripts/stage.py release_b -- $(REVB_RELEASE_COMMAND) || status=1; \
 	exit $$status
 
 clean:

@@ -43,7 +43,15 @@ STAGES = [
     # own version and command line are part of the stamp.
     ("signoff", [], SIGNOFF_INPUTS, ["@medano/report.json"], "eco"),
     ("signoff_b", [], SIGNOFF_INPUTS + ["design_b.json"], ["@medano_b/report.json"], "revb"),
+    # The release runs, each after its revision's sign-off run, whose
+    # figures in runs/signoff.csv the release compares its own with
+    ("release", [], SIGNOFF_INPUTS + ["runs/signoff.csv"], ["@release/report.json"], "signoff"),
+    ("release_b", [], SIGNOFF_INPUTS + ["design_b.json", "runs/signoff.csv"], ["@release_b/report.json"],
+     "signoff_b"),
 ]
+
+# The stages whose command is the sign-off command, which judges and builds nothing
+JUDGES = ["signoff", "signoff_b", "release", "release_b"]
 
 # Settings that change a stage's result without being in a file
 ENVIRONMENT = ["FLOW_THREADS", "SIGNOFF_CORES"]
@@ -199,7 +207,7 @@ def main():
     before = previous_stage(index)
     if before is not None and not stamp_path(stamps, before).exists():
         sys.exit(f"stage: {args.stage} needs a stamp of {before}, which has not run")
-    judge = args.stage.startswith("signoff")
+    judge = args.stage in JUDGES
     version = signoff_version() if judge else None
 
     def full_stamp(substitute=None):
