@@ -246,20 +246,22 @@ medano.gds                                          layout, banks included
 medano.lef                                          abstract with the pins, and obstructions on
                                                     Metal1 to TopMetal1 over the block
 medano.v                                            netlist of the final layout
-medano.sdc                                          func mode constraints, with propagated clocks
-                                                    and a source latency of 0
+medano_func.sdc, medano_shift.sdc                   constraints of each mode, with propagated
+                                                    clocks and a source latency of 0
 medano_slow.lib, medano_typ.lib, medano_fast.lib    timing model per corner, func mode, inputs
                                                     undriven
 medano_slow.spef, medano_typ.spef, medano_fast.spef sign-off's extraction per corner
 =================================================== ============================================
 
-Only the func mode has a timing model and an SDC. For the shift mode, read
-``constraints/medano.sdc`` with ``MODE=shift``, which takes the mean clock
-arrival from the sign-off command's own ``sdc.tcl``. Each corner's model is
-written in a session of its own with that corner's Liberty of the cells and
-banks. The banks are timed by the kit's own Liberty views of the SRAM macros,
-so every figure of a model that passes through a bank is an estimate to that
-extent. The models leave the source latency to you.
+The timing models are written in func mode, one corner a session with that
+corner's Liberty of the cells and banks. Each mode's SDC is written in a
+session of its own at the slow corner, with the port budgets resolved to
+figures from the mean clock arrival at that corner, so either can be read
+without the project's scripts. Neither SDC drives the inputs, since a timing
+model would count the driving cell into every arc. The banks are timed by
+the kit's own Liberty views of the SRAM macros, so every figure of a model
+that passes through a bank is an estimate to that extent. The models leave
+the source latency to you.
 
 No whole run has yet produced views from a signed-off layout: run 16b's
 layout is signed off for revision A, and its ``make signoff`` writes the views

@@ -14,7 +14,14 @@ foreach bank {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
   read_liberty $banks/${bank}_$bank_corner.lib
 }
 read_db $final.odb
-set ::env(MODE) func
+
+# One mode a session: the timing models and the func SDC in func mode, and
+# the shift SDC in a session of its own, which the slow corner's starts
+set mode func
+if {[info exists ::env(FDE_VIEW_MODE)]} {
+  set mode $::env(FDE_VIEW_MODE)
+}
+set ::env(MODE) $mode
 read_sdc $::env(FDE_SDC)
 
 # Read the sign-off extraction of this corner, which scales capacitance by
@@ -28,6 +35,11 @@ set_propagated_clock [all_clocks]
 
 # Leave the source latency to the top, which balances its own tree
 set_clock_latency -source 0 [all_clocks]
+if {$mode ne "func"} {
+  write_sdc -no_timestamp $out/medano_$mode.sdc
+  puts "views: wrote medano_$mode.sdc"
+  exit
+}
 write_timing_model -library_name medano_$corner $out/medano_$corner.lib
 file copy -force $spef $out/medano_$corner.spef
 puts "views: wrote medano_$corner.lib and medano_$corner.spef"
@@ -36,6 +48,11 @@ puts "views: wrote medano_$corner.lib and medano_$corner.spef"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/medano.lef
   write_verilog $out/medano.v
-  write_sdc -no_timestamp $out/medano.sdc
-  puts "views: wrote medano.lef, medano.v and medano.sdc"
+  write_sdc -no_timestamp $out/medano_func.sdc
+  puts "views: wrote medano.lef, medano.v and medano_func.sdc"
+  set log $out/shift.log
+  if {[catch {exec env FDE_VIEW_MODE=shift openroad -no_init -exit -threads 4 [info script] >& $log} error]} {
+    utl::error FLW 31 "The shift mode SDC was not written (see $log): $error"
+  }
+  puts [exec grep {^views:} $log]
 }
