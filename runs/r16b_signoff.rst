@@ -10,7 +10,12 @@ layout. The sign-off command ran as a stage of its own at commit
 ``ea635f1`` (the electrical row dropped in ``7a4a006``, the sign-off stages
 added in ``25915fe`` to ``ea635f1``), alone on the machine.
 
-The routed layout before the ECO is run 16's (runs/r16_route.png).
+.. image:: r16b_route.png
+
+The picture is the timing ECO's layout, which ``make signoff`` hands over
+(``scripts/place_image.tcl`` with ``PLACE_VIEW=route`` on
+``eco/6_final.odb``). The routed layout before the ECO is run 16's
+(runs/r16_route.png).
 
 Timing ECO
 ----------

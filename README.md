@@ -8,7 +8,7 @@ transforms the sum back, and sends 3,780 soft symbols and a status packet south.
 Between passes it slices the symbols and regenerates the body's own echo. The
 block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
-![Routed layout, run 16](runs/r16_route.png)
+![Routed layout that make signoff hands over, run 16b](runs/r16b_route.png)
 
 ## Targets and results
 
@@ -157,8 +157,11 @@ Open (each sign-off miss is in signoff/pending with its figure):
   chain is the flow to global placement and the early sign-off behind it:
   synthesis alone took 11 min in the local CI of commit `915d8ed`, on one
   thread, 370 s of it in ABC.
-- The bench takes 42 to 45 s in the sign-off run, over the 40 s that keeps
-  gate simulation and mutant runs short.
+- Bench time. The bench's runs took 34.8 s and 36.2 s together in the
+  sign-offs of runs 16 and 16b, within the 40 s that keeps gate simulation
+  and mutant runs short, but 44 s in the landing checks of commit `2c61519`,
+  where they run beside the flow and the bench check notes them as over
+  40 s.
 - Mutants. The benches catch enough mutants to pass, but six survive
   (commit `7e02fd7`). By analysis, no input sequence at the ports can expose
   any of them:
@@ -194,10 +197,11 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make grt`, `make droute` | the two halves of `make route`; `make grt` stops on any global-route overflow |
 | `make extract` | sign-off's extraction of the routed layout (`signoff run --only parasitics -D layout=base`), into build/signoff/extract |
 | `make eco` | the timing and antenna ECO on the routed layout, as the flow variant `eco`, with its own final report and GDS; it reads the extraction of `make extract` (`ECO_SPEF_DIR`), and `signoff run signoff/medano.toml` judges its layout by default |
-| `make views` | the hand-off views of the final layout, after a sign-off run: GDS, LEF, netlist, SDC, and a Liberty model and SPEF per corner |
+| `make views` | the hand-off views of the final layout, after a sign-off run: GDS, LEF, netlist, an SDC per mode, and a Liberty model and SPEF per corner |
 | `make pin-table`, `make pin-table-check` | writes the integration note's pin table (doc/pin_table.rst) from the flow's pin scripts, or fails where the committed one differs |
 | `make layer-rc` | fits the flow's wire estimates (flow/layer_rc.tcl) to the final layout's sign-off extraction |
 | `make signoff` | rebuilds the design to GDS, extracts it, runs the timing ECO and revision B's ECO on the timing ECO's layout, then the sign-off command on the timing ECO's layout (on `SIGNOFF_CORES`, default 4) and after it the project's checks, the trace and the clock figures of every corner; then revision B's sign-off and checks, and the views of both. Each stage runs again only when the content of its inputs, or an earlier stage's, has changed (scripts/stage.py, stamps in build/medano/stamps), so a stopped run goes on from the stage it reached. The two sign-off runs are such stages: a verdict is kept while the layout it judged, the files the command reads (its configuration, the design's JSON, RTL, bench, test cases, model, specification, constraints and flow settings), the command's version and its command line are unchanged and `signoff lock` passes; the project's checks and the views run again each time |
+| `make release` | after `make signoff`: the sign-off command's release run (`signoff run --release`) for each revision on the layout that `make signoff` hands over, as the stages `release` and `release_b`, which compare their figures with the committed runs/signoff.csv; the flow stages and both sign-off runs are kept or run again first |
 | `make revb-eco`, `make revb-signoff`, `make revb-checks`, `make revb-views` | revision B's layout ECO on revision A's handed-over layout, its sign-off (signoff/medano_b.toml), the project's checks with revision B's scan and leaf settings, and its views |
 | `make power-sources` | writes sign-off's supply feed points (signoff/power_sources.toml) from the floorplan; the file is committed |
 | `make revb-src`, `make revb-synth` | revision B's sources (revision A's with the patches in eco/revb applied, in build/revb/src) and their synthesis with revision A's settings |
