@@ -32,10 +32,12 @@ corner, no pin over a slew, capacitance or fanout limit, and rtl, antenna,
 DRC, LVS and static drop passing. After it, inside the same `make
 signoff`, the project's checks on that layout (scan shift, reset, outline,
 clock tree, leaf slots), `make trace` for both revisions and the clock
-figures of every corner passed. The run had not ended at the time of these
-figures: revision B's sign-off was stopped soon after its start, and its
-checks and the views of both revisions had not run; the run goes on from
-there. The release run (`signoff run --release`) has not run
+figures of every corner passed. Run 16b did not reach its end. Revision
+B's sign-off was started twice and stopped both times before it ended,
+and the machine that held the run's build was then replaced, so revision B's
+sign-off, its checks and the views of both revisions never ran on that
+layout. Run 17 repeats the whole `make signoff` in a clean clone of commit
+`7c456ae` (see the open items). The release run (`signoff run --release`) has not run
 for either revision. Revision B is not signed off (see below).
 
 | Target | Limit | Measured | Source |
@@ -142,11 +144,12 @@ Closed:
 
 Open (each sign-off miss is in signoff/pending with its figure):
 
-- The end of run 16b's `make signoff`: revision B's sign-off, its checks
-  and the views of both revisions had not run at the time of these
-  figures. The sign-off runs are stages, so the run goes on with revision
-  B's sign-off and keeps revision A's verdict while what it read is
-  unchanged.
+- Run 17, one whole `make signoff FLOW_THREADS=8 SIGNOFF_CORES=4` in a
+  clean clone of commit `7c456ae`, from synthesis on, since run 16b's
+  build was lost with its machine. Its flow stages repeat run 16's inputs
+  and thread count. At the time of this commit it is still in the flow
+  (runs/r17_signoff.rst), and revision B's sign-off, its checks and the
+  views of both revisions have not yet run on any whole run.
 - Release 1.0: `signoff run --release` has not run for either revision.
 - Placed timing: the -0.5 ns placement target is not held. Runs 14 and 16
   gave -1.134 ns with the fitted wire values, which read long nets slower
@@ -181,7 +184,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
   removed, the five threshold flops on sequencer leaves of 7 and 8 sinks
   and in one scan chain, the copied cones proved equal to revision B's
   netlist, and the change's nets clean of antennas. Its sign-off
-  (signoff/medano_b.toml) comes next in run 16b's `make signoff`.
+  (signoff/medano_b.toml) comes after revision A's in run 17.
 
 ## Using the repository
 
