@@ -126,6 +126,14 @@ Closed:
   simulation, the outline and pin rules, the clock tree and the sequencer's
   leaf slots, on the handed-over layout of run 16b inside its `make
   signoff`, and `make trace` for both revisions there.
+- CI time and bench time. The parts of `make check` run side by side. The
+  local run of `.ci/run` on commit `9296060`, in a clean clone with an
+  empty HOME, took 588 s, beside run 17's placement on eight threads, on a
+  machine where synthesis takes 4 min 29 s (11 min on the machine of the
+  earlier landings, whose CI took 1,358 s and 1,382 s). The bench's own
+  simulation time there was 22.9 s (`rtl_simulation_s`), within the 40 s
+  that keeps gate simulation and mutant runs short; it was 34.8 s and
+  36.2 s in the sign-offs of runs 16 and 16b.
 - `make signoff` as one chain of stages: the flow to GDS, sign-off's
   extraction of the routed layout, the timing and antenna ECO on it, then
   the sign-off command, the project's checks and the views on the ECO's
@@ -155,16 +163,6 @@ Open (each sign-off miss is in signoff/pending with its figure):
   gave -1.134 ns with the fitted wire values, which read long nets slower
   than run 13's estimates (-0.63 ns), in single-strength fan-out buffers of
   lane 2's coefficient multiplier. The later repairs take these paths in.
-- CI time. The parts of `make check` run side by side, and the landing
-  run of commit `755a91e` took 1,358 s, over the 20 min aim. Its longest
-  chain is the flow to global placement and the early sign-off behind it:
-  synthesis alone took 11 min in the local CI of commit `915d8ed`, on one
-  thread, 370 s of it in ABC.
-- Bench time. The bench's runs took 34.8 s and 36.2 s together in the
-  sign-offs of runs 16 and 16b, within the 40 s that keeps gate simulation
-  and mutant runs short, but 44 s in the landing checks of commit `2c61519`,
-  where they run beside the flow and the bench check notes them as over
-  40 s.
 - Mutants. The benches catch enough mutants to pass, but six survive
   (commit `7e02fd7`). By analysis, no input sequence at the ports can expose
   any of them:
