@@ -263,6 +263,6 @@ the kit's own Liberty views of the SRAM macros, so every figure of a model
 that passes through a bank is an estimate to that extent. The models leave
 the source latency to you.
 
-No whole run has yet produced views from a signed-off layout: run 16b's
-layout is signed off for revision A, and its ``make signoff`` writes the views
-after revision B's sign-off, which had not run at the time of these figures.
+No whole run has yet produced views from a signed-off layout. Run 16b's
+build, whose layout is signed off for revision A, was lost before its views
+were written, and run 17's ``make signoff`` writes them at its end.
