@@ -48,6 +48,7 @@ include flow/flow.mk
 include scripts/signoff_checks.mk
 include eco/revb.mk
 include eco/revb_layout.mk
+include tests/formal/formal.mk
 
 # Clean checkout to GDS, sign-off's extraction of the routed layout, the
 # timing ECO on it, and revision B's early-exit ECO on the timing ECO's

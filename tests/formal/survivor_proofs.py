@@ -1,0 +1,249 @@
+#!/usr/bin/env python3
+"""Proofs that the surviving mutants cannot be seen at their unit's outputs"""
+
+import argparse
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+FORMAL = Path("tests/formal")
+APART = ["--free", "*"]
+BOUNDED = APART + ["--unpaired", "*"]
+LANE_MUTANT = [
+    ("fde_lane.sv:3", "module fde_lane (", "module fde_lane #(parameter bit MUTATE = 1'b0) ("),
+    ("fde_xform.sv:237", "fde_lane u_lane (", "fde_lane #(.MUTATE(l == 0)) u_lane ("),
+]
+LANE_PORTS = ["x_valid", "pair_valid", "zero_valid", "comb_valid", "comb_inverse", "slot_valid", "slot_word", "digit_one",
+              "digit_two", "digit_negative", "out_valid", "out_data"]
+
+# Each proof: the mutant as the sign-off report names it, the change that
+# makes it from the RTL, the miter (unit, wrapper, miter.py options) or a
+# plain SymbiYosys check, and the tasks of its .sby file with the result each
+# must give. A control task may define wrapper macros or apply a change of
+# its own instead of the mutant's. Controls keep every register apart and cut
+# no instance, so that their counterexample is a real difference at the
+# unit's outputs. Merges and cuts that only help the induction are in
+# "induction", used by the task named prove alone.
+PROOFS = [
+    {
+        "name": "issue_rules",
+        "about": "assumption and bound of issue_hit: the sequencer never starts a transform while the issue loop "
+                 "runs, and nothing is in flight while the loop is idle",
+        "tasks": {
+            "prove": {"expect": "PASS"},
+            "control_start": {
+                "expect": "FAIL",
+                "change": [("fde_sequencer.sv:144", "if (xform_done)", "if (1'b1)")],
+            },
+            "control_idle": {
+                "expect": "FAIL",
+                "change": [("fde_issue.sv:408", "~cand_valid & ~prime &", "~cand_valid &")],
+            },
+        },
+    },
+    {
+        "name": "issue_hit",
+        "about": "rtl/fde_issue.sv:401: 'cand_en[b] & flight_valid[i][b]' stuck at 0 for bank 3 and entry 11 of hit",
+        "change": [("fde_issue.sv:401", "cand_en[b] & flight_valid[i][b] &",
+                    "((b == 3 && i == 11) ? 1'b0 : (cand_en[b] & flight_valid[i][b])) &")],
+        "unit": "fde_issue",
+        "wrapper": ["issue_hit.sv", "one_start.sv"],
+        "options": ["--param", "LANES=3"],
+        "tasks": {
+            "prove_forward": {"expect": "PASS"},
+            "prove_inverse": {"expect": "PASS", "define": ["INVERSE"]},
+            "bound_forward": {"expect": "FAIL", "define": ["LENGTH"]},
+            "bound_inverse": {"expect": "FAIL", "define": ["LENGTH", "INVERSE"]},
+            "control_nearby": {
+                "expect": "FAIL",
+                "change": [("fde_issue.sv:401", "cand_en[b] & flight_valid[i][b] &",
+                            "((b == 3 && i == 11) ? 1'b1 : (cand_en[b] & flight_valid[i][b])) &")],
+                "options": APART,
+            },
+        },
+    },
+    {
+        "name": "loader_grant",
+        "about": "assumption of sequencer_idle: the loader raises chn_loaded only after a grant of the channel store",
+        "tasks": {
+            "prove": {"expect": "PASS"},
+            "control_no_grant": {
+                "expect": "FAIL",
+                "change": [("fde_loader.sv:167", "frame_open & cs_free & links_up", "frame_open & links_up")],
+            },
+        },
+    },
+    {
+        "name": "sequencer_idle",
+        "about": "rtl/fde_sequencer.sv:96: 'state == IDLE' stuck at 1 in u_seq.start_frame",
+        "change": [("fde_sequencer.sv:96", "state == IDLE", "1'b1")],
+        "unit": "fde_sequencer",
+        "wrapper": ["sequencer_idle.sv", "channel_grant.sv", "reset_first.sv"],
+        "options": ["--param", "LANES=3", "--expose", "state", "--expose", "chn_waiting", "--expose", "holds_cs"],
+        "tasks": {
+            "prove": {"expect": "PASS"},
+            "control_no_grant": {"expect": "FAIL", "define": ["NO_GRANT"], "options": APART},
+            "control_nearby": {
+                "expect": "FAIL",
+                "change": [("fde_sequencer.sv:96", "smp_waiting && chn_waiting", "smp_waiting")],
+                "options": APART,
+            },
+        },
+    },
+    {
+        "name": "xform_lane",
+        "about": "rtl/fde_lane.sv:432: zero_valid inverted as the condition of the load of "
+                 "u_xform.lane[0].u_lane.comb_inverse",
+        "change": LANE_MUTANT + [
+            ("fde_lane.sv:431", "zero_inverse <= x_inverse;",
+             "zero_inverse <= x_inverse; if (MUTATE && !zero_valid) comb_inverse <= zero_inverse;"),
+            ("fde_lane.sv:434", "comb_inverse <= zero_inverse;", "comb_inverse <= MUTATE ? comb_inverse : zero_inverse;"),
+        ],
+        "unit": "fde_xform",
+        "wrapper": ["xform_lane.sv", "reset_first.sv", "one_start.sv"],
+        "options": ["--param", "LANES=3", "--expose", "running", "--expose", "lane_writes"]
+                   + [item for port in LANE_PORTS for item in ["--expose", f"lane[0].u_lane.{port}"]],
+        "induction": [item for register in ["comb_inverse", "slot_word", "digit_*", "out_data"]
+                      for item in ["--free", f"lane[0].u_lane.{register}"]]
+                     + ["--cut", "lane[0].u_lane.u_cmul:one_i,two_i,negative_i,one_q,two_q,negative_q,"
+                                 "real_coef_i,real_coef_q,imag_coef_q,imag_coef_i,coef_shift:out_i,out_q"],
+        "tasks": {
+            "prove": {"expect": "PASS"},
+            "bounded_forward": {"expect": "PASS", "define": ["BOUNDED"], "options": BOUNDED},
+            "bounded_inverse": {"expect": "PASS", "define": ["BOUNDED", "INVERSE"], "options": BOUNDED},
+            "bound_forward": {"expect": "FAIL", "define": ["BOUNDED", "LENGTH"], "options": BOUNDED},
+            "bound_inverse": {"expect": "FAIL", "define": ["BOUNDED", "LENGTH", "INVERSE"], "options": BOUNDED},
+            "control_direction": {
+                "expect": "FAIL",
+                "define": ["BOUNDED", "INVERSE"],
+                "change": LANE_MUTANT + [
+                    ("fde_lane.sv:434", "comb_inverse <= zero_inverse;", "comb_inverse <= MUTATE ? 1'b0 : zero_inverse;"),
+                ],
+                "options": BOUNDED,
+            },
+            "control_write": {
+                "expect": "FAIL",
+                "change": [("fde_xform.sv:286", " & {32{write_select[b][l]}}", "")],
+                "options": APART,
+            },
+        },
+    },
+    {
+        "name": "weight_odd",
+        "about": "rtl/fde_weight.sv:155: u_weight.odd is never reset",
+        "change": [("fde_weight.sv:155", "posedge clk or negedge rst_n", "posedge clk"),
+                   ("fde_weight.sv:157", "odd[c] <= 1'b0", "odd[c] <= step_next[0]")],
+        "unit": "fde_weight",
+        "wrapper": ["weight_odd.sv", "reset_first.sv"],
+        "options": ["--param", "LANES=3"],
+        "induction": ["--free", "odd", "--unpaired", "odd", "--merge-when", "odd=odd_equal"]
+                     + [item for instance in ["u_snr", "u_scale", "u_part_i.u_mult", "u_part_q.u_mult"]
+                        for item in ["--cut", f"{instance}:x,y,extra:sum,carry"]],
+        "tasks": {
+            "prove": {"expect": "PASS"},
+            "control_no_reset": {"expect": "FAIL", "define": ["NO_RESET"], "options": APART + ["--unpaired", "odd"]},
+            "control_nearby": {
+                "expect": "FAIL",
+                "change": [("fde_weight.sv:480", "posedge clk or negedge rst_n", "posedge clk")],
+                "options": APART + [item for register in ["cs_en", "cs_we", "cs_addr", "write_data"]
+                                    for item in ["--unpaired", register]],
+            },
+        },
+    },
+]
+
+
+def run(command, log, limit):
+    """Run a command with its output in log; return the exit status, or None on a time-out."""
+    with log.open("w") as out:
+        try:
+            return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=limit).returncode
+        except subprocess.TimeoutExpired:
+            return None
+
+
+def mutate(changes, folder, log):
+    """Copy the RTL into folder and apply the changes."""
+    command = [sys.executable, str(FORMAL / "mutate.py"), "--out", str(folder)]
+    for place, old, new in changes:
+        command += ["--change", place, old, new]
+    return run(command, log, 120) == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", type=Path, default=Path("build/formal"), help="folder for every output")
+    parser.add_argument("--only", nargs="*", default=[], help="names of the proofs to run")
+    parser.add_argument("--limit", type=int, default=1800, help="seconds allowed for each task")
+    args = parser.parse_args()
+
+    failed = []
+    begin = time.monotonic()
+    for proof in PROOFS:
+        name = proof["name"]
+        if args.only and name not in args.only:
+            continue
+        work = args.work / name
+        work.mkdir(parents=True, exist_ok=True)
+        print(f"survivor-proofs: {name}: {proof['about']}", flush=True)
+
+        # Build the mutant once for every task that uses it
+        if "change" in proof and not mutate(proof["change"], work / "gate", work / "gate.log"):
+            print(f"survivor-proofs: FAIL {name}: the mutation does not apply, see {work / 'gate.log'}")
+            failed.append(name)
+            continue
+
+        for task, setting in proof["tasks"].items():
+            start = time.monotonic()
+            gate = work / "gate"
+            if "change" in setting:
+                gate = work / task
+                if not mutate(setting["change"], gate, work / f"{task}_change.log"):
+                    print(f"survivor-proofs: FAIL {name} {task}: its change does not apply")
+                    failed.append(f"{name} {task}")
+                    continue
+
+            # Write the miter of this task
+            if "unit" in proof:
+                command = [sys.executable, str(FORMAL / "miter.py"), "--unit", proof["unit"], "--gold", "rtl",
+                           "--gate", str(gate), "--out", str(work / f"{task}.il"), "--wrapper"]
+                command += [str(FORMAL / wrapper) for wrapper in proof["wrapper"]]
+                command += proof.get("options", []) + setting.get("options", [])
+                if task == "prove":
+                    command += proof.get("induction", [])
+                for define in setting.get("define", []):
+                    command += ["--define", define]
+                if run(command, work / f"{task}_miter.log", 600) != 0:
+                    print(f"survivor-proofs: FAIL {name} {task}: no miter, see {work / (task + '_miter.log')}")
+                    failed.append(f"{name} {task}")
+                    continue
+
+            # Prove, and read the verdict that SymbiYosys wrote
+            status = run(["sby", "-f", "-j", "2", "--prefix", str(work / "run"), str(FORMAL / f"{name}.sby"), task],
+                         work / f"{task}_sby.log", args.limit)
+            verdict_file = work / f"run_{task}" / "status"
+            if status is None:
+                verdict = "TIMEOUT"
+            elif verdict_file.exists() and verdict_file.read_text().split():
+                verdict = verdict_file.read_text().split()[0]
+            else:
+                verdict = "ERROR"
+            seconds = time.monotonic() - start
+            ok = verdict == setting["expect"]
+            word = "ok" if ok else "UNEXPECTED"
+            print(f"survivor-proofs: {name} {task}: {verdict} (expected {setting['expect']}) "
+                  f"in {seconds:.0f} s, {word}", flush=True)
+            if not ok:
+                failed.append(f"{name} {task}")
+
+    total = time.monotonic() - begin
+    if failed:
+        print(f"survivor-proofs: FAIL in {total:.0f} s: " + ", ".join(failed))
+        return 1
+    print(f"survivor-proofs: PASS in {total:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -164,19 +164,29 @@ Open (each sign-off miss is in signoff/pending with its figure):
   than run 13's estimates (-0.63 ns), in single-strength fan-out buffers of
   lane 2's coefficient multiplier. The later repairs take these paths in.
 - Mutants. The benches catch enough mutants to pass, but six survive
-  (commit `7e02fd7`). By analysis, no input sequence at the ports can expose
-  any of them:
-  - the issue loop's hit term stuck at 0, since no transform ever stalls on a
-    row in flight (the model schedules none);
-  - `u_is0` enable and work-set A bank 3 read enable stuck at 1, which only
-    add idle reads whose data nothing uses;
-  - `u_weight.odd` without reset, which is loaded from a value that reset
-    holds at 0 on every cycle of the minimum reset;
-  - lane `zero_valid` inverted (`fde_lane.sv` line 432), which differs only
-    if the transform direction changed in mid-butterfly, which the issue
-    loop never does;
-  - the sequencer's idle test stuck at 1, since both waiting flags can only be
-    set in the idle state.
+  (commit `7e02fd7`). `make survivor-proofs` (tests/formal/, SymbiYosys,
+  about 14 min on two solver processes, outside `make check`) proves four of
+  them unobservable at the outputs of their unit, each beside control tasks
+  that must find a counterexample:
+  - the sequencer's idle test stuck at 1 (`fde_sequencer.sv` line 96), by
+    k-induction, assuming only the loader's grant rule, which is itself
+    proven on `fde_loader`;
+  - `u_weight.odd` without reset (`fde_weight.sv` line 155), by
+    k-induction, assuming reset at the start and `scan_en` low;
+  - the issue loop's hit term stuck at 0 for bank 3 and entry 11
+    (`fde_issue.sv` line 401), by bounded proofs over one whole transform
+    in each direction from reset. These cover every reachable state only
+    through an argument from the RTL, not a tool, that each start reloads
+    every register of the term's cone;
+  - lane 0's `zero_valid` condition inverted (`fde_lane.sv` line 432), by
+    k-induction at the transform engine, resting on two facts proven by
+    the same kind of bounded runs.
+
+  Two rest on analysis alone: `u_is0` enable and work-set A bank 3 read
+  enable stuck at 1, which only add idle reads whose data nothing uses.
+  Their argument holds only at the top level, where no proof was tried.
+  The proofs use one solver each (Yices, or z3 for the weight unit), and
+  the sign-off command still counts all six as survivors.
 - Revision B is not signed off. In runs 16 and 16b its layout ECO ran as a
   stage on the timing ECO's layout: 135 cells added, none moved, 27
   removed, the five threshold flops on sequencer leaves of 7 and 8 sinks
@@ -207,6 +217,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make power-sources` | writes sign-off's supply feed points (signoff/power_sources.toml) from the floorplan; the file is committed |
 | `make revb-src`, `make revb-synth` | revision B's sources (revision A's with the patches in eco/revb applied, in build/revb/src) and their synthesis with revision A's settings |
 | `make revb-seq-test`, `make revb-equiv`, `make revb-equiv-test`, `make revb-bench-test` | revision B's sequencer tests, the proof that revision B equals A wherever no exit can fire, that proof failing on a wrong compare, and revision B's bench and trace failing on broken copies |
+| `make survivor-proofs` | the formal proofs that four surviving mutants cannot be seen at their unit's outputs, with a control for each that must fail (tests/formal/) |
 | `make signoff-checks`, `make signoff-checks-test` | the project's checks on the final database, and each check on a broken input |
 | `make clock-corners` | the clock-tree check at the slow, typical and fast corners, one session each, on sign-off's extraction of each corner (`CHECK_PARASITICS`); `make check-clock-tree CHECK_CORNER=typ CHECK_SPEF=...` runs one corner |
 
@@ -225,6 +236,7 @@ GNU Make, Icarus Verilog, and the IHP SG13G2 kit with its SRAM macros in `$PDK_R
 | model/ | reference model, vector generator, model and error-rate checks |
 | tests/cases/ | test vectors written by the model, and inputs that show a check failing |
 | tests/unit/ | unit testbenches |
+| tests/formal/ | survivor proofs: miters of each unit and its mutant, SymbiYosys tasks |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | OpenROAD-flow-scripts settings and Tcl hooks |
 | signoff/ | sign-off configuration, locked limits and pending items |
