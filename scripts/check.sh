@@ -32,8 +32,9 @@ verdict_ok() {
 # The thread counts stay fixed, since a placement repeats exactly only at
 # the same count. The function groups take 6 cores throughout. Beside them
 # the trace builds on 4 while synthesis takes 1, placement takes 8 later,
-# and the early run takes 6 once the flow has ended, so at most about 14
-# cores are busy.
+# and the early run takes 6 once the flow has ended. The survivor proofs
+# keep 2 solvers busy throughout, so at most about 16 cores are asked for
+# while placement and the function groups overlap.
 declare -A title=(
   [groups]="signoff function groups"
   [model]="model checks"
@@ -43,6 +44,7 @@ declare -A title=(
   [floorplan]="floorplan rules"
   [overflow]="overflow check"
   [pins]="pin table"
+  [proofs]="survivor proofs"
 )
 declare -A heading=(
   [groups]="signoff lock,design,bench,coverage,mutants"
@@ -53,6 +55,7 @@ declare -A heading=(
   [floorplan]="floorplan, scan, supply and macro rules"
   [overflow]="global-route overflow check against bad reports"
   [pins]="integration note's pin table against the pin order"
+  [proofs]="formal proofs of the surviving mutants, with their controls"
 )
 
 groups_run() {
@@ -114,6 +117,13 @@ pins_show() {
   tail -n 1 build/check-pins.log
 }
 
+proofs_run() {
+  make -s survivor-proofs > build/check-proofs.log 2>&1
+}
+proofs_show() {
+  tail -n 1 build/check-proofs.log
+}
+
 # Start a part in the background
 start() {
   local part=$1
@@ -139,6 +149,7 @@ start trace
 start model
 start overflow
 start pins
+start proofs
 
 # Collect the parts as they end
 while [ "${#part_of_pid[@]}" -gt 0 ]; do

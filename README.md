@@ -165,7 +165,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
   lane 2's coefficient multiplier. The later repairs take these paths in.
 - Mutants. The benches catch enough mutants to pass, but six survive
   (commit `7e02fd7`). `make survivor-proofs` (tests/formal/, SymbiYosys,
-  about 14 min on two solver processes, outside `make check`) proves four of
+  about 14 min on two solver processes, part of `make check`) proves four of
   them unobservable at the outputs of their unit, each beside control tasks
   that must find a counterexample:
   - the sequencer's idle test stuck at 1 (`fde_sequencer.sv` line 96), by
@@ -198,7 +198,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing checks: sign-off function groups, model checks, trace, flow to global placement, early sign-off, floorplan rules |
+| `make check` | the landing checks: sign-off function groups, model checks, trace, flow to global placement, early sign-off, floorplan rules, survivor proofs |
 | `make vectors` | writes the test vectors from the reference model |
 | `make model-check` | model against numpy, vectors against the model, decision error rate |
 | `make trace` | compares every transform's issue and stall sequence with the model |
