@@ -8,18 +8,18 @@ transforms the sum back, and sends 3,780 soft symbols and a status packet south.
 Between passes it slices the symbols and regenerates the body's own echo. The
 block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
-![Routed layout that make signoff hands over, run 16b](runs/r16b_route.png)
+![Routed layout that make signoff hands over, runs 16b and 17](runs/r16b_route.png)
 
 ## Targets and results
 
-Figures come from run 16b (runs/r16b_signoff.rst), one `make signoff` in a
-clone started at commit `915d8ed`. Its stages from synthesis to sign-off's
-extraction are run 16's (runs/r16_signoff.rst, started at `1e1469a`), kept
-by scripts/stage.py, which compared their inputs by content: run 16
-reached the stream in 4 h 6 min on eight threads. Run 16b's timing ECO
-and revision B's ECO then ran at `915d8ed`, and the sign-off command, a
-stage of its own, at commit `ea635f1` on four cores, alone on the
-machine, in 3 h 27 min.
+Figures come from run 17 (runs/r17_signoff.rst), one `make signoff
+FLOW_THREADS=8 SIGNOFF_CORES=4` in a clean clone of commit `7c456ae`,
+from an empty build folder. It reached the stream in 2 h 2 min on eight
+threads, ran the timing ECO and revision B's ECO, and signed off revision
+A in 1 h 16 min on four cores. Each figure of its flow, its ECOs and its
+sign-off equals that of runs 16 and 16b (runs/r16_signoff.rst,
+runs/r16b_signoff.rst), whose records give the closure work, so the flow
+repeats at a fixed thread count.
 
 Revision A is **signed off**: the verdict of `signoff run
 signoff/medano.toml` on the layout that `make signoff` hands over, the
@@ -29,40 +29,36 @@ timing ECO's, was
 
 with setup +0.283 ns at the slow corner, hold +0.016 ns at the fast
 corner, no pin over a slew, capacitance or fanout limit, and rtl, antenna,
-DRC, LVS and static drop passing. After it, inside the same `make
-signoff`, the project's checks on that layout (scan shift, reset, outline,
+DRC, LVS and static drop passing. After it, on that layout, the project's
+checks (scan shift through all eight chains, four-state reset, outline,
 clock tree, leaf slots), `make trace` for both revisions and the clock
-figures of every corner passed. Run 16b did not reach its end. Revision
-B's sign-off was started twice and stopped both times before it ended,
-and the machine that held the run's build was then replaced, so revision B's
-sign-off, its checks and the views of both revisions never ran on that
-layout. Run 17 repeats the whole `make signoff` in a clean clone of commit
-`7c456ae` (see the open items). The release run (`signoff run --release`) has not run
-for either revision. Revision B is not signed off (see below).
+figures of every corner passed. The release run (`signoff run --release`)
+has not run for either revision. Revision B is not yet signed off (see
+below).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -1.134 ns, TNS -41.2 ns, with the wire estimates fitted to the extraction (runs 14 and 16) | run 16, placed |
-| Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.523 ns, TNS -2.4 ns (placement parasitics, flow mode) | run 16 |
-| Core clock, global routes | 10.0 ns, WNS 0 | -0.741 ns before the repair, -0.204 ns and TNS -0.7 ns after it (global-route parasitics, flow mode) | run 16 |
-| Core clock, routed, extracted | 10.0 ns, WNS 0 | func +0.283 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.77 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 16b sign-off, ECO layout |
-| Hold, routed, every corner | 0 | +0.016 ns at the fast corner in both modes (a channel receiver FIFO word); +0.143 ns typical, +0.227 ns slow | run 16b sign-off, ECO layout |
-| Link clock | 16.534 ns, WNS 0 | met at every corner | run 16b sign-off |
+| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -1.134 ns, TNS -41.2 ns, with the wire estimates fitted to the extraction (runs 14 and 16) | runs 16 and 17, placed |
+| Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.523 ns, TNS -2.4 ns (placement parasitics, flow mode) | runs 16 and 17 |
+| Core clock, global routes | 10.0 ns, WNS 0 | -0.741 ns before the repair, -0.204 ns and TNS -0.7 ns after it (global-route parasitics, flow mode) | runs 16 and 17 |
+| Core clock, routed, extracted | 10.0 ns, WNS 0 | func +0.283 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.77 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 17 sign-off, ECO layout |
+| Hold, routed, every corner | 0 | +0.016 ns at the fast corner in both modes (a channel receiver FIFO word); +0.143 ns typical, +0.227 ns slow | run 17 sign-off, ECO layout |
+| Link clock | 16.534 ns, WNS 0 | met at every corner | run 17 sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
 | PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run |
 | Transform issue sequence | equal to the model | equal, all 57 transforms of revision A's four cases and 72 of revision B's five | `make trace` |
-| Planned size | 155,000 cells (limit 310,000) | 153,429 logic cells by the size check (passes) | run 16b sign-off |
-| Outline | at most 11,988,768 um2 (goal), 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | run 16b, `make check-outline` on the handed-over layout |
-| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.449 and 2.916 ns; link_clk 0.058 and 2.000 ns (sign-off's slow extraction) | run 16b, `make check-clock-tree` on the handed-over layout inside `make signoff` |
-| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 16b sign-off |
-| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | no pin over at any corner; worst slew 0.510 ns against 0.595 at a bank input at the slow corner; run 16's net (`u_is_steer/_0404_`, 2.64 ns against 2.507) buffered by the ECO's net slew pass; no pin over 300 fF or over the fanout limit (diodes not counted as fanout) | run 16b sign-off |
-| Free slots on sequencer clock leaves | 2 on every leaf | met: 161 sequencer registers on 56 leaves, at most 6 sinks a leaf | run 16b, `make check-leaves` on the handed-over layout |
-| Global routing overflow | 0 | 0 | run 16, `make grt` and the incremental routes of both ECOs |
-| Detailed routing | no violation | 0 after 5 passes and after each of the three antenna rounds, and after each ECO's route; sign-off routing check passes | run 16 |
-| Antennas | none | 0 nets over the ratio (sign-off antenna check passes), from 80 after routing, in three rounds and two more in the ECO | run 16 flow, run 16b ECO and sign-off |
-| Power | none set | 155.5 mW in the workload at the typical corner (clock 41.8 mW, banks 33.3 mW) | run 16b sign-off |
-| Static IR drop | 2% per rail (the limits file) | 1.47 mV, 0.12% on the worse rail, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (signoff/power_sources.toml) | run 16b sign-off |
-| DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 16b sign-off |
+| Planned size | 155,000 cells (limit 310,000) | 153,429 logic cells by the size check (passes) | run 17 sign-off |
+| Outline | at most 11,988,768 um2 (goal), 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | run 17, `make check-outline` on the handed-over layout |
+| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.449 and 2.916 ns; link_clk 0.058 and 2.000 ns (sign-off's slow extraction) | run 17, `make check-clock-tree` on the handed-over layout |
+| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 17 sign-off |
+| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | no pin over at any corner; worst slew 0.510 ns against 0.595 at a bank input at the slow corner; run 16's net (`u_is_steer/_0404_`, 2.64 ns against 2.507) buffered by the ECO's net slew pass; no pin over 300 fF or over the fanout limit (diodes not counted as fanout) | run 17 sign-off |
+| Free slots on sequencer clock leaves | 2 on every leaf | met: 161 sequencer registers on 56 leaves, at most 6 sinks a leaf | run 17, `make check-leaves` on the handed-over layout |
+| Global routing overflow | 0 | 0 | runs 16 and 17, `make grt` and the incremental routes of both ECOs |
+| Detailed routing | no violation | 0 after 5 passes and after each of the three antenna rounds, and after each ECO's route; sign-off routing check passes | runs 16 and 17 |
+| Antennas | none | 0 nets over the ratio (sign-off antenna check passes), from 80 after routing, in three rounds and two more in the ECO | runs 16 and 17 flow, ECO and sign-off |
+| Power | none set | 155.5 mW in the workload at the typical corner (clock 41.8 mW, banks 33.3 mW) | run 17 sign-off |
+| Static IR drop | 2% per rail (the limits file) | 1.47 mV, 0.12% on the worse rail, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (signoff/power_sources.toml) | run 17 sign-off |
+| DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 17 sign-off |
 
 ## What is closed and what is open
 
@@ -89,47 +85,51 @@ Closed:
   ratio to 1 in three rounds, and the ECO the rest.
 - doc/integration.rst for the chip team: the pin order as a table written
   from the flow's pin scripts (`make pin-table`, checked in CI), clocks with
-  their insertion at every corner (`make clock-corners`, run 16b's figures),
+  their insertion at every corner (`make clock-corners`, run 16b's figures,
+  which run 17 repeats),
   port budgets, resets, the supply straps and the feed that the drop
   figure assumes, and how the revisions differ.
-- Revision A's sign-off: SIGNOFF PASS for signoff/medano.toml in run 16b's
-  `make signoff`, on the timing ECO's layout that it hands over
-  (runs/r16b_signoff.rst).
+- Revision A's sign-off: SIGNOFF PASS for signoff/medano.toml in run 17's
+  `make signoff` from a clean clone of `7c456ae`, on the timing ECO's
+  layout that it hands over (runs/r17_signoff.rst), as before in run 16b.
 - Electrical: no pin over a slew, capacitance or fanout limit at any
-  corner in run 16b's sign-off. Run 16's last two pins, on one net of the
+  corner in the sign-offs of runs 16b and 17. Run 16's last two pins, on one net of the
   in-store steering (a nor2_2, with no stronger nor2 in the kit, driving
   1,030 um of wire to a nand2 input at 2.64 ns against 2.507 ns), were over
   before the ECO too, since the ECO's repair_design judges wires by its own
   estimate. The ECO's net slew pass (`9dd8dce`) strengthens the driver of
   every net still over a limit in sign-off's extraction, here with a buf_8
   beside the gate.
-- Capacitance: no pin over 300 fF at any corner in runs 14, 16 and 16b, where
+- Capacitance: no pin over 300 fF at any corner in runs 14, 16, 16b and 17, where
   run 13 had 10, 3 and 0. The wire estimates fitted to the extraction
   (`7c9cb23`) let the repair see the weight unit's bank address buses.
-- Setup and hold after routing (run 16b's sign-off of the ECO layout): func
+- Setup and hold after routing (the sign-offs of the ECO layout in runs 16b
+  and 17): func
   setup +0.283 ns at the slow corner, hold +0.016 ns at the fast corner,
   both modes. Run 13 missed setup by 1.082 ns in the lanes' accumulators
   and run 14 by 0.153 ns; the ECO stage on the routed layout, with
   sign-off's extraction, takes the last paths in.
-- rtl: the sign-offs of runs 16 and 16b pass the check on the ECO layout,
-  with the command run alone in `make signoff`. In run 14 it had failed beside the
-  project's checks and the trace, while the same layout passed alone
-  (trial r14r); that cause was not found.
+- rtl: the sign-offs of runs 16, 16b and 17 pass the check on the ECO
+  layout. In runs 16 and 16b the command ran alone, and in run 17 beside
+  revision B's ECO for its first 30 minutes, the rtl check included. In run
+  14 it had failed beside the project's checks and the trace, while the
+  same layout passed alone (trial r14r); that cause was not found.
 - The clock tree's targets: the placed trunk and spines (`2edba3a`) give
   clk 0.449 ns of spread and 2.916 ns of mean insertion on sign-off's slow
   extraction of the layout that `make signoff` hands over, within 0.5 and
-  3.0 ns, with the check run inside run 16b's `make signoff`; run 14's
+  3.0 ns, with the check run on the handed-over layouts of runs 16b and 17; run 14's
   stock tree gave 0.868 and 3.635 ns.
 - The bank input slews of run 14 (`39c01c4`): both within their limit in
-  the sign-offs of runs 16 and 16b.
+  the sign-offs of runs 16, 16b and 17.
 - The scan shift simulation through all eight chains, the four-state reset
   simulation, the outline and pin rules, the clock tree and the sequencer's
-  leaf slots, on the handed-over layout of run 16b inside its `make
-  signoff`, and `make trace` for both revisions there.
+  leaf slots, on the handed-over layouts of runs 16b and 17 after their
+  revision A sign-off, and `make trace` for both revisions there.
 - CI time and bench time. The parts of `make check` run side by side. The
-  local run of `.ci/run` on commit `9296060`, in a clean clone with an
-  empty HOME, took 588 s, beside run 17's placement on eight threads, on a
-  machine where synthesis takes 4 min 29 s (11 min on the machine of the
+  local run of `.ci/run` on commit `c24881c`, in a clean clone with an
+  empty HOME, took 839 s with the survivor proofs, beside both sign-off
+  runs of run 17, and 588 s on commit `9296060` without them. On this
+  machine synthesis takes 3 to 5 min (11 min on the machine of the
   earlier landings, whose CI took 1,358 s and 1,382 s). The bench's own
   simulation time there was 22.9 s (`rtl_simulation_s`), within the 40 s
   that keeps gate simulation and mutant runs short; it was 34.8 s and
