@@ -263,6 +263,6 @@ the kit's own Liberty views of the SRAM macros, so every figure of a model
 that passes through a bank is an estimate to that extent. The models leave
 the source latency to you.
 
-No whole run has yet produced views from a signed-off layout. Run 16b's
-build, whose layout is signed off for revision A, was lost before its views
-were written, and run 17's ``make signoff`` writes them at its end.
+Run 17 wrote revision A's views from its signed-off layout with ``make
+views VIEW_RESULTS=build/medano/results/ihp-sg13g2/medano/eco`` in 4 min,
+each corner's model and each mode's SDC in a session of its own.

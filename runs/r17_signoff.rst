@@ -126,6 +126,24 @@ figures ran on the timing ECO's layout with sign-off's slow extraction, as
 The clock figures of the typical and fast corners were those of run 16b:
 clk 0.294 and 0.253 ns of spread, 1.999 and 1.462 ns of mean insertion.
 
+Views
+-----
+
+Revision A's views were written from the handed-over layout and revision
+A's sign-off extraction, with ``make views
+VIEW_RESULTS=build/medano/results/ihp-sg13g2/medano/eco`` (4 min):
+
+::
+
+   views: wrote medano_slow.lib and medano_slow.spef
+   views: wrote medano.lef, medano.v and medano_func.sdc
+   views: wrote medano_shift.sdc
+   views: wrote medano_typ.lib and medano_typ.spef
+   views: wrote medano_fast.lib and medano_fast.spef
+
+The shift SDC holds both clocks at 40 ns with ``scan_en`` and
+``test_mode`` set to 1 by case analysis.
+
 Not yet run
 -----------
 
