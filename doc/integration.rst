@@ -190,7 +190,9 @@ Test
 
 Full scan has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 6 shift on ``clk`` with 1,619 flops each, and chain 7 on
-``link_clk`` with 954 flops (the scan shift simulation of runs 14 and 16b).
+``link_clk`` with 954 flops (the scan shift simulation of runs 14, 16b and
+17). In revision B, chain 3 holds 1,624 flops, because the layout ECO puts
+the five threshold flops into the sequencer's part of it.
 
 ====== ============ ================= =========== =============
 Mode   clk period   link_clk period   ``scan_en`` ``test_mode``

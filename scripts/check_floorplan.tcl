@@ -506,8 +506,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend sizes $length
   }
 }
+# Hold the clk chains to the scan split bar, which revision B's layout ECO
+# widens by the flops that it adds to one chain
+set spread 1
+if {[info exists ::env(CHECK_SPLIT_SPREAD)]} {
+  set spread $::env(CHECK_SPLIT_SPREAD)
+}
 set sizes [lsort -integer $sizes]
-check [expr {[lindex $sizes end] - [lindex $sizes 0] <= 1}] "chains 0 to 6 hold equal parts ([lindex $sizes 0] to [lindex $sizes end] flops)"
+check [expr {[lindex $sizes end] - [lindex $sizes 0] <= $spread}] "chains 0 to 6 hold equal parts ([lindex $sizes 0] to [lindex $sizes end] flops, at most $spread apart)"
 check [expr {$traced == $scan}] "the chains hold every scan flop once ($traced of $scan)"
 
 if {$failures} {

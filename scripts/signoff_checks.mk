@@ -52,7 +52,7 @@ check-reset-x:
 
 # Outline, starting utilization, banks and pin sides, by the floorplan rules
 check-outline:
-	CHECK_DB=$(CHECK_ODB) CHECK_CONFIG=flow/config.mk \
+	CHECK_DB=$(CHECK_ODB) CHECK_CONFIG=flow/config.mk CHECK_SPLIT_SPREAD=$(CHECK_SPLIT_SPREAD) \
 	  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl
 
 # Clock arrival spread and mean insertion per clock
