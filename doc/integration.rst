@@ -265,6 +265,7 @@ the kit's own Liberty views of the SRAM macros, so every figure of a model
 that passes through a bank is an estimate to that extent. The models leave
 the source latency to you.
 
-Run 17 wrote revision A's views from its signed-off layout with ``make
-views VIEW_RESULTS=build/medano/results/ihp-sg13g2/medano/eco`` in 4 min,
-each corner's model and each mode's SDC in a session of its own.
+Run 17 wrote both revisions' views from their signed-off layouts, revision
+A's with ``make views VIEW_RESULTS=build/medano/results/ihp-sg13g2/medano/eco``
+in 4 min and revision B's with ``make revb-views`` in 3 min, each corner's
+model and each mode's SDC in a session of its own.

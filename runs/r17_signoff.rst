@@ -144,9 +144,71 @@ VIEW_RESULTS=build/medano/results/ihp-sg13g2/medano/eco`` (4 min):
 The shift SDC holds both clocks at 40 ns with ``scan_en`` and
 ``test_mode`` set to 1 by case analysis.
 
-Not yet run
------------
+Revision B's sign-off
+---------------------
 
-Sign-off's extraction, the timing ECO, revision B's ECO, both sign-off
-runs, the project's checks on the handed-over layout, the trace, the clock
-figures of every corner and the views of both revisions.
+``signoff run signoff/medano_b.toml -j 4 --record --out
+build/signoff/medano_b``, as the stage ``signoff_b``, from 13:47 to 15:00,
+beside revision A's project checks and views for its first 20 minutes:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 529 s
+           note: clock_tree: frozen.except allows 5 changes
+           note: placement: frozen.except allows 27 changes
+   PASS  drc          3 of 3 items passed, 2208 s
+   PASS  rtl          7 of 7 items passed, 2794 s
+   PASS  lvs          11 of 11 items passed, 3075 s
+   PASS  ir           2 of 2 items passed, 4300 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS medano_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+::
+
+   pass setup/func/slow_1p08V_125C 0.2728 ns (at least 0), u_xform/lane[2].u_lane/coef_copy[63]$_DFF_P_/Q to u_xform/lane[2].u_lane/out_data[2]$_DFF_P_/D
+   pass hold/func/fast_1p32V_m40C 0.015667 ns (at least 0), u_chn_rx/capture_data[43]$_DFF_P_/Q to u_chn_rx/u_fifo/words[3][43]$_DFFE_PP_/D
+   pass cells_added 132 (at most 150)
+   pass cells_moved 0 (at most 300)
+
+Its record added revision B's rows to runs/signoff.csv.
+
+Revision B's checks
+-------------------
+
+``make revb-checks`` first failed on the outline check, which held the
+clk scan chains within one flop of each other whatever bar the checks were
+given. The ECO puts the five threshold flops into chain 3, so it holds
+1,624 flops against 1,619 in the others, within the bar of 6 that the
+scan shift check already applied to revision B. The outline check now
+takes the same bar (``e11cbe8``), and the same layout fails it at 1 and
+passes at 6:
+
+::
+
+   check: FAIL  chains 0 to 6 hold equal parts (1619 to 1624 flops, at most 1 apart)
+   check: pass  chains 0 to 6 hold equal parts (1619 to 1624 flops, at most 6 apart)
+
+With the clone pulled to ``e11cbe8``, whose stamps are unchanged,
+``make revb-checks`` passed on revision B's layout from 15:07 to 15:16:
+
+::
+
+   scan_shift: all 8 chains passed
+   reset_x: all passed
+   check: pass  chains 0 to 6 hold equal parts (1619 to 1624 flops, at most 6 apart)
+   clock_tree: pass  clk skew 0.449 ns over 11338 flops at the slow corner is at most 0.5 ns
+   clock_tree: pass  clk mean insertion 2.917 ns at the slow corner is at most 3.0 ns
+   leaves: pass
+   signoff-checks: all passed
+
+``make revb-views`` wrote revision B's views in 3 min.
+
+Not run
+-------
+
+- The release runs (``make release``) of either revision.
+- ``make signoff`` as one command to its end. After revision A's
+  sign-off stage, the project's checks, the trace, the clock corners, the
+  views and revision B's sign-off stage were started by hand, with the
+  commands that ``make signoff`` runs, to overlap them. ``make -n signoff``
+  at ``e11cbe8`` then keeps every stage and both verdicts by their stamps.

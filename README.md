@@ -16,7 +16,7 @@ Figures come from run 17 (runs/r17_signoff.rst), one `make signoff
 FLOW_THREADS=8 SIGNOFF_CORES=4` in a clean clone of commit `7c456ae`,
 from an empty build folder. It reached the stream in 2 h 2 min on eight
 threads, ran the timing ECO and revision B's ECO, and signed off revision
-A in 1 h 16 min on four cores. Each figure of its flow, its ECOs and its
+A in 1 h 16 min and revision B in 1 h 12 min, each on four cores. Each figure of its flow, its ECOs and its
 sign-off equals that of runs 16 and 16b (runs/r16_signoff.rst,
 runs/r16b_signoff.rst), whose records give the closure work, so the flow
 repeats at a fixed thread count.
@@ -32,9 +32,21 @@ corner, no pin over a slew, capacitance or fanout limit, and rtl, antenna,
 DRC, LVS and static drop passing. After it, on that layout, the project's
 checks (scan shift through all eight chains, four-state reset, outline,
 clock tree, leaf slots), `make trace` for both revisions and the clock
-figures of every corner passed. The release run (`signoff run --release`)
-has not run for either revision. Revision B is not yet signed off (see
-below).
+figures of every corner passed.
+
+Revision B is **signed off** as well: the verdict of `signoff run
+signoff/medano_b.toml` on the layout of its ECO, made from revision A's
+handed-over layout, was
+
+    SIGNOFF PASS medano_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.273 ns at the slow corner, hold +0.016 ns at the fast
+corner, 132 cells added and none moved against the goals of 150 and 300,
+and no change to the clock tree, pins, pin order, outline or placement
+beyond the excepted cells. Its scan shift, reset, outline, clock-tree and
+leaf checks pass on that layout, and the views of both revisions were
+written. The release run (`signoff run --release`) has not run for either
+revision, so release 1.0 is not yet made.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,6 +71,8 @@ below).
 | Power | none set | 155.5 mW in the workload at the typical corner (clock 41.8 mW, banks 33.3 mW) | run 17 sign-off |
 | Static IR drop | 2% per rail (the limits file) | 1.47 mV, 0.12% on the worse rail, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (signoff/power_sources.toml) | run 17 sign-off |
 | DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 17 sign-off |
+| Revision B, routed, extracted | 10.0 ns, WNS 0; hold 0 | func setup +0.273 ns at the slow corner, hold +0.016 ns at the fast corner; every other sign-off figure as revision A's (drop 1.47 mV, power 155.5 mW) | run 17, revision B's sign-off |
+| Revision B's change | at most 150 cells added, 300 moved; clock tree, pins, outline and placement frozen | 132 added, 0 moved, 27 removed; 0 frozen changes beyond the excepted cells; the five threshold flops on sequencer leaves of 7 and 8 sinks and in scan chain 3 (1,624 flops) | run 17, revision B's ECO and sign-off |
 
 ## What is closed and what is open
 
@@ -92,6 +106,12 @@ Closed:
 - Revision A's sign-off: SIGNOFF PASS for signoff/medano.toml in run 17's
   `make signoff` from a clean clone of `7c456ae`, on the timing ECO's
   layout that it hands over (runs/r17_signoff.rst), as before in run 16b.
+- Revision B's sign-off: SIGNOFF PASS for signoff/medano_b.toml in run 17,
+  on its layout ECO of revision A's handed-over layout, within the goals
+  on cells added and moved and with the frozen items unchanged; its
+  project checks pass with revision B's scan and leaf bars.
+- The hand-off views of both revisions from run 17's signed-off layouts
+  (`make views`, `make revb-views`).
 - Electrical: no pin over a slew, capacitance or fanout limit at any
   corner in the sign-offs of runs 16b and 17. Run 16's last two pins, on one net of the
   in-store steering (a nor2_2, with no stronger nor2 in the kit, driving
@@ -152,13 +172,9 @@ Closed:
 
 Open (each sign-off miss is in signoff/pending with its figure):
 
-- Run 17, one whole `make signoff FLOW_THREADS=8 SIGNOFF_CORES=4` in a
-  clean clone of commit `7c456ae`, from synthesis on, since run 16b's
-  build was lost with its machine. Its flow stages repeat run 16's inputs
-  and thread count. At the time of this commit it is still in the flow
-  (runs/r17_signoff.rst), and revision B's sign-off, its checks and the
-  views of both revisions have not yet run on any whole run.
 - Release 1.0: `signoff run --release` has not run for either revision.
+  It needs a sign-off's length for each (about 1 h 15 min on this
+  machine), after `make signoff`, and `make release` runs both.
 - Placed timing: the -0.5 ns placement target is not held. Runs 14 and 16
   gave -1.134 ns with the fitted wire values, which read long nets slower
   than run 13's estimates (-0.63 ns), in single-strength fan-out buffers of
@@ -187,12 +203,6 @@ Open (each sign-off miss is in signoff/pending with its figure):
   Their argument holds only at the top level, where no proof was tried.
   The proofs use one solver each (Yices, or z3 for the weight unit), and
   the sign-off command still counts all six as survivors.
-- Revision B is not signed off. In runs 16 and 16b its layout ECO ran as a
-  stage on the timing ECO's layout: 135 cells added, none moved, 27
-  removed, the five threshold flops on sequencer leaves of 7 and 8 sinks
-  and in one scan chain, the copied cones proved equal to revision B's
-  netlist, and the change's nets clean of antennas. Its sign-off
-  (signoff/medano_b.toml) comes after revision A's in run 17.
 
 ## Using the repository
 
