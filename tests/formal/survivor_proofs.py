@@ -2,6 +2,7 @@
 """Proofs that the surviving mutants cannot be seen at their unit's outputs"""
 
 import argparse
+import os
 import subprocess
 import sys
 import time
@@ -14,6 +15,8 @@ LANE_MUTANT = [
     ("fde_lane.sv:3", "module fde_lane (", "module fde_lane #(parameter bit MUTATE = 1'b0) ("),
     ("fde_xform.sv:237", "fde_lane u_lane (", "fde_lane #(.MUTATE(l == 0)) u_lane ("),
 ]
+READ_OUTPUT = [item for register in ["job", "read_bank", "bank_d1", "bank_d2", "z_valid", "p_valid", "q_wptr", "q_rptr",
+                                     "credit"] for item in ["--expose", register]]
 LANE_PORTS = ["x_valid", "pair_valid", "zero_valid", "comb_valid", "comb_inverse", "slot_valid", "slot_word", "digit_one",
               "digit_two", "digit_negative", "out_valid", "out_data"]
 
@@ -25,6 +28,21 @@ LANE_PORTS = ["x_valid", "pair_valid", "zero_valid", "comb_valid", "comb_inverse
 # no instance, so that their counterexample is a real difference at the
 # unit's outputs. Merges and cuts that only help the induction are in
 # "induction", used by the task named prove alone.
+#
+# The two idle-read survivors are taken apart into lemmas. The steering
+# check proves what the mutated macro sees: input-store bank 0 is written only
+# with its enable, so the mutant's array takes exactly the original's writes,
+# and an idle bank is addressed at row 0. A reader miter holds two copies of
+# one unchanged reading unit and gives the second free read data on the bank
+# in every cycle that answers no read of its own. Read data answer the
+# request of two cycles earlier, since the macro takes it at a clock edge and
+# the wrapper registers its output at the next. The macro holds its output
+# while disabled, so the mutant's data differ from the original's only in
+# cycles that answer no user's read, and a unit proven to ignore those sees
+# the same data as in the original. The reader controls place the answer a
+# cycle off and keep the prove task's merges, which follow the plain miter
+# exactly up to its first difference, so their counterexample is a real
+# difference in a register that takes read data.
 PROOFS = [
     {
         "name": "issue_rules",
@@ -151,14 +169,59 @@ PROOFS = [
             },
         },
     },
+    {
+        "name": "store_steering",
+        "about": "steering lemma of rtl/fde_sram_1p.sv:17 ('en' stuck at 1 in u_is0) and rtl/fde_steer_2p.sv:18 "
+                 "(bit 3 of wa_ren stuck at 1): input-store bank 0 is written only with its enable, so the mutant's "
+                 "array takes the original's writes, an idle bank 0 is at row 0, and work-set A bank 3 is at row 0 "
+                 "while no user reads it",
+        "tasks": {
+            "prove_input": {"expect": "PASS"},
+            "prove_work": {"expect": "PASS"},
+            "control_input": {
+                "expect": "FAIL",
+                "change": [("fde_loader.sv:376", "assign is_en = is_bank;", "assign is_en = is_bank & 4'b1110;")],
+            },
+            "control_work": {
+                "expect": "FAIL",
+                "change": [("fde_slicer.sv:99", "issue && point[1:0] == 2'(b) ? point[11:2] : '0", "point[11:2]")],
+            },
+        },
+    },
+    {
+        "name": "read_slicer",
+        "about": "reader lemma of rtl/fde_steer_2p.sv:18: the slicer ignores work-set A bank 3 data that answer no "
+                 "read of its own, and the mutant's data differ from the original's only in cycles that answer no "
+                 "user's read, so the slicer's outputs agree",
+        "unit": "fde_slicer",
+        "wrapper": ["read_slicer.sv", "read_history.sv", "reset_first.sv"],
+        "tasks": {
+            "prove": {"expect": "PASS"},
+            "control_early": {"expect": "FAIL", "define": ["EARLY"]},
+            "control_late": {"expect": "FAIL", "define": ["LATE"]},
+        },
+    },
+    {
+        "name": "read_output",
+        "about": "reader lemma of rtl/fde_steer_2p.sv:18: the output formatter ignores work-set A bank 3 data that "
+                 "answer no read of its own, so its outputs agree with the original's as the slicer's do",
+        "unit": "fde_output",
+        "wrapper": ["read_output.sv", "read_history.sv", "reset_first.sv"],
+        "options": READ_OUTPUT,
+        "tasks": {
+            "prove": {"expect": "PASS"},
+            "control_early": {"expect": "FAIL", "define": ["EARLY"]},
+            "control_late": {"expect": "FAIL", "define": ["LATE"]},
+        },
+    },
 ]
 
 
-def run(command, log, limit):
+def run(command, log, limit, env=None):
     """Run a command with its output in log; return the exit status, or None on a time-out."""
     with log.open("w") as out:
         try:
-            return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=limit).returncode
+            return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=limit, env=env).returncode
         except subprocess.TimeoutExpired:
             return None
 
@@ -196,7 +259,7 @@ def main():
 
         for task, setting in proof["tasks"].items():
             start = time.monotonic()
-            gate = work / "gate"
+            gate = work / "gate" if "change" in proof else Path("rtl")
             if "change" in setting:
                 gate = work / task
                 if not mutate(setting["change"], gate, work / f"{task}_change.log"):
@@ -219,9 +282,10 @@ def main():
                     failed.append(f"{name} {task}")
                     continue
 
-            # Prove, and read the verdict that SymbiYosys wrote
+            # Prove, and read the verdict that SymbiYosys wrote. The .sby
+            # files name their inputs under FORMAL_WORK.
             status = run(["sby", "-f", "-j", "2", "--prefix", str(work / "run"), str(FORMAL / f"{name}.sby"), task],
-                         work / f"{task}_sby.log", args.limit)
+                         work / f"{task}_sby.log", args.limit, dict(os.environ, FORMAL_WORK=str(args.work)))
             verdict_file = work / f"run_{task}" / "status"
             if status is None:
                 verdict = "TIMEOUT"

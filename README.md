@@ -181,9 +181,9 @@ Open (each sign-off miss is in signoff/pending with its figure):
   lane 2's coefficient multiplier. The later repairs take these paths in.
 - Mutants. The benches catch enough mutants to pass, but six survive
   (commit `7e02fd7`). `make survivor-proofs` (tests/formal/, SymbiYosys,
-  about 14 min on two solver processes, part of `make check`) proves four of
-  them unobservable at the outputs of their unit, each beside control tasks
-  that must find a counterexample:
+  about 15 min on two solver processes, part of `make check`) proves four of
+  them unobservable at the outputs of their unit, and part of the case for
+  the other two, each beside control tasks that must find a counterexample:
   - the sequencer's idle test stuck at 1 (`fde_sequencer.sv` line 96), by
     k-induction, assuming only the loader's grant rule, which is itself
     proven on `fde_loader`;
@@ -196,13 +196,35 @@ Open (each sign-off miss is in signoff/pending with its figure):
     every register of the term's cone;
   - lane 0's `zero_valid` condition inverted (`fde_lane.sv` line 432), by
     k-induction at the transform engine, resting on two facts proven by
-    the same kind of bounded runs.
+    the same kind of bounded runs;
+  - work-set A bank 3 read enable stuck at 1 (`fde_steer_2p.sv` line 18),
+    which adds reads of bank 3 in the cycles where no user reads it. The
+    steering check proves that bank 3 is then addressed at row 0. Port A
+    never writes, so the arrays stay equal, and the kit's model holds the
+    read output while the port is disabled, so the mutant's read data
+    differ from the original's only in cycles that answer no user's read.
+    Miters of the slicer and the output formatter prove by k-induction that
+    each ignores bank 3 data that answer no read of its own (read data
+    answer the request of two cycles earlier). The transform engine, the
+    third reader, has no such proof yet, so its part rests on the argument
+    that it takes a lane's point only three cycles after issuing its read;
+  - `u_is0` enable stuck at 1 (`fde_sram_1p.sv` line 17), which adds reads
+    of bank 0 in the cycles where no user enables it. The steering check
+    proves that the bank is written only with its enable and sits at row 0
+    while idle, so the mutant's array takes exactly the original's writes
+    and its read data differ only in cycles that answer no user's read. Its
+    readers, the tail remover and the transform engine, have no reader
+    proof yet, so that half rests on the argument from the RTL that each
+    takes bank 0 data only in the cycle that answers its own read.
 
-  Two rest on analysis alone: `u_is0` enable and work-set A bank 3 read
-  enable stuck at 1, which only add idle reads whose data nothing uses.
-  Their argument holds only at the top level, where no proof was tried.
-  The proofs use one solver each (Yices, or z3 for the weight unit), and
-  the sign-off command still counts all six as survivors.
+  The mutant's extra read of work-set A row 0 may meet a write of row 0 on
+  port B in one cycle. In the kit's behavioural model such a read returns
+  the old word and leaves the array and port B alone, but the datasheet
+  states that the macro has no conflict handling, so for silicon this rests
+  on the model, not on a proof. The reader proofs assume the functional
+  mode (`scan_en` low). The proofs use one solver each (Yices,
+  or z3 for the weight unit), and the sign-off command still counts all six
+  as survivors.
 
 ## Using the repository
 
@@ -227,7 +249,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make power-sources` | writes sign-off's supply feed points (signoff/power_sources.toml) from the floorplan; the file is committed |
 | `make revb-src`, `make revb-synth` | revision B's sources (revision A's with the patches in eco/revb applied, in build/revb/src) and their synthesis with revision A's settings |
 | `make revb-seq-test`, `make revb-equiv`, `make revb-equiv-test`, `make revb-bench-test` | revision B's sequencer tests, the proof that revision B equals A wherever no exit can fire, that proof failing on a wrong compare, and revision B's bench and trace failing on broken copies |
-| `make survivor-proofs` | the formal proofs that four surviving mutants cannot be seen at their unit's outputs, with a control for each that must fail (tests/formal/) |
+| `make survivor-proofs` | the formal proofs that four surviving mutants cannot be seen at their unit's outputs, and the steering and reader lemmas for the two idle-read survivors, with a control for each that must fail (tests/formal/) |
 | `make signoff-checks`, `make signoff-checks-test` | the project's checks on the final database, and each check on a broken input |
 | `make clock-corners` | the clock-tree check at the slow, typical and fast corners, one session each, on sign-off's extraction of each corner (`CHECK_PARASITICS`); `make check-clock-tree CHECK_CORNER=typ CHECK_SPEF=...` runs one corner |
 
@@ -246,7 +268,7 @@ GNU Make, Icarus Verilog, and the IHP SG13G2 kit with its SRAM macros in `$PDK_R
 | model/ | reference model, vector generator, model and error-rate checks |
 | tests/cases/ | test vectors written by the model, and inputs that show a check failing |
 | tests/unit/ | unit testbenches |
-| tests/formal/ | survivor proofs: miters of each unit and its mutant, SymbiYosys tasks |
+| tests/formal/ | survivor proofs: miters of each unit and its mutant or of two copies of a reading unit, SymbiYosys tasks |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | OpenROAD-flow-scripts settings and Tcl hooks |
 | signoff/ | sign-off configuration, locked limits and pending items |
