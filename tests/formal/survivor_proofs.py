@@ -214,6 +214,35 @@ PROOFS = [
             "control_late": {"expect": "FAIL", "define": ["LATE"]},
         },
     },
+    {
+        "name": "tail_rules",
+        "about": "assumption of read_tail: the sequencer never starts the tail remover while it is busy",
+        "tasks": {
+            "prove": {"expect": "PASS"},
+            "control_start": {
+                "expect": "FAIL",
+                "change": [("fde_sequencer.sv:130", "if (tail_done)", "if (1'b1)")],
+            },
+        },
+    },
+    {
+        "name": "read_tail",
+        "about": "reader lemma of rtl/fde_sram_1p.sv:17: the tail remover ignores input-store bank 0 data that answer "
+                 "no read of its own, so the mutant's idle reads leave its outputs as in the original",
+        "unit": "fde_tail",
+        "wrapper": ["read_tail.sv", "read_history.sv", "reset_first.sv"],
+        "options": [item for wire in ["busy", "running", "flushing", "head", "sweep_first", "sweep_header",
+                                      "sweep_regen", "event_now", "events", "is_from_w"]
+                    for item in ["--expose", wire]]
+                   + ["--free", "is_word", "--merge-when", "is_word=word_used",
+                      "--free", "corrected", "--merge-when", "corrected=head_used"],
+        "tasks": {
+            "prove": {"expect": "PASS"},
+            "prove_word": {"expect": "PASS"},
+            "control_early": {"expect": "FAIL", "define": ["EARLY"]},
+            "control_late": {"expect": "FAIL", "define": ["LATE"]},
+        },
+    },
 ]
 
 

@@ -181,7 +181,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
   lane 2's coefficient multiplier. The later repairs take these paths in.
 - Mutants. The benches catch enough mutants to pass, but six survive
   (commit `7e02fd7`). `make survivor-proofs` (tests/formal/, SymbiYosys,
-  about 15 min on two solver processes, part of `make check`) proves four of
+  about 17 min on two solver processes, part of `make check`) proves four of
   them unobservable at the outputs of their unit, and part of the case for
   the other two, each beside control tasks that must find a counterexample:
   - the sequencer's idle test stuck at 1 (`fde_sequencer.sv` line 96), by
@@ -212,19 +212,28 @@ Open (each sign-off miss is in signoff/pending with its figure):
     of bank 0 in the cycles where no user enables it. The steering check
     proves that the bank is written only with its enable and sits at row 0
     while idle, so the mutant's array takes exactly the original's writes
-    and its read data differ only in cycles that answer no user's read. Its
-    readers, the tail remover and the transform engine, have no reader
-    proof yet, so that half rests on the argument from the RTL that each
-    takes bank 0 data only in the cycle that answers its own read.
+    and its read data differ only in cycles that answer no user's read. A
+    miter of the tail remover proves that its outputs never change when the
+    bank 0 data that answer no read of its own are replaced by free values.
+    Regeneration without the head loads the input word without reading it,
+    but writes no head row, so the miter compares that word only where it
+    is used. K-induction covers every other register and the outputs, and
+    PDR proves that the input word and the corrected head row agree where
+    they are used, which needs the spacing of the drains over a whole
+    group. The miter assumes that no tail operation starts while one is
+    busy, and a check of the sequencer with the tail remover proves that
+    rule. The transform engine, the other reader, has no reader proof yet,
+    so its half rests on the argument from the RTL that it takes bank 0
+    data only in the cycle that answers its own read.
 
   The mutant's extra read of work-set A row 0 may meet a write of row 0 on
   port B in one cycle. In the kit's behavioural model such a read returns
   the old word and leaves the array and port B alone, but the datasheet
   states that the macro has no conflict handling, so for silicon this rests
   on the model, not on a proof. The reader proofs assume the functional
-  mode (`scan_en` low). The proofs use one solver each (Yices,
-  or z3 for the weight unit), and the sign-off command still counts all six
-  as survivors.
+  mode (`scan_en` low). Each proof task uses one solver (Yices or ABC's
+  PDR, or z3 for the weight unit), and the sign-off command still counts
+  all six as survivors.
 
 ## Using the repository
 
