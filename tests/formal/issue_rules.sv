@@ -120,13 +120,15 @@ module rules_check
     .started(started)
   );
 
-  // Never start while running. The loop runs and reports done only in the
-  // sequencer's transform states (FORWARD0, FORWARD1, INVERSE).
+  // Never start while running, and name one of the three kinds. The loop
+  // runs and reports done only in the sequencer's transform states
+  // (FORWARD0, FORWARD1, INVERSE).
   assign transform = state == 3'd3 || state == 3'd4 || state == 3'd5;
 
   always_comb begin
     if (started) begin
       assert (!(xform_start && running));
+      assert (xform_kind != 2'd3);
       assert (!running || transform);
       assert (!xform_done || (!running && transform));
       assert (!xform_start || transform);

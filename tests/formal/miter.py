@@ -8,9 +8,17 @@
 # so by induction over the cycles the merged miter behaves as the plain one.
 # A register merged on a condition is read from the original only in the
 # cycles where the wrapper's condition wire is high, and checked in those.
+# A register merged for reading is read from the original in every cycle
+# but checked only while its wire is high. That is sound only where every
+# reader of the register ignores it while the wire is low, which the caller
+# must prove or argue, and it spares the solver a second copy of the logic
+# behind the register.
 # Free registers stay apart, and the wrapper states what holds for them. A
 # cut instance of the mutated side takes the original's outputs whenever its
-# inputs match, so that the solver meets no second multiplier.
+# inputs match, so that the solver meets no second multiplier. A wrapper wire
+# named with --any is driven with the OR of the original's wires that match
+# its pattern, which lets the wrapper state a rule over a whole generated
+# group of registers.
 
 import argparse
 import fnmatch
@@ -179,9 +187,14 @@ def main():
     parser.add_argument("--unpaired", action="append", default=[], help="free register that starts free on each side")
     parser.add_argument("--merge-when", action="append", default=[], metavar="REGISTER=WIRE",
                         help="free register merged in the cycles where the wrapper's WIRE is high")
+    parser.add_argument("--merge-read", action="append", default=[], metavar="REGISTER=WIRE",
+                        help="register read from the original in every cycle and checked in the cycles where the "
+                             "wrapper's WIRE is high")
     parser.add_argument("--cut", action="append", default=[], metavar="INSTANCE:INPUTS:OUTPUTS",
                         help="combinational instance whose outputs on the mutated side are free, but equal the "
                              "original's whenever its inputs do; ports separated by commas")
+    parser.add_argument("--any", action="append", default=[], metavar="WIRE=PATTERN",
+                        help="undriven wrapper wire to drive with the OR of the original's wires matching PATTERN")
     parser.add_argument("--out", type=Path, required=True, help="RTLIL file to write")
     args = parser.parse_args()
 
@@ -202,7 +215,7 @@ def main():
     script += side_script("gate", args.unit, [args.gate / name for name in order], args.param, args.expose,
                           cuts, True)
     defines = " ".join(f"-D {define}" for define in args.define)
-    keep = " ".join(select(entry.split("=", 1)[1]) for entry in args.merge_when)
+    keep = " ".join(select(entry.split("=", 1)[1]) for entry in args.merge_when + args.merge_read + args.any)
     script += [
         "design -reset",
         "design -copy-from gold -as gold gold",
@@ -257,6 +270,7 @@ def main():
         taken.update([gold, gate])
         pairs.setdefault(key[0], []).append((key[1], gold, gate))
     conditions = dict(entry.split("=", 1) for entry in args.merge_when)
+    read_conditions = dict(entry.split("=", 1) for entry in args.merge_read)
 
     # Let the mutated side read the original registers. Each merged register
     # of the mutated side keeps its next state on a shadow wire.
@@ -291,6 +305,8 @@ def main():
         free = any(matches(name, args.free) for name in known)
         unpaired = any(matches(name, args.unpaired) for name in known)
         wire = next((wire for pattern, wire in conditions.items() for name in known if matches(name, [pattern])), None)
+        read = next((wire for pattern, wire in read_conditions.items() for name in known if matches(name, [pattern])),
+                    None)
         if free and wire is None:
             counts["free"] += len(bits)
             if not unpaired:
@@ -304,7 +320,11 @@ def main():
         for bit in gate:
             moved[bit] = (SHADOW + "bits", len(moved))
             shadow.append(moved[bit])
-        if wire is None:
+        if read is not None:
+            counts["merged"] += len(bits)
+            body.append(f"  connect {signal(gate)} {signal(gold)}")
+            check("$assert", f"\\equal_when:{local}", equal(f"when${number}", gold, shadow), f"\\{read}")
+        elif wire is None:
             counts["merged"] += len(bits)
             body.append(f"  connect {signal(gate)} {signal(gold)}")
             check("$assert", f"\\stays_equal:{local}", equal(f"equal${number}", gold, shadow), "1'1")
@@ -343,6 +363,26 @@ def main():
         same_in = equal(f"cut_in${number}", ins, [(GATE + wire[len(GOLD):], index) for wire, index in ins])
         same_out = equal(f"cut_out${number}", outs, [(GATE + wire[len(GOLD):], index) for wire, index in outs])
         check("$assume", f"\\cut:{instance}", same_out, same_in)
+
+    # Drive each wrapper wire named by --any from the matching wires, in
+    # place of the undefined value that the frontend gives an undriven wire
+    for number, entry in enumerate(args.any):
+        wire, pattern = entry.split("=", 1)
+        lines = ["" if line == f"  connect \\{wire} 1'x" else line for line in lines]
+        bits = [(name, index) for name in sorted(widths) if name.startswith(GOLD)
+                and matches(name[len(GOLD):], [pattern]) for index in range(widths[name])]
+        if not bits or "\\" + wire not in widths:
+            print(f"miter: FAIL --any {entry} matches no wire of the original or names no wrapper wire")
+            return 1
+        body.extend([
+            f"  cell $reduce_or $pair$any${number}",
+            "    parameter \\A_SIGNED 0",
+            f"    parameter \\A_WIDTH {len(bits)}",
+            "    parameter \\Y_WIDTH 1",
+            f"    connect \\A {signal(bits)}",
+            f"    connect \\Y \\{wire}",
+            "  end",
+        ])
     lines[end:end] = body
     lines[start + 1:start + 1] = added
     args.out.write_text("\n".join(lines) + "\n")

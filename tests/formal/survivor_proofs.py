@@ -17,6 +17,20 @@ LANE_MUTANT = [
 ]
 READ_OUTPUT = [item for register in ["job", "read_bank", "bank_d1", "bank_d2", "z_valid", "p_valid", "q_wptr", "q_rptr",
                                      "credit"] for item in ["--expose", register]]
+READ_XFORM = ["--param", "LANES=3"] + [item for wire in ["running", "kind", "data_valid", "data_first"]
+                                        + [f"u_issue.{register}" for register in ["prime", "cand_valid", "cand_on",
+                                                                                  "cand_en", "cand_bank", "track_valid"]]
+                                        + [f"lane[{l}].u_lane.{register}" for l in range(3)
+                                           for register in ["x_valid", "x_first", "pair_valid", "zero_valid"]]
+                                        for item in ["--expose", wire]]
+READ_MARKS = [item for l in range(3) for item in ["--merge-when", f"lane[{l}].u_lane.x_point=x_clean_{l}",
+                                                  "--merge-when", f"lane[{l}].u_lane.total=total_clean_{l}",
+                                                  "--merge-read", f"lane[{l}].u_lane.step_*=step_clean_{l}",
+                                                  "--any", f"select_any_{l}=lane[{l}].u_lane.*select_copy"]]
+READ_POINTS = [item for l in range(3) for item in ["--merge-read", f"lane[{l}].u_lane.x_point=x_clean_{l}",
+                                                   "--merge-read", f"lane[{l}].u_lane.total=total_clean_{l}",
+                                                   "--merge-read", f"lane[{l}].u_lane.step_*=step_clean_{l}",
+                                                   "--any", f"select_any_{l}=lane[{l}].u_lane.*select_copy"]]
 LANE_PORTS = ["x_valid", "pair_valid", "zero_valid", "comb_valid", "comb_inverse", "slot_valid", "slot_word", "digit_one",
               "digit_two", "digit_negative", "out_valid", "out_data"]
 
@@ -42,12 +56,18 @@ LANE_PORTS = ["x_valid", "pair_valid", "zero_valid", "comb_valid", "comb_inverse
 # the same data as in the original. The reader controls place the answer a
 # cycle off and keep the prove task's merges, which follow the plain miter
 # exactly up to its first difference, so their counterexample is a real
-# difference in a register that takes read data.
+# difference in a register that takes read data. The transform engine's
+# miter also reads the lanes' step registers from the original in every
+# cycle, which rests on the argument in read_xform.sv. Its controls read
+# every lane register that takes read data from the original, which cannot
+# change what the lane's input register loads, so that their counterexample
+# is the first point that a lane takes from data it did not ask for.
 PROOFS = [
     {
         "name": "issue_rules",
-        "about": "assumption and bound of issue_hit: the sequencer never starts a transform while the issue loop "
-                 "runs, and nothing is in flight while the loop is idle",
+        "about": "assumptions and bound of issue_hit and read_xform: the sequencer never starts a transform while "
+                 "the issue loop runs, every kind it gives is one of the three, and nothing is in flight while the "
+                 "loop is idle",
         "tasks": {
             "prove": {"expect": "PASS"},
             "control_start": {
@@ -57,6 +77,10 @@ PROOFS = [
             "control_idle": {
                 "expect": "FAIL",
                 "change": [("fde_issue.sv:408", "~cand_valid & ~prime &", "~cand_valid &")],
+            },
+            "control_kind": {
+                "expect": "FAIL",
+                "change": [("fde_sequencer.sv:140", "xform_kind <= XF_F0;", "xform_kind <= 2'd3;")],
             },
         },
     },
@@ -241,6 +265,26 @@ PROOFS = [
             "prove_word": {"expect": "PASS"},
             "control_early": {"expect": "FAIL", "define": ["EARLY"]},
             "control_late": {"expect": "FAIL", "define": ["LATE"]},
+        },
+    },
+    {
+        "name": "read_xform",
+        "about": "reader lemma of rtl/fde_sram_1p.sv:17 and rtl/fde_steer_2p.sv:18: the transform engine ignores "
+                 "input-store bank 0 and work-set A bank 3 data that answer no read of its own",
+        "unit": "fde_xform",
+        "wrapper": ["read_xform.sv", "read_history.sv", "reset_first.sv", "one_start.sv"],
+        "options": READ_XFORM,
+        "induction": READ_MARKS,
+        "tasks": {
+            "prove": {"expect": "PASS"},
+            "bounded_forward": {"expect": "PASS", "define": ["BOUNDED"], "options": BOUNDED},
+            "bounded_inverse": {"expect": "PASS", "define": ["BOUNDED", "INVERSE"], "options": BOUNDED},
+            "bound_forward": {"expect": "FAIL", "define": ["BOUNDED", "LENGTH"], "options": BOUNDED},
+            "bound_inverse": {"expect": "FAIL", "define": ["BOUNDED", "LENGTH", "INVERSE"], "options": BOUNDED},
+            "control_input_early": {"expect": "FAIL", "define": ["EARLY"], "options": READ_POINTS},
+            "control_input_late": {"expect": "FAIL", "define": ["LATE"], "options": READ_POINTS},
+            "control_work_early": {"expect": "FAIL", "define": ["WORK", "EARLY"], "options": READ_POINTS},
+            "control_work_late": {"expect": "FAIL", "define": ["WORK", "LATE"], "options": READ_POINTS},
         },
     },
 ]

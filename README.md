@@ -181,9 +181,10 @@ Open (each sign-off miss is in signoff/pending with its figure):
   lane 2's coefficient multiplier. The later repairs take these paths in.
 - Mutants. The benches catch enough mutants to pass, but six survive
   (commit `7e02fd7`). `make survivor-proofs` (tests/formal/, SymbiYosys,
-  about 17 min on two solver processes, part of `make check`) proves four of
-  them unobservable at the outputs of their unit, and part of the case for
-  the other two, each beside control tasks that must find a counterexample:
+  about 20 min on two solver processes, part of `make check`) proves each
+  of them unobservable at the outputs of the units that see them, each
+  beside control tasks that must find a counterexample. Some of these
+  proofs rest on an argument from the RTL as well, as the list says:
   - the sequencer's idle test stuck at 1 (`fde_sequencer.sv` line 96), by
     k-induction, assuming only the loader's grant rule, which is itself
     proven on `fde_loader`;
@@ -203,28 +204,39 @@ Open (each sign-off miss is in signoff/pending with its figure):
     never writes, so the arrays stay equal, and the kit's model holds the
     read output while the port is disabled, so the mutant's read data
     differ from the original's only in cycles that answer no user's read.
-    Miters of the slicer and the output formatter prove by k-induction that
-    each ignores bank 3 data that answer no read of its own (read data
-    answer the request of two cycles earlier). The transform engine, the
-    third reader, has no such proof yet, so its part rests on the argument
-    that it takes a lane's point only three cycles after issuing its read;
+    Miters of its three readers, the slicer, the output formatter and the
+    transform engine, prove by k-induction that each ignores bank 3 data
+    that answer no read of its own (read data answer the request of two
+    cycles earlier);
   - `u_is0` enable stuck at 1 (`fde_sram_1p.sv` line 17), which adds reads
     of bank 0 in the cycles where no user enables it. The steering check
     proves that the bank is written only with its enable and sits at row 0
     while idle, so the mutant's array takes exactly the original's writes
-    and its read data differ only in cycles that answer no user's read. A
-    miter of the tail remover proves that its outputs never change when the
-    bank 0 data that answer no read of its own are replaced by free values.
-    Regeneration without the head loads the input word without reading it,
-    but writes no head row, so the miter compares that word only where it
-    is used. K-induction covers every other register and the outputs, and
-    PDR proves that the input word and the corrected head row agree where
-    they are used, which needs the spacing of the drains over a whole
-    group. The miter assumes that no tail operation starts while one is
+    and its read data differ only in cycles that answer no user's read.
+    Miters of its two readers prove that each ignores bank 0 data that
+    answer no read of its own. In the tail remover, regeneration without
+    the head loads the input word without reading it, but writes no head
+    row, so that miter compares the word only where it is used.
+    K-induction covers every other register and the outputs, and PDR
+    proves that the input word and the corrected head row agree where they
+    are used. That miter assumes that no tail operation starts while one is
     busy, and a check of the sequencer with the tail remover proves that
-    rule. The transform engine, the other reader, has no reader proof yet,
-    so its half rests on the argument from the RTL that it takes bank 0
-    data only in the cycle that answers its own read.
+    rule.
+
+  The two idle-read cases are proven in parts, and the parts are joined by
+  an argument: the mutant's array takes the original's writes, its read
+  data differ only in cycles that answer no user's read, and every reader
+  ignores data then. The transform engine's miter rests on two facts that
+  no tool proves for every state. Bounded runs over one transform in each
+  direction prove that a butterfly's points reach a lane in consecutive
+  cycles, which covers every transform through the issue loop's argument
+  that each start reloads the loop. The miter reads a lane's step
+  registers from the original in every cycle and checks them only after a
+  point, which rests on `fde_lane.sv` reading them only through candidates
+  masked by the slot select registers, and the miter proves that a select
+  register is set only after a point. It takes two rules of the sequencer
+  as assumptions, that it starts only while no transform runs and only
+  with one of the three kinds, and the sequencer check proves both.
 
   The mutant's extra read of work-set A row 0 may meet a write of row 0 on
   port B in one cycle. In the kit's behavioural model such a read returns
