@@ -45,8 +45,19 @@ corner, 132 cells added and none moved against the goals of 150 and 300,
 and no change to the clock tree, pins, pin order, outline or placement
 beyond the excepted cells. Its scan shift, reset, outline, clock-tree and
 leaf checks pass on that layout, and the views of both revisions were
-written. The release run (`signoff run --release`) has not run for either
-revision, so release 1.0 is not yet made.
+written.
+
+Release 1.0 is commit `36a39ec`. `make release` on run 17's build at that
+commit kept every flow stage and both sign-off verdicts by their stamps and
+ran `signoff run --release` for each revision (runs/r17_release.rst):
+
+    SIGNOFF PASS medano: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS medano_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Each release run found nothing open and gave every figure of its sign-off
+run in runs/signoff.csv. The commits after `36a39ec` change documents, run
+records and the formal proofs of tests/formal/, none of which the flow or
+the sign-off command reads.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -112,6 +123,9 @@ Closed:
   project checks pass with revision B's scan and leaf bars.
 - The hand-off views of both revisions from run 17's signed-off layouts
   (`make views`, `make revb-views`).
+- Release 1.0: `signoff run --release` passes for both revisions on the
+  layouts that `make signoff` hands over, with nothing pending, in 1 h 12
+  min for revision A and 1 h 19 min for revision B on four cores.
 - Electrical: no pin over a slew, capacitance or fanout limit at any
   corner in the sign-offs of runs 16b and 17. Run 16's last two pins, on one net of the
   in-store steering (a nor2_2, with no stronger nor2 in the kit, driving
@@ -172,13 +186,16 @@ Closed:
 
 Open (each sign-off miss is in signoff/pending with its figure):
 
-- Release 1.0: `signoff run --release` has not run for either revision.
-  It needs a sign-off's length for each (about 1 h 15 min on this
-  machine), after `make signoff`, and `make release` runs both.
 - Placed timing: the -0.5 ns placement target is not held. Runs 14 and 16
   gave -1.134 ns with the fitted wire values, which read long nets slower
   than run 13's estimates (-0.63 ns), in single-strength fan-out buffers of
   lane 2's coefficient multiplier. The later repairs take these paths in.
+  Run 10 held the target at -0.35 ns under the platform's own wire
+  estimates (runs/r10_signoff.rst), which read long nets faster than the
+  extraction does. The changes that runs 03 to 10 record
+  (runs/index.rst) took the placed figure from -2.75 to -0.35 ns, and the
+  routed and extracted layout meets setup at every corner, so the target
+  stays open with its best figure under the fitted estimates, -1.134 ns.
 - Mutants. The benches catch enough mutants to pass, but six survive
   (commit `7e02fd7`). `make survivor-proofs` (tests/formal/, SymbiYosys,
   about 20 min on two solver processes, part of `make check`) proves each
@@ -245,7 +262,18 @@ Open (each sign-off miss is in signoff/pending with its figure):
   on the model, not on a proof. The reader proofs assume the functional
   mode (`scan_en` low). Each proof task uses one solver (Yices or ABC's
   PDR, or z3 for the weight unit), and the sign-off command still counts
-  all six as survivors.
+  all six as survivors. The proofs read revision A's RTL. Revision B
+  changes only the sequencer and the top, so the proofs that read the
+  sequencer (issue_rules, sequencer_idle, tail_rules) have not been run on
+  revision B's sources, where the same six mutants survive.
+- What the sign-off command leaves out, by its notes in both release runs:
+  layer density, the kit's extra DRC rules (not run for a design of over
+  10,000 cells), the inside of the banks (the kit's black boxes), glitch
+  power, and a full proof in the rtl check of 19 of about 42,550 compare
+  points (partial-product bits `g_part[*].v25` in lane 0 among them),
+  which rest on 20,000 random cycles. The rtl check compares the layout
+  with the RTL only with `scan_en` and `test_mode` low, and the project's
+  scan shift simulation covers the shift mode.
 
 ## Using the repository
 
