@@ -6,9 +6,10 @@ edges north and south. The synchronization and channel-estimation partition
 connects to its north edge, the deinterleaver and LDPC partition to its south
 edge, and clocks, resets and test controls enter on the west edge. Its
 figures come from run 16b, whose ``make signoff`` gave SIGNOFF PASS for
-revision A on the layout that it hands over, as the README records; run 16b
-keeps run 14's floorplan, pins and power grid, so the figures that name run
-14 hold for it. Revision B's sign-off and release 1.0 have not run.
+revision A on the layout that it hands over, as the README records. Run 17
+repeated that layout exactly and signed off both revisions, and their
+release runs for release 1.0 passed. Run 16b keeps run 14's floorplan, pins
+and power grid, so the figures that name run 14 hold for it.
 
 Outline and layers
 ------------------
