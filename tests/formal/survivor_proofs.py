@@ -6,6 +6,7 @@ import os
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 FORMAL = Path("tests/formal")
@@ -307,15 +308,59 @@ def mutate(changes, folder, log):
     return run(command, log, 120) == 0
 
 
+def prove_task(args, proof, task, setting):
+    """Write one task's miter and prove it; return the line to print and whether it gave its expected result."""
+    name = proof["name"]
+    work = args.work / name
+    start = time.monotonic()
+    gate = work / "gate" if "change" in proof else Path("rtl")
+    if "change" in setting:
+        gate = work / task
+        if not mutate(setting["change"], gate, work / f"{task}_change.log"):
+            return f"survivor-proofs: FAIL {name} {task}: its change does not apply", False
+
+    # Write the miter of this task
+    if "unit" in proof:
+        command = [sys.executable, str(FORMAL / "miter.py"), "--unit", proof["unit"], "--gold", "rtl",
+                   "--gate", str(gate), "--out", str(work / f"{task}.il"), "--wrapper"]
+        command += [str(FORMAL / wrapper) for wrapper in proof["wrapper"]]
+        command += proof.get("options", []) + setting.get("options", [])
+        if task == "prove":
+            command += proof.get("induction", [])
+        for define in setting.get("define", []):
+            command += ["--define", define]
+        if run(command, work / f"{task}_miter.log", 600) != 0:
+            return f"survivor-proofs: FAIL {name} {task}: no miter, see {work / (task + '_miter.log')}", False
+
+    # Prove, and read the verdict that SymbiYosys wrote. The .sby files name
+    # their inputs under FORMAL_WORK.
+    status = run(["sby", "-f", "-j", "2", "--prefix", str(work / "run"), str(FORMAL / f"{name}.sby"), task],
+                 work / f"{task}_sby.log", args.limit, dict(os.environ, FORMAL_WORK=str(args.work)))
+    verdict_file = work / f"run_{task}" / "status"
+    if status is None:
+        verdict = "TIMEOUT"
+    elif verdict_file.exists() and verdict_file.read_text().split():
+        verdict = verdict_file.read_text().split()[0]
+    else:
+        verdict = "ERROR"
+    seconds = time.monotonic() - start
+    ok = verdict == setting["expect"]
+    word = "ok" if ok else "UNEXPECTED"
+    return (f"survivor-proofs: {name} {task}: {verdict} (expected {setting['expect']}) in {seconds:.0f} s, {word}",
+            ok)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", type=Path, default=Path("build/formal"), help="folder for every output")
     parser.add_argument("--only", nargs="*", default=[], help="names of the proofs to run")
     parser.add_argument("--limit", type=int, default=1800, help="seconds allowed for each task")
+    parser.add_argument("--jobs", type=int, default=1, help="tasks run at once, each on up to two solver processes")
     args = parser.parse_args()
 
     failed = []
     begin = time.monotonic()
+    tasks = []
     for proof in PROOFS:
         name = proof["name"]
         if args.only and name not in args.only:
@@ -329,50 +374,17 @@ def main():
             print(f"survivor-proofs: FAIL {name}: the mutation does not apply, see {work / 'gate.log'}")
             failed.append(name)
             continue
+        tasks += [(proof, task, setting) for task, setting in proof["tasks"].items()]
 
-        for task, setting in proof["tasks"].items():
-            start = time.monotonic()
-            gate = work / "gate" if "change" in proof else Path("rtl")
-            if "change" in setting:
-                gate = work / task
-                if not mutate(setting["change"], gate, work / f"{task}_change.log"):
-                    print(f"survivor-proofs: FAIL {name} {task}: its change does not apply")
-                    failed.append(f"{name} {task}")
-                    continue
-
-            # Write the miter of this task
-            if "unit" in proof:
-                command = [sys.executable, str(FORMAL / "miter.py"), "--unit", proof["unit"], "--gold", "rtl",
-                           "--gate", str(gate), "--out", str(work / f"{task}.il"), "--wrapper"]
-                command += [str(FORMAL / wrapper) for wrapper in proof["wrapper"]]
-                command += proof.get("options", []) + setting.get("options", [])
-                if task == "prove":
-                    command += proof.get("induction", [])
-                for define in setting.get("define", []):
-                    command += ["--define", define]
-                if run(command, work / f"{task}_miter.log", 600) != 0:
-                    print(f"survivor-proofs: FAIL {name} {task}: no miter, see {work / (task + '_miter.log')}")
-                    failed.append(f"{name} {task}")
-                    continue
-
-            # Prove, and read the verdict that SymbiYosys wrote. The .sby
-            # files name their inputs under FORMAL_WORK.
-            status = run(["sby", "-f", "-j", "2", "--prefix", str(work / "run"), str(FORMAL / f"{name}.sby"), task],
-                         work / f"{task}_sby.log", args.limit, dict(os.environ, FORMAL_WORK=str(args.work)))
-            verdict_file = work / f"run_{task}" / "status"
-            if status is None:
-                verdict = "TIMEOUT"
-            elif verdict_file.exists() and verdict_file.read_text().split():
-                verdict = verdict_file.read_text().split()[0]
-            else:
-                verdict = "ERROR"
-            seconds = time.monotonic() - start
-            ok = verdict == setting["expect"]
-            word = "ok" if ok else "UNEXPECTED"
-            print(f"survivor-proofs: {name} {task}: {verdict} (expected {setting['expect']}) "
-                  f"in {seconds:.0f} s, {word}", flush=True)
+    # Run the tasks side by side, and report each as it ends
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        running = {pool.submit(prove_task, args, *job): job for job in tasks}
+        for done in as_completed(running):
+            proof, task, _ = running[done]
+            line, ok = done.result()
+            print(line, flush=True)
             if not ok:
-                failed.append(f"{name} {task}")
+                failed.append(f"{proof['name']} {task}")
 
     total = time.monotonic() - begin
     if failed:

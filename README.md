@@ -198,7 +198,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
   stays open with its best figure under the fitted estimates, -1.134 ns.
 - Mutants. The benches catch enough mutants to pass, but six survive
   (commit `7e02fd7`). `make survivor-proofs` (tests/formal/, SymbiYosys,
-  about 20 min on two solver processes, part of `make check`) proves each
+  19 min one task at a time, two tasks at a time in `make check`) proves each
   of them unobservable at the outputs of the units that see them, each
   beside control tasks that must find a counterexample. Some of these
   proofs rest on an argument from the RTL as well, as the list says:
