@@ -33,8 +33,9 @@ verdict_ok() {
 # the same count. The function groups take 6 cores throughout. Beside them
 # the trace builds on 4 while synthesis takes 1, placement takes 8 later,
 # and the early run takes 6 once the flow has ended. The survivor proofs
-# keep 2 solvers busy throughout, so at most about 16 cores are asked for
-# while placement and the function groups overlap.
+# run two tasks at a time, each on up to 2 solver processes, so at most
+# about 18 cores are asked for while placement and the function groups
+# overlap.
 declare -A title=(
   [groups]="signoff function groups"
   [model]="model checks"
