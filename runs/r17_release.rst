@@ -20,6 +20,13 @@ The two release runs followed one after the other, on four cores each,
 since revision B's run alone peaks near 38 GB. Revision A's ended at 16:47
 and revision B's at 18:06.
 
+After the release runs, ``make signoff`` at commit ``f6f7bc6`` kept every
+stage and both sign-off verdicts, and ran the project's checks, the trace,
+the clock figures of every corner and the views of both revisions again on
+the handed-over layouts. All of them passed, in 25 min 47 s, so the whole
+chain of ``make signoff`` holds at one commit. ``make release`` at
+``39d6985`` then kept both release verdicts by their stamps.
+
 Verdicts
 --------
 

@@ -56,8 +56,11 @@ ran `signoff run --release` for each revision (runs/r17_release.rst):
 
 Each release run found nothing open and gave every figure of its sign-off
 run in runs/signoff.csv. The commits after `36a39ec` change documents, run
-records and the formal proofs of tests/formal/, none of which the flow or
-the sign-off command reads.
+records, the formal proofs of tests/formal/ and the CI script, none of
+which the flow or the sign-off command reads. After the release runs,
+`make signoff` at `f6f7bc6` kept every stage and verdict and passed the
+project's checks, the trace, the clock figures and the views of both
+revisions again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
