@@ -11,6 +11,9 @@ module rules_check
   input  logic [1:0]  cfg_pn_mode,
   input  logic [2:0]  cfg_passes,
   input  logic [1:0]  cfg_qam,
+`ifdef REVB
+  input  logic [4:0]  cfg_exit_exp,
+`endif
   input  logic        abort,
   input  logic [7:0]  abort_frame,
   input  logic        tail_done,
@@ -45,6 +48,9 @@ module rules_check
     .cfg_pn_mode(cfg_pn_mode),
     .cfg_passes(cfg_passes),
     .cfg_qam(cfg_qam),
+`ifdef REVB
+    .cfg_exit_exp(cfg_exit_exp),
+`endif
     .abort(abort),
     .abort_frame(abort_frame),
     .is_free(),

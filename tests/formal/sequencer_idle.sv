@@ -9,6 +9,9 @@ module miter (
   input  logic [1:0]  cfg_pn_mode,
   input  logic [2:0]  cfg_passes,
   input  logic [1:0]  cfg_qam,
+`ifdef REVB
+  input  logic [4:0]  cfg_exit_exp,
+`endif
   input  logic        abort,
   input  logic [7:0]  abort_frame,
   input  logic        tail_done,
@@ -51,6 +54,13 @@ module miter (
   logic       gold_chn_waiting;
   logic       gold_holds_cs;
 
+  // Connect revision B's threshold, left free
+`ifdef REVB
+`define EXIT_PORT .cfg_exit_exp(cfg_exit_exp),
+`else
+`define EXIT_PORT
+`endif
+
   // Connect both sides alike
 `define SIDE(name, out, state_out, waiting_out, holds_out) \
   name u_``name ( \
@@ -62,6 +72,7 @@ module miter (
     .cfg_pn_mode(cfg_pn_mode), \
     .cfg_passes(cfg_passes), \
     .cfg_qam(cfg_qam), \
+    `EXIT_PORT \
     .abort(abort), \
     .abort_frame(abort_frame), \
     .is_free(out.is_free), \

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -10,6 +11,9 @@ from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 FORMAL = Path("tests/formal")
+RTL = Path("rtl")
+SEQUENCER = "fde_sequencer.sv"
+REVISION_PORTS = {"REVB": {"cfg_exit_exp"}}
 APART = ["--free", "*"]
 BOUNDED = APART + ["--unpaired", "*"]
 LANE_MUTANT = [
@@ -43,6 +47,8 @@ LANE_PORTS = ["x_valid", "pair_valid", "zero_valid", "comb_valid", "comb_inverse
 # no instance, so that their counterexample is a real difference at the
 # unit's outputs. Merges and cuts that only help the induction are in
 # "induction", used by the task named prove alone.
+# A change names a line of rtl/. On the RTL of another folder (--rtl) it goes
+# on the line of the same text and neighbours there, or it is refused.
 #
 # The two idle-read survivors are taken apart into lemmas. The steering
 # check proves what the mutated macro sees: input-store bank 0 is written only
@@ -300,12 +306,31 @@ def run(command, log, limit, env=None):
             return None
 
 
-def mutate(changes, folder, log):
-    """Copy the RTL into folder and apply the changes."""
-    command = [sys.executable, str(FORMAL / "mutate.py"), "--out", str(folder)]
+def mutate(args, changes, folder, log):
+    """Copy the RTL into folder and apply the changes, placed by revision A's line numbers."""
+    command = [sys.executable, str(FORMAL / "mutate.py"), "--rtl", str(args.rtl), "--anchor", str(RTL),
+               "--out", str(folder)]
     for place, old, new in changes:
         command += ["--change", place, old, new]
     return run(command, log, 120) == 0
+
+
+def ports(path):
+    """Names of the ports that a module declares, one a line."""
+    header = path.read_text().split(");", 1)[0]
+    return set(re.findall(r"^\s*(?:input|output|inout)\b.*?(\w+)\s*,?\s*$", header, re.MULTILINE))
+
+
+def revision_defines(rtl):
+    """Wrapper macros for the sequencer's ports in rtl, or None where they match no revision."""
+    added = ports(rtl / SEQUENCER) - ports(RTL / SEQUENCER)
+    removed = ports(RTL / SEQUENCER) - ports(rtl / SEQUENCER)
+    if removed:
+        return None
+    defines = [define for define, names in REVISION_PORTS.items() if names == added]
+    if added and not defines:
+        return None
+    return defines
 
 
 def prove_task(args, proof, task, setting):
@@ -313,29 +338,30 @@ def prove_task(args, proof, task, setting):
     name = proof["name"]
     work = args.work / name
     start = time.monotonic()
-    gate = work / "gate" if "change" in proof else Path("rtl")
+    gate = work / "gate" if "change" in proof else args.rtl
     if "change" in setting:
         gate = work / task
-        if not mutate(setting["change"], gate, work / f"{task}_change.log"):
+        if not mutate(args, setting["change"], gate, work / f"{task}_change.log"):
             return f"survivor-proofs: FAIL {name} {task}: its change does not apply", False
 
     # Write the miter of this task
     if "unit" in proof:
-        command = [sys.executable, str(FORMAL / "miter.py"), "--unit", proof["unit"], "--gold", "rtl",
+        command = [sys.executable, str(FORMAL / "miter.py"), "--unit", proof["unit"], "--gold", str(args.rtl),
                    "--gate", str(gate), "--out", str(work / f"{task}.il"), "--wrapper"]
         command += [str(FORMAL / wrapper) for wrapper in proof["wrapper"]]
         command += proof.get("options", []) + setting.get("options", [])
         if task == "prove":
             command += proof.get("induction", [])
-        for define in setting.get("define", []):
+        for define in args.defines + setting.get("define", []):
             command += ["--define", define]
         if run(command, work / f"{task}_miter.log", 600) != 0:
             return f"survivor-proofs: FAIL {name} {task}: no miter, see {work / (task + '_miter.log')}", False
 
     # Prove, and read the verdict that SymbiYosys wrote. The .sby files name
-    # their inputs under FORMAL_WORK.
+    # their inputs under FORMAL_WORK and FORMAL_RTL.
     status = run(["sby", "-f", "-j", "2", "--prefix", str(work / "run"), str(FORMAL / f"{name}.sby"), task],
-                 work / f"{task}_sby.log", args.limit, dict(os.environ, FORMAL_WORK=str(args.work)))
+                 work / f"{task}_sby.log", args.limit,
+                 dict(os.environ, FORMAL_WORK=str(args.work), FORMAL_RTL=str(args.rtl)))
     verdict_file = work / f"run_{task}" / "status"
     if status is None:
         verdict = "TIMEOUT"
@@ -353,10 +379,22 @@ def prove_task(args, proof, task, setting):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", type=Path, default=Path("build/formal"), help="folder for every output")
+    parser.add_argument("--rtl", type=Path, default=RTL,
+                        help="folder of the RTL under proof, whose changes are placed by the lines of rtl/")
     parser.add_argument("--only", nargs="*", default=[], help="names of the proofs to run")
     parser.add_argument("--limit", type=int, default=1800, help="seconds allowed for each task")
     parser.add_argument("--jobs", type=int, default=1, help="tasks run at once, each on up to two solver processes")
     args = parser.parse_args()
+
+    # Pick the wrappers' ports from the sequencer's, and hand the macros to
+    # the plain checks in a command file of the SystemVerilog reader
+    args.defines = revision_defines(args.rtl)
+    if args.defines is None:
+        print(f"survivor-proofs: FAIL the ports of {args.rtl / SEQUENCER} match no revision")
+        return 1
+    args.work.mkdir(parents=True, exist_ok=True)
+    (args.work / "revision.f").write_text("".join(f"-D {define}\n" for define in args.defines) or "// revision A\n")
+    print(f"survivor-proofs: RTL in {args.rtl}, wrapper macros: {' '.join(args.defines) or 'none'}", flush=True)
 
     failed = []
     begin = time.monotonic()
@@ -370,10 +408,13 @@ def main():
         print(f"survivor-proofs: {name}: {proof['about']}", flush=True)
 
         # Build the mutant once for every task that uses it
-        if "change" in proof and not mutate(proof["change"], work / "gate", work / "gate.log"):
+        if "change" in proof and not mutate(args, proof["change"], work / "gate", work / "gate.log"):
             print(f"survivor-proofs: FAIL {name}: the mutation does not apply, see {work / 'gate.log'}")
             failed.append(name)
             continue
+        if "change" in proof and args.rtl != RTL:
+            for line in (work / "gate.log").read_text().splitlines():
+                print(f"survivor-proofs: {name}: {line}", flush=True)
         tasks += [(proof, task, setting) for task, setting in proof["tasks"].items()]
 
     # Run the tasks side by side, and report each as it ends

@@ -10,6 +10,10 @@ module tail_rules_check (
   input  logic [1:0]       cfg_pn_mode,
   input  logic [2:0]       cfg_passes,
   input  logic [1:0]       cfg_qam,
+`ifdef REVB
+  input  logic [4:0]       cfg_exit_exp,
+  input  logic [31:0]      tail_energy,
+`endif
   input  logic             abort,
   input  logic [7:0]       abort_frame,
   input  logic             weight_near,
@@ -38,6 +42,13 @@ module tail_rules_check (
   logic       running;
   logic       flushing;
 
+  // Leave the energy free in revision B, whose next-pass term reads it
+`ifndef REVB
+  logic [31:0] tail_energy;
+
+  assign tail_energy = 32'd0;
+`endif
+
   fde_sequencer u_seq (
     .clk(clk),
     .rst_n(rst_n),
@@ -47,6 +58,9 @@ module tail_rules_check (
     .cfg_pn_mode(cfg_pn_mode),
     .cfg_passes(cfg_passes),
     .cfg_qam(cfg_qam),
+`ifdef REVB
+    .cfg_exit_exp(cfg_exit_exp),
+`endif
     .abort(abort),
     .abort_frame(abort_frame),
     .is_free(),
@@ -55,7 +69,7 @@ module tail_rules_check (
     .tail_op(tail_op),
     .tail_head(tail_head),
     .tail_done(tail_done),
-    .tail_energy(32'd0),
+    .tail_energy(tail_energy),
     .weight_start(),
     .weight_near(weight_near),
     .weight_done(weight_done),

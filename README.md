@@ -266,9 +266,14 @@ Open (each sign-off miss is in signoff/pending with its figure):
   mode (`scan_en` low). Each proof task uses one solver (Yices or ABC's
   PDR, or z3 for the weight unit), and the sign-off command still counts
   all six as survivors. The proofs read revision A's RTL. Revision B
-  changes only the sequencer and the top, so the proofs that read the
-  sequencer (issue_rules, sequencer_idle, tail_rules) have not been run on
-  revision B's sources, where the same six mutants survive.
+  changes only the sequencer and the top, which no other proof builds, and
+  `make survivor-proofs-b` runs the proofs that read the sequencer
+  (issue_rules, sequencer_idle, tail_rules) and the loader rule that
+  sequencer_idle assumes on revision B's sources, where the same six
+  mutants survive. There each change goes on the one line that matches
+  revision A's line with enough neighbours to be unique in both files, the
+  threshold and the energy are left free, and every prove task passes and
+  every control fails.
 - What the sign-off command leaves out, by its notes in both release runs:
   layer density, the kit's extra DRC rules (not run for a design of over
   10,000 cells), the inside of the banks (the kit's black boxes), glitch
@@ -302,6 +307,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make revb-src`, `make revb-synth` | revision B's sources (revision A's with the patches in eco/revb applied, in build/revb/src) and their synthesis with revision A's settings |
 | `make revb-seq-test`, `make revb-equiv`, `make revb-equiv-test`, `make revb-bench-test` | revision B's sequencer tests, the proof that revision B equals A wherever no exit can fire, that proof failing on a wrong compare, and revision B's bench and trace failing on broken copies |
 | `make survivor-proofs` | the formal proofs that four surviving mutants cannot be seen at their unit's outputs, and the steering and reader lemmas for the two idle-read survivors, with a control for each that must fail (tests/formal/) |
+| `make survivor-proofs-b` | the survivor proofs that read the sequencer, with the loader rule that one of them assumes, on revision B's sources (`make revb-src`), in build/formal_b |
 | `make signoff-checks`, `make signoff-checks-test` | the project's checks on the final database, and each check on a broken input |
 | `make clock-corners` | the clock-tree check at the slow, typical and fast corners, one session each, on sign-off's extraction of each corner (`CHECK_PARASITICS`); `make check-clock-tree CHECK_CORNER=typ CHECK_SPEF=...` runs one corner |
 
