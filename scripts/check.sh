@@ -56,7 +56,7 @@ declare -A heading=(
   [floorplan]="floorplan, scan, supply and macro rules"
   [overflow]="global-route overflow check against bad reports"
   [pins]="integration note's pin table against the pin order"
-  [proofs]="formal proofs of the surviving mutants, with their controls"
+  [proofs]="formal proofs of the surviving mutants, with their controls, on both revisions"
 )
 
 groups_run() {
@@ -118,11 +118,16 @@ pins_show() {
   tail -n 1 build/check-pins.log
 }
 
+# Run revision B's proofs after revision A's, on a copy of revision B's
+# sources of their own, since the trace writes build/revb at the same time
 proofs_run() {
-  make -s survivor-proofs > build/check-proofs.log 2>&1
+  local status=0
+  make -s survivor-proofs > build/check-proofs.log 2>&1 || status=1
+  make -s survivor-proofs-b REVB_BUILD=build/formal_b/revb >> build/check-proofs.log 2>&1 || status=1
+  return $status
 }
 proofs_show() {
-  tail -n 1 build/check-proofs.log
+  grep -E '^survivor-proofs: (PASS|FAIL) in' build/check-proofs.log || tail -n 3 build/check-proofs.log
 }
 
 # Start a part in the background
