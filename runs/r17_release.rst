@@ -55,6 +55,12 @@ measured. Beyond that check, every figure of revision A's release report
 equals its sign-off report's, except the bench's own simulation time (16.5 s
 against 20.1 s). The same holds for revision B (22.4 s against 21.6 s).
 
+Both reports give shift-mode setup of +1.366 ns at the slow corner
+(revision B +1.365 ns), which the README now quotes. Run 16b's record gives
++1.77 ns for that figure, and run 17's sign-off report, whose other
+figures equal run 16b's, does not repeat it. Run 16b's reports were lost
+with its machine, so the difference is not explained.
+
 Not applicable and not checked
 ------------------------------
 

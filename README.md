@@ -67,7 +67,7 @@ revisions again.
 | Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -1.134 ns, TNS -41.2 ns, with the wire estimates fitted to the extraction (runs 14 and 16) | runs 16 and 17, placed |
 | Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.523 ns, TNS -2.4 ns (placement parasitics, flow mode) | runs 16 and 17 |
 | Core clock, global routes | 10.0 ns, WNS 0 | -0.741 ns before the repair, -0.204 ns and TNS -0.7 ns after it (global-route parasitics, flow mode) | runs 16 and 17 |
-| Core clock, routed, extracted | 10.0 ns, WNS 0 | func +0.283 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.77 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 17 sign-off, ECO layout |
+| Core clock, routed, extracted | 10.0 ns, WNS 0 | func +0.283 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.37 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 17 sign-off, ECO layout |
 | Hold, routed, every corner | 0 | +0.016 ns at the fast corner in both modes (a channel receiver FIFO word); +0.143 ns typical, +0.227 ns slow | run 17 sign-off, ECO layout |
 | Link clock | 16.534 ns, WNS 0 | met at every corner | run 17 sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
@@ -287,7 +287,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing checks: sign-off function groups, model checks, trace, flow to global placement, early sign-off, floorplan rules, survivor proofs |
+| `make check` | the landing checks: sign-off function groups, model checks, trace, flow to global placement, early sign-off, floorplan rules, survivor proofs of both revisions |
 | `make vectors` | writes the test vectors from the reference model |
 | `make model-check` | model against numpy, vectors against the model, decision error rate |
 | `make trace` | compares every transform's issue and stall sequence with the model |
@@ -306,7 +306,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make power-sources` | writes sign-off's supply feed points (signoff/power_sources.toml) from the floorplan; the file is committed |
 | `make revb-src`, `make revb-synth` | revision B's sources (revision A's with the patches in eco/revb applied, in build/revb/src) and their synthesis with revision A's settings |
 | `make revb-seq-test`, `make revb-equiv`, `make revb-equiv-test`, `make revb-bench-test` | revision B's sequencer tests, the proof that revision B equals A wherever no exit can fire, that proof failing on a wrong compare, and revision B's bench and trace failing on broken copies |
-| `make survivor-proofs` | the formal proofs that four surviving mutants cannot be seen at their unit's outputs, and the steering and reader lemmas for the two idle-read survivors, with a control for each that must fail (tests/formal/) |
+| `make survivor-proofs` | the formal proofs that the six surviving mutants cannot be seen at the outputs of the units that see them, the two idle-read ones through a steering lemma and a lemma for each reader, with controls that must fail (tests/formal/; `FORMAL_JOBS` tasks at a time, default 2) |
 | `make survivor-proofs-b` | the survivor proofs that read the sequencer, with the loader rule that one of them assumes, on revision B's sources (`make revb-src`), in build/formal_b |
 | `make signoff-checks`, `make signoff-checks-test` | the project's checks on the final database, and each check on a broken input |
 | `make clock-corners` | the clock-tree check at the slow, typical and fast corners, one session each, on sign-off's extraction of each corner (`CHECK_PARASITICS`); `make check-clock-tree CHECK_CORNER=typ CHECK_SPEF=...` runs one corner |
@@ -315,7 +315,7 @@ CI runs `.ci/run`, which calls `make check`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-
 scripts with OpenROAD and Yosys (read_slang), Verilator 5, Python 3 with NumPy,
-GNU Make, Icarus Verilog, and the IHP SG13G2 kit with its SRAM macros in `$PDK_ROOT`.
+GNU Make, Icarus Verilog, SymbiYosys with Yices 2 and Z3 (the survivor proofs), and the IHP SG13G2 kit with its SRAM macros in `$PDK_ROOT`.
 
 ## Layout of the repository
 
