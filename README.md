@@ -163,9 +163,10 @@ Closed:
   leaf slots, on the handed-over layouts of runs 16b and 17 after their
   revision A sign-off, and `make trace` for both revisions there.
 - CI time and bench time. The parts of `make check` run side by side. The
-  local run of `.ci/run` on commit `c24881c`, in a clean clone with an
-  empty HOME, took 839 s with the survivor proofs, beside both sign-off
-  runs of run 17, and 588 s on commit `9296060` without them. On this
+  local run of `.ci/run` on commit `0adba8f`, in a clean clone with an
+  empty HOME, took 716 s with the survivor proofs of both revisions (2
+  tasks at a time), 839 s on commit `c24881c` with the four first proofs
+  one task at a time, and 588 s on commit `9296060` without them. On this
   machine synthesis takes 3 to 5 min (11 min on the machine of the
   earlier landings, whose CI took 1,358 s and 1,382 s). The bench's own
   simulation time there was 22.9 s (`rtl_simulation_s`), within the 40 s
