@@ -110,20 +110,29 @@ occur:
 
 - a configuration field is malformed;
 - a sample word of an unexpected type arrives, or the counts are wrong;
-- the descriptor's frame number differs from the configuration's, or ``L`` is
-  0 or above 128;
+- a descriptor numbered 1 to 128 frames after the open frame arrives, or the
+  matching descriptor's ``L`` is 0 or above 128;
 - a channel word of an unexpected type arrives, or the counts are wrong;
 - a noise variance is zero.
 
 After an abort, and after either reset, the loader drops sample words until a
-configuration word and channel words until a descriptor. Until a descriptor
-matches the open frame, a descriptor numbered 1 to 127 frames before it
-belongs to a burst whose samples were lost, so it is dropped with its burst
-and raises no abort. A descriptor with any other wrong number aborts the open
-frame and is dropped. A configuration word
-that arrives in the middle of a frame aborts that frame and opens a new one,
-and so does a descriptor in the middle of a burst. Words dropped while
-searching raise no further abort.
+configuration word and channel words until a descriptor. Frame numbers
+count modulo 256. For every open frame, until a descriptor matches it:
+
+- a descriptor numbered 1 to 127 frames before the open frame belongs to a
+  burst whose samples were lost. It is dropped with its burst, whose tap, bin
+  and noise words are dropped up to the next descriptor, and it raises no
+  abort. This holds after a completed frame as after an abort or a reset;
+- a descriptor numbered 1 to 128 frames after the open frame means that the
+  open frame's burst was lost. It aborts the open frame and stays in the
+  link, to be compared with the next configuration word, as a configuration
+  word in the middle of a frame does. So one lost burst costs one frame, and
+  the loader finds the next frame whose samples and burst both arrive.
+
+A configuration word that arrives in the middle of a frame aborts that frame
+and opens a new one, and a descriptor in the middle of a burst aborts the
+frame and stays in the link for the next one. Words dropped while searching
+raise no further abort.
 
 The loader takes no configuration word until the previous frame has released
 the input store, and no channel word of a new burst until the previous frame's

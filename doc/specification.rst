@@ -52,10 +52,11 @@ Q (imaginary) part of the same width. Two helper functions are used throughout:
 Both apply to I and Q separately. Products of complex values are exact before
 rounding, so a three-multiply and a four-multiply form give the same result.
 
-Transmitted symbols are written as ``v``. A PN symbol is ``p * (8 + 8j)`` with
-``p = +1`` for generator bit 0 and ``-1`` for bit 1. A QAM symbol is
+Transmitted symbols are written as ``v``. A QAM symbol is
 ``g * (lI + j lQ)`` with odd levels ``lI``, ``lQ`` and the constellation gain
-``g`` below.
+``g`` below. A PN symbol is ``p * (1 + j) * A / 32`` with ``p = +1`` for
+generator bit 0 and ``-1`` for bit 1, and the header amplitude word ``A``
+of the PN mode and the constellation, from the second table.
 
 ======== ====== ===================== ==================
 QAM      code   levels per axis       gain ``g``
@@ -66,7 +67,25 @@ QAM      code   levels per axis       gain ``g``
 ======== ====== ===================== ==================
 
 The 32-QAM points are the 36 points of the 6 by 6 grid without the four with
-``|lI| = |lQ| = 5``.
+``|lI| = |lQ| = 5``. The body's average power ``Pb`` is 128, 160 and 180 for
+4-, 16- and 32-QAM.
+
+The DTMB standard (Framing structure, channel coding and modulation for
+digital television terrestrial broadcasting system, frame header, sections
+4.6.2.1 to 4.6.2.3) sends the PN420 and PN945 headers at twice the body's
+average power and the PN595 header at the body's average power. Header and body cross the same channel and reach the block at
+one scale, so the block gives the header symbol its amplitude itself:
+``A = floor(32 * sqrt(k * Pb / 2) + 0.5)``, with ``k = 2`` for PN420 and
+PN945 and ``k = 1`` for PN595, so that the PN symbol's power
+``2 * (A / 32)**2`` is ``k * Pb`` within 0.3%.
+
+======== ================ ================ ================
+PN mode  ``A``, 4-QAM     ``A``, 16-QAM    ``A``, 32-QAM
+======== ================ ================ ================
+PN420    362              405              429
+PN595    256              286              304
+PN945    362              405              429
+======== ================ ================ ================
 
 The north neighbor scales its words so that a received sample is
 ``r[n] = rnd(sum_l h[l] v[n-l], 4)`` plus noise, where ``h`` are the 12-bit
@@ -82,13 +101,22 @@ depend on the PN mode. The state ``s`` has ``D`` bits. Each step outputs bit
 ``s[0]``, computes the feedback ``f`` as the XOR of the tapped bits and shifts
 ``s = (s >> 1) | (f << (D-1))``.
 
-======= ====== ==== ================== ===============
-Mode    code   D    tapped bits         header length
-======= ====== ==== ================== ===============
-PN420   0      8    0, 2, 3, 4          420
-PN595   1      10   0, 3                595
-PN945   2      9    0, 4                945
-======= ====== ==== ================== ===============
+======= ====== ==== ================== =============== ==================================
+Mode    code   D    tapped bits         header length   polynomial (standard, 4.6.2)
+======= ====== ==== ================== =============== ==================================
+PN420   0      8    0, 2, 3, 7          420             ``1 + x + x^5 + x^6 + x^8``
+PN595   1      10   0, 7                595             ``1 + x^3 + x^10``
+PN945   2      9    0, 1, 2, 7          945             ``1 + x^2 + x^7 + x^8 + x^9``
+======= ====== ==== ================== =============== ==================================
+
+These are the m-sequences of the standard's frame headers. Started from the
+first ``D`` symbols of a header (``s[i]`` the ``i``-th symbol), the generator
+repeats the whole header of the standard's phase 0: the PN420 header begins
+``B0 A5 E9 FE A1 CF 0D 9A``, the PN945 header ``FB 94 6D FF 32 59 AD 7E``, and
+the PN595 sequence from the state whose first nine symbols are 0 and tenth
+is 1 begins ``00 49 34 D7 CC 7C 8E FC``, each byte's most significant bit the
+earliest symbol. Stepping back inverts a step: bit ``s[0]`` is recovered as
+the XOR of the new top bit with the other tapped bits, each one place lower.
 
 The configuration packet gives two states. ``pn_tail`` is the state whose first
 output is header symbol ``Lh - 127`` of the frame's own header, so 127 steps
@@ -105,13 +133,20 @@ alike with its own taps. Samples ``r[0..3779]`` are the body and
 ``r[3780..3907]`` the trailing samples.
 
 Header echo, for ``n = 0..126``:
-``eh[n] = rnd(sum_{l=n+1}^{L-1} h[l] * PC(126 + n + 1 - l), 4)``, where
-``PC(i)`` is the PN symbol of ``pc[i]``. The head rows are then replaced once,
-in place, by ``hr[n] = sat16(r[n] - eh[n])``.
+``eh[n] = rnd(A * sum_{l=n+1}^{L-1} h[l] * PC(126 + n + 1 - l), 9)``, where
+``PC(i) = p * (1 + j)`` is the unit PN symbol of ``pc[i]`` and ``A`` the
+header amplitude word of the frame's PN mode and constellation (Number
+formats). The head rows are then replaced once, in place, by
+``hr[n] = sat16(r[n] - eh[n])``.
 
 First-pass body echo, for ``n = 0..126``:
-``e1[n] = sat16(r[3780 + n] - rnd(sum_{l=0}^{min(n, L-1)} h[l] * PN(n - l), 4))``,
-where ``PN(i)`` is the PN symbol of ``pn[i]``.
+``e1[n] = sat16(r[3780 + n] - rnd(A * sum_{l=0}^{min(n, L-1)} h[l] * PN(n - l), 9))``,
+where ``PN(i)`` is the unit PN symbol of ``pn[i]``, with the same ``A``: the
+next frame's header is taken to have the frame's PN mode and its amplitude
+relative to this frame's body. Both sums are exact before the product with
+``A``, which is exact before ``rnd(., 9)``. Since ``32 * 16 = 2**9``, this is
+``rnd(sum h[l] * v, 4)`` with ``v`` the PN symbol of Number formats carried
+exactly.
 
 Regenerated body echo, after a pass, for ``n = 0..126``:
 ``er[n] = sat16(rnd(sum_{l=n+1}^{L-1} h[l] * d[127 + n - l], 4))``, where

@@ -76,7 +76,7 @@ flow-times:
 # Clock tree, routing, finish and sign-off
 #-----------------------------------------------------------------------------
 
-.PHONY: cts route grt grt-test droute final gds views layer-rc signoff-run extract
+.PHONY: cts route grt grt-test droute final gds views view-sdc-test layer-rc signoff-run extract
 
 # Run each stage on the stored result of the one before. The do- steps skip
 # make's dependencies, which would otherwise start synthesis again on any
@@ -127,6 +127,23 @@ views:
 	    || { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
 	  grep '^views:' $(VIEWS)/$$corner.log; \
 	done
+	$(PYTHON) scripts/check_view_sdc.py $(VIEWS)/medano_func.sdc $(VIEWS)/medano_shift.sdc
+
+# The reference check on a three-buffer tree, whose SDC must fail it when
+# read before the tree and pass when read after
+VIEW_SDC_TEST := build/view_sdc_test
+view-sdc-test:
+	mkdir -p $(VIEW_SDC_TEST)
+	for order in before after; do \
+	  VIEW_SDC_ORDER=$$order VIEW_SDC_OUT=$(VIEW_SDC_TEST)/$$order.sdc \
+	    openroad -no_init -exit -threads 1 tests/cases/views/write_sdc.tcl > $(VIEW_SDC_TEST)/$$order.log 2>&1 \
+	    || { tail -n 20 $(VIEW_SDC_TEST)/$$order.log; exit 1; }; \
+	  grep -A6 '^view-sdc-test:' $(VIEW_SDC_TEST)/$$order.log; \
+	done
+	if $(PYTHON) scripts/check_view_sdc.py $(VIEW_SDC_TEST)/before.sdc; then exit 1; fi
+	if $(PYTHON) scripts/check_view_sdc.py tests/cases/route/clean.log; then exit 1; fi
+	$(PYTHON) scripts/check_view_sdc.py $(VIEW_SDC_TEST)/after.sdc
+	@echo "view-sdc-test: the check failed on both bad inputs and passed on the tree read after it was built"
 
 # Fit the flow's layer parasitics to the sign-off extraction of the final
 # layout. Run it after a whole run and commit flow/layer_rc.tcl.

@@ -15,15 +15,6 @@ foreach bank {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 }
 read_db $final.odb
 
-# One mode a session: the timing models and the func SDC in func mode, and
-# the shift SDC in a session of its own, which the slow corner's starts
-set mode func
-if {[info exists ::env(FDE_VIEW_MODE)]} {
-  set mode $::env(FDE_VIEW_MODE)
-}
-set ::env(MODE) $mode
-read_sdc $::env(FDE_SDC)
-
 # Read the sign-off extraction of this corner, which scales capacitance by
 # corner where the flow's own extraction does not
 set spef $::env(FDE_VIEW_SPEF_DIR)/$cell_corner.spef
@@ -31,7 +22,29 @@ if {![file exists $spef]} {
   utl::error FLW 30 "No parasitics $spef to write the views from"
 }
 read_spef $spef
+
+# One mode a session: the timing models and the func SDC in func mode, and
+# the shift SDC in a session of its own, which the slow corner's starts
+set mode func
+if {[info exists ::env(FDE_VIEW_MODE)]} {
+  set mode $::env(FDE_VIEW_MODE)
+}
+set ::env(MODE) $mode
+
+# Read the SDC with the tree built and extracted, as sign-off does, so that
+# every port budget names the register nearest this corner's mean clock
+# arrival as its -reference_pin. Read before the tree, the budgets would
+# count from the clock pin and the top would lose the tree's insertion.
+set ::clock_tree_built 1
+read_sdc $::env(FDE_SDC)
 set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "views: $mode budgets of $clock count from $pin"
+}
+
+# Annotate again, since the SDC's port loads came after the first reading
+read_spef $spef
 
 # Leave the source latency to the top, which balances its own tree
 set_clock_latency -source 0 [all_clocks]

@@ -94,7 +94,6 @@ module fde_loader
   logic abort_now;
   logic [7:0] desc_age;
   logic stale_drop;
-  logic stale;
 
   logic [11:0] sample;
   logic [6:0] tap;
@@ -182,32 +181,24 @@ module fde_loader
     end
   end
 
-  // A descriptor that ends a burst early stays in the FIFO, so it opens the next burst
+  // A descriptor that ends a burst early, or that is numbered after the open frame,
+  // stays in the FIFO, so it is compared with the next configuration word
   always_comb begin
     if (chn_burst) begin
       chn_pop = chn_valid & (chn_match | (chn_type != CHN_DESC));
     end else if (chn_type == CHN_DESC) begin
-      chn_pop = desc_take;
+      chn_pop = desc_take & (desc_good | stale_drop);
     end else begin
       chn_pop = chn_valid;
     end
   end
 
-  // After an abort or a reset, bursts of earlier frames can still be on their way. Until
-  // the next matching descriptor, one numbered up to 127 frames before the open frame is
-  // taken for such a burst and dropped. Any other wrong number aborts the open frame.
+  // A descriptor is taken only while the open frame waits for its burst. One numbered
+  // up to 127 frames before the open frame belongs to a burst whose samples were lost,
+  // so it is dropped and the search drops its burst. One numbered up to 128 frames
+  // after it means that the open frame's burst was lost, so it aborts the frame.
   assign desc_age = cfg_frame - chn_word[7:0];
-  assign stale_drop = desc_take & ~desc_good & stale & ~desc_age[7];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stale <= 1'b1;
-    end else if (~links_up | abort_now) begin
-      stale <= 1'b1;
-    end else if (desc_take & desc_good) begin
-      stale <= 1'b0;
-    end
-  end
+  assign stale_drop = desc_take & ~desc_good & ~desc_age[7];
 
   // Frame close and abort
   assign smp_complete = (smp_state == SAMPLE_DONE) | smp_finish;
@@ -234,6 +225,8 @@ module fde_loader
     chn_next = chn_state;
     if (desc_take & desc_good) begin
       chn_next = CHANNEL_TAPS;
+    end else if (stale_drop) begin
+      chn_next = CHANNEL_SEARCH;
     end else if (chn_write & (chn_state == CHANNEL_TAPS) & ({1'b0, tap} == taps - 8'd1)) begin
       chn_next = CHANNEL_BINS;
     end else if (chn_write & (chn_state == CHANNEL_BINS) & last_bin) begin

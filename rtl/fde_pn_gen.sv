@@ -31,18 +31,18 @@ module fde_pn_gen (
   // Step forward: shift right, feedback into the top bit
   always_comb begin
     case (mode)
-      2'd0: ahead = {2'b00, current[0] ^ current[2] ^ current[3] ^ current[4], current[7:1]};
-      2'd1: ahead = {current[0] ^ current[3], current[9:1]};
-      default: ahead = {1'b0, current[0] ^ current[4], current[8:1]};
+      2'd0: ahead = {2'b00, current[0] ^ current[2] ^ current[3] ^ current[7], current[7:1]};
+      2'd1: ahead = {current[0] ^ current[7], current[9:1]};
+      default: ahead = {1'b0, current[0] ^ current[1] ^ current[2] ^ current[7], current[8:1]};
     endcase
   end
 
   // Step back: shift left, recover bit 0 from the feedback
   always_comb begin
     case (mode)
-      2'd0: behind = {2'b00, current[6:0], current[7] ^ current[1] ^ current[2] ^ current[3]};
-      2'd1: behind = {current[8:0], current[9] ^ current[2]};
-      default: behind = {1'b0, current[7:0], current[8] ^ current[3]};
+      2'd0: behind = {2'b00, current[6:0], current[7] ^ current[1] ^ current[2] ^ current[6]};
+      2'd1: behind = {current[8:0], current[9] ^ current[6]};
+      default: behind = {1'b0, current[7:0], current[8] ^ current[0] ^ current[1] ^ current[6]};
     endcase
   end
 

@@ -17,6 +17,7 @@ module fde_tail
   input  logic [9:0]       pn_tail,
   input  logic [9:0]       pn_next,
   input  logic [1:0]       qam,
+  input  logic [1:0]       prepare_qam,
   input  logic [7:0]       taps,
 
   input  logic             dec_valid,
@@ -173,6 +174,7 @@ module fde_tail
   logic [7:0][1:0] cs_bank;
   logic [63:0] is_word;
   logic [63:0] cs_word;
+  logic [8:0] amplitude;
   logic [1:0][19:0] rounded;
   logic [1:0][1:0][15:0] echo;
   logic [1:0][1:0][15:0] corrected;
@@ -768,9 +770,25 @@ module fde_tail
     end
   end
 
+  // Pick the amplitude of the summed symbols: 32 g for decisions, the header's for PN sums.
+  // The PN sums run in the prepare step, before the sequencer takes the frame's
+  // constellation into qam, so they use the loaded frame's, which holds until the
+  // input store is released.
+  always_comb begin
+    if (sweep_regen) begin
+      amplitude = (qam == 2'd0) ? 9'd256 : (qam == 2'd1) ? 9'd128 : 9'd96;
+    end else if (pn_mode == 2'd1) begin
+      amplitude = (prepare_qam == 2'd0) ? 9'd256 : (prepare_qam == 2'd1) ? 9'd286 : 9'd304;
+    end else begin
+      amplitude = (prepare_qam == 2'd0) ? 9'd362 : (prepare_qam == 2'd1) ? 9'd405 : 9'd429;
+    end
+  end
+
   for (genvar a = 0; a < 2; a++) begin : g_lane
     logic signed [21:0] drained;
-    logic signed [24:0] scaled;
+    logic [31:0] scaled_sum;
+    logic [31:0] scaled_carry;
+    logic [31:0] scaled;
     logic signed [15:0] sample;
     logic signed [20:0] combined;
     logic signed [15:0] echo_part;
@@ -811,21 +829,27 @@ module fde_tail
       end
     end
 
-    // Scale by the symbol gain and round by 4, I then Q
+    // Scale by the amplitude and round by 9, I then Q
     assign drained = drain_q ? sum_q[a] : sum_i[a];
 
-    always_comb begin
-      if (!sweep_regen || qam == 2'd0) begin
-        scaled = (25'(drained) <<< 3) + 25'sd8;
-      end else if (qam == 2'd1) begin
-        scaled = (25'(drained) <<< 2) + 25'sd8;
-      end else begin
-        scaled = (25'(drained) <<< 1) + 25'(drained) + 25'sd8;
-      end
-    end
+    fde_booth_mult #(
+      .XW(9),
+      .YW(22),
+      .Y_SIGNED(1'b1),
+      .WIDTH(32),
+      .ADDEND(32'd256)
+    ) u_scale (
+      .x(amplitude),
+      .y(drained),
+      .extra('0),
+      .sum(scaled_sum),
+      .carry(scaled_carry)
+    );
+
+    assign scaled = scaled_sum + scaled_carry;
 
     always_ff @(posedge gclk) begin
-      rounded[a] <= scaled[23:4];
+      rounded[a] <= scaled[28:9];
     end
 
     // Subtract the echo from the sample, or take the echo alone

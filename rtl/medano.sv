@@ -309,6 +309,7 @@ module medano
     .pn_tail(cfg_pn_tail),
     .pn_next(cfg_pn_next),
     .qam(act_qam),
+    .prepare_qam(cfg_qam),
     .taps(cfg_taps),
     .dec_valid(dec_valid),
     .dec_i(dec_i),

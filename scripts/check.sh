@@ -45,6 +45,7 @@ declare -A title=(
   [floorplan]="floorplan rules"
   [overflow]="overflow check"
   [pins]="pin table"
+  [views]="view SDC check"
   [proofs]="survivor proofs"
 )
 declare -A heading=(
@@ -56,6 +57,7 @@ declare -A heading=(
   [floorplan]="floorplan, scan, supply and macro rules"
   [overflow]="global-route overflow check against bad reports"
   [pins]="integration note's pin table against the pin order"
+  [views]="hand-off SDC budget references on a three-buffer tree"
   [proofs]="formal proofs of the surviving mutants, with their controls, on both revisions"
 )
 
@@ -118,6 +120,13 @@ pins_show() {
   tail -n 1 build/check-pins.log
 }
 
+views_run() {
+  make -s view-sdc-test > build/check-views.log 2>&1
+}
+views_show() {
+  tail -n 1 build/check-views.log
+}
+
 # Run revision B's proofs after revision A's, on a copy of revision B's
 # sources of their own, since the trace writes build/revb at the same time
 proofs_run() {
@@ -155,6 +164,7 @@ start trace
 start model
 start overflow
 start pins
+start views
 start proofs
 
 # Collect the parts as they end
