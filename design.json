@@ -71,7 +71,9 @@
       "+case=workload",
       "+case=modes +hold=16000 +gaps=1 +stall=1 +seed=3",
       "+case=malformed",
-      "+case=single +test=resets +seed=5"
+      "+case=single +test=resets +seed=5",
+      "+case=headers",
+      "+case=pairing"
     ]
   },
   "spec": "doc/specification.rst",

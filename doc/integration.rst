@@ -258,9 +258,14 @@ medano_slow.spef, medano_typ.spef, medano_fast.spef sign-off's extraction per co
 
 The timing models are written in func mode, one corner a session with that
 corner's Liberty of the cells and banks. Each mode's SDC is written in a
-session of its own at the slow corner, with the port budgets resolved to
-figures from the mean clock arrival at that corner, so either can be read
-without the project's scripts. Neither SDC drives the inputs, since a timing
+session of its own at the slow corner, read after that corner's extraction
+with the tree built, as sign-off reads it. Every port delay then carries a
+``-reference_pin``, the clock pin of the register whose arrival is nearest
+the mean at the slow corner, so the budgets count from the budget reference
+and either SDC can be read without the project's scripts. ``make views``
+fails if any port delay lacks one. Sign-off's sessions at the other corners
+take the register nearest their own mean, which can be another register of
+the same tree. Neither SDC drives the inputs, since a timing
 model would count the driving cell into every arc. The banks are timed by
 the kit's own Liberty views of the SRAM macros, so every figure of a model
 that passes through a bank is an estimate to that extent. The models leave

@@ -115,8 +115,10 @@ occur:
 - a channel word of an unexpected type arrives, or the counts are wrong;
 - a noise variance is zero.
 
-After an abort, and after either reset, the loader drops sample words until a
-configuration word and channel words until a descriptor. Frame numbers
+Between frames, after an abort and after either reset, the loader drops
+sample words until a configuration word, so the later words of a frame whose
+configuration word was lost raise no abort. After an abort and after either
+reset it also drops channel words until a descriptor. Frame numbers
 count modulo 256. For every open frame, until a descriptor matches it:
 
 - a descriptor numbered 1 to 127 frames before the open frame belongs to a

@@ -148,6 +148,13 @@ corrected head rows. A regenerate reads the taps and the echo rows, forms
 ``er`` from the decisions, sums the energy, writes ``er`` into the echo rows
 and, with ``tail_head``, the corrected head rows.
 
+The accumulators sum the taps times the symbol levels, ``p (1 + j)`` for PN
+symbols and ``lI + j lQ`` for decisions. One Booth multiplier an antenna then
+scales each sum by a 9-bit amplitude and rounds by 9: the header amplitude
+word ``A`` in a prepare, from ``prepare_qam`` (the loaded frame's
+constellation, since the active one is taken only at the first pass), and
+``32 g`` in a regenerate, from the active constellation.
+
 Slicer
 ------
 

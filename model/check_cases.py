@@ -99,6 +99,11 @@ def channel_bursts(words):
     return bursts
 
 
+def signed_byte(value):
+    value &= 0xFF
+    return value - 256 if value >= 128 else value
+
+
 def pairs(words, width):
     values = [model.unpack_pair(word, width) for word in words]
     return np.array([[list(a0), list(a1)] for a0, a1 in values], dtype=np.int64).transpose(1, 0, 2)
@@ -108,21 +113,37 @@ def status_words(packet):
     return [(1 << 24) | word for word in packet]
 
 
+# Pair each frame with a burst by the loader's rules: a descriptor 1 to 127
+# frames before the open frame is dropped with its burst, and one 1 to 128
+# frames after it aborts the frame and stays for the next one
+def find_burst(frame, bursts, next_burst):
+    dropped = []
+    while next_burst < len(bursts):
+        distance = (bursts[next_burst]["frame"] - frame["config"]["frame"]) % 256
+        if distance == 0:
+            return bursts[next_burst], next_burst + 1, dropped
+        if distance <= 128:
+            return None, next_burst, dropped
+        dropped.append(bursts[next_burst]["frame"])
+        next_burst += 1
+    return None, next_burst, dropped
+
+
 def expected_words(frame, burst):
     config = frame["config"]
     abort = status_words(model.status_packet(model.STATUS_ABORT, config["frame"]))
     if frame["error"]:
-        return abort, frame["error"]
-    if burst["frame"] != config["frame"]:
-        return abort, "frame number"
+        return abort, frame["error"], None
+    if burst is None:
+        return abort, "burst lost, a later frame's descriptor aborts it", None
     if burst["error"]:
-        return abort, burst["error"]
+        return abort, burst["error"], None
     samples = pairs(frame["body"] + frame["trail"], 12)
     taps = pairs(burst["taps"], 12)
     spectra = pairs(burst["bins"], 12)
     result = model.run_frame(config, samples, taps, spectra, burst["noise"])
     words = result["symbols"] + status_words(result["status"])
-    return words, f"done, {config['passes']} passes"
+    return words, f"done, {config['passes']} passes", result
 
 
 def check_case(folder):
@@ -130,6 +151,9 @@ def check_case(folder):
     chn = read_mem(os.path.join(folder, "chn.mem"))
     exp = read_mem(os.path.join(folder, "exp.mem"))
     index = read_mem(os.path.join(folder, "frames.mem"))[1:]
+    sent_path = os.path.join(folder, "sent.mem")
+    sent = read_mem(sent_path)[1:] if os.path.exists(sent_path) else None
+    sent_used = 0
 
     frames = sample_frames(smp)
     bursts = channel_bursts(chn)
@@ -145,15 +169,28 @@ def check_case(folder):
     for number, frame in enumerate(frames):
         burst = None
         if not frame["error"]:
-            burst = bursts[next_burst]
-            next_burst += 1
-        words, outcome = expected_words(frame, burst)
+            burst, next_burst, dropped = find_burst(frame, bursts, next_burst)
+            for stale in dropped:
+                print(f"  burst {stale}: stale, dropped")
+        words, outcome, result = expected_words(frame, burst)
         start = index[3 * number + 2]
         match = exp[start:start + len(words)] == words
         used += len(words)
         passed &= match
         print(f"  frame {frame['config']['frame']}: {outcome}, exp.mem from {start} "
               f"{'matches' if match else 'DIFFERS'}")
+
+        # Hold the decisions to the levels sent
+        if sent is not None and result is not None:
+            levels = [[signed_byte(word >> 8), signed_byte(word)] for word in sent[sent_used:sent_used + model.BODY]]
+            sent_used += model.BODY
+            decided = model.slice_symbols(result["y"], frame["config"]["qam"]).tolist()
+            wrong = sum(1 for a, b in zip(decided, levels) if a != b)
+            passed &= wrong == 0 and len(levels) == model.BODY
+            print(f"  frame {frame['config']['frame']}: {wrong} decisions differ from sent.mem")
+    if sent is not None and sent_used != len(sent):
+        print(f"  FAIL sent.mem holds {len(sent)} levels, the frames use {sent_used}")
+        passed = False
     if next_burst != len(bursts) or used != len(exp) - 1:
         print(f"  FAIL {len(bursts) - next_burst} bursts or {len(exp) - 1 - used} output words left over")
         passed = False

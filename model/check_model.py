@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 # Medano-FDE model self-check
 
+import math
 import os
 import sys
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_cases
 import medano_model as model
 
 FAILURES = []
@@ -40,6 +42,9 @@ def check_tables():
 
     check("rho is a permutation", sorted(model.RHO.tolist()) == list(range(model.N)))
 
+
+def check_pn():
+    names = ("PN420", "PN595", "PN945")
     for mode, period in enumerate((255, 1023, 511)):
         state = 1
         steps = 0
@@ -48,7 +53,43 @@ def check_tables():
             steps += 1
             if state == 1 or steps > 2000:
                 break
-        check(f"PN mode {mode} period {period}", steps == period, f"(got {steps})")
+        check(f"{names[mode]} period {period}", steps == period, f"(got {steps})")
+
+        # Start from the appendix's first symbols and compare its bytes
+        expected = gen_cases.appendix_symbols(mode)
+        start = sum(bit << i for i, bit in enumerate(expected[:model.PN_BITS[mode]]))
+        got = model.pn_bits(start, mode, len(expected)).tolist()
+        wrong = [i for i in range(len(expected)) if got[i] != expected[i]]
+        detail = f"(first wrong symbol {wrong[0]} of {len(expected)})" if wrong else f"({len(expected)} symbols)"
+        check(f"{names[mode]} generator gives the appendix's header {gen_cases.HEADER_START[mode]}", not wrong, detail)
+
+        # Compare the whole header with the generator of the standard's polynomial
+        header = gen_cases.HEADERS[mode]
+        got = model.pn_bits(start, mode, len(header))
+        check(f"{names[mode]} generator repeats the polynomial's whole header",
+              np.array_equal(got, header), f"({int((got != header).sum())} of {len(header)} symbols differ)")
+
+        # Step back from every state
+        states = range(1 << model.PN_BITS[mode])
+        broken = [s for s in states if model.pn_back(model.pn_step(s, mode)[1], mode) != s]
+        check(f"{names[mode]} step back inverts a step", not broken, f"({len(broken)} states fail)")
+
+
+def check_amplitudes():
+    # Hold the table to A = floor(32 * sqrt(k * Pb / 2) + 0.5)
+    body_power = (128, 160, 180)
+    header_factor = (2, 1, 2)
+    for qam, power in enumerate(body_power):
+        points = gen_cases.qam_points(qam)
+        mean = float((points ** 2).sum(axis=1).mean()) * model.QAM_GAIN[qam] ** 2
+        check(f"QAM {qam} body power {power}", mean == power, f"(constellation gives {mean:g})")
+    for mode, factor in enumerate(header_factor):
+        for qam, power in enumerate(body_power):
+            word = math.floor(32 * math.sqrt(factor * power / 2) + 0.5)
+            table = model.PN_AMPLITUDE[mode][qam]
+            ratio = 2 * (table / 32) ** 2 / (factor * power)
+            check(f"header amplitude, PN mode {mode} QAM {qam}", table == word and abs(ratio - 1) < 0.003,
+                  f"(table {table}, formula {word}, power ratio {ratio:.4f})")
 
 
 def check_transforms(rng):
@@ -86,15 +127,19 @@ def check_transforms(rng):
 
 
 def check_tail(rng):
-    # Take a noiseless frame and compare the corrected body with a cyclic convolution
+    # Take a noiseless 32-QAM frame and compare the corrected body with a cyclic convolution
     mode = 2
+    qam = 2
     state = 0x15
     taps = rng.integers(-300, 300, size=(2, 128, 2))
-    body = 8 * (2 * rng.integers(0, 2, size=(model.BODY, 2)) - 1)
+    body = model.level_symbols(gen_cases.random_body(rng, qam), qam)
     pc = model.pn_bits(state, mode, model.HEAD)
     pn = model.pn_bits(state ^ 0x3, mode, model.HEAD + 1)
-    stream = np.concatenate((model.pn_symbols(pc), body, model.pn_symbols(pn)))
-    config = {"pn_mode": mode, "pn_tail": state, "pn_next": state ^ 0x3}
+    amplitude = model.PN_AMPLITUDE[mode][qam]
+
+    # Carry every symbol times 32, so that the header symbols are integers
+    stream = np.concatenate((amplitude * model.pn_symbols(pc), 32 * body, amplitude * model.pn_symbols(pn)))
+    config = {"pn_mode": mode, "qam": qam, "pn_tail": state, "pn_next": state ^ 0x3}
 
     worst = 0
     samples = []
@@ -102,7 +147,7 @@ def check_tail(rng):
         h = taps[antenna]
         r = np.zeros((model.SAMPLES, 2), dtype=np.int64)
         for n in range(model.SAMPLES):
-            r[n] = model.rnd(model.cmul(h, stream[model.HEAD + n - np.arange(128)]).sum(axis=0), 4)
+            r[n] = model.rnd(model.cmul(h, stream[model.HEAD + n - np.arange(128)]).sum(axis=0), 9)
         samples.append(r)
     hr, e1 = model.prepare(config, samples, taps)
     for antenna in range(2):
@@ -116,7 +161,8 @@ def check_tail(rng):
         er = model.regenerated_echo(h, decisions)
         check(f"regenerated echo equals first echo, antenna {antenna}",
               float(np.abs(er - e1[antenna]).max()) <= 1.0)
-    check("corrected head is cyclic within 1.5 LSB", worst <= 1.5, f"(worst {worst:.2f})")
+    # Allow the four roundings in the head and trailing samples and in both header echoes
+    check("corrected head is cyclic within 2 LSB", worst < 2.0, f"(worst {worst:.2f})")
 
 
 def check_weights(rng):
@@ -181,6 +227,9 @@ def main():
     rng = np.random.default_rng(945)
     print("checking tables")
     check_tables()
+    print("checking PN generators and header amplitudes")
+    check_pn()
+    check_amplitudes()
     print("checking transforms")
     check_transforms(rng)
     print("checking tail removal")

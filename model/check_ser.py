@@ -45,8 +45,9 @@ def reference_frame(frame, sigma2):
     mode = config["pn_mode"]
     qam = config["qam"]
     energy = gen_cases.symbol_energy(qam)
-    pc = complex_of(model.pn_symbols(model.pn_bits(config["pn_tail"], mode, model.HEAD)))
-    pn = complex_of(model.pn_symbols(model.pn_bits(config["pn_next"], mode, model.HEAD)))
+    amplitude = gen_cases.header_amplitude(mode, qam)
+    pc = amplitude * complex_of(model.pn_symbols(model.pn_bits(config["pn_tail"], mode, model.HEAD)))
+    pn = amplitude * complex_of(model.pn_symbols(model.pn_bits(config["pn_next"], mode, model.HEAD)))
     taps = [complex_of(frame["taps"][a]) for a in range(2)]
     samples = [complex_of(frame["samples"][a]) for a in range(2)]
 
@@ -88,10 +89,9 @@ def run_point(rng, qam, snr_db, taps, frames):
     mer = {"float": [], "fixed": [], "wide": []}
     weight_error = []
     saturated = 0
-    position = {0: 0x01, 1: 0x001, 2: 0x001}
     for index in range(frames):
         settings = gen_cases.settings(index, index % 3, qam, PASSES, taps, snr_db)
-        frame = gen_cases.make_frame(rng, settings, position)
+        frame = gen_cases.make_frame(rng, settings)
         sigma2 = [v * gen_cases.symbol_energy(qam) / 16.0 for v in frame["noise"]]
         ideal = 32 * model.level_symbols(frame["levels"], qam)
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # Medano-FDE test vector generator
 #
-# Every case is a folder tests/cases/CASE with five files. All .mem files are
-# read with $readmemh. Their first line is a comment naming this generator, and
-# word 0 is the number of words that follow, so the arrays are indexed from 1.
+# Every case is a folder tests/cases/CASE with five files, and a sixth where
+# the bench checks decisions. All .mem files are read with $readmemh. Their
+# first line is a comment naming this generator, and word 0 is the number of
+# words that follow, so the arrays are indexed from 1.
 #
 #   smp.mem     13 hex digits a word, {type[3:0], data[47:0]}, the sample link
 #   chn.mem     13 hex digits a word, {2'b00, type[1:0], data[47:0]}, the
@@ -14,6 +15,10 @@
 #               status packet of an aborted frame
 #   frames.mem  8 hex digits a word, three words a frame: the index of the
 #               frame's first word in smp.mem, in chn.mem and in exp.mem
+#   sent.mem    4 hex digits a word, {lI[7:0], lQ[7:0]}, the levels sent in
+#               the body of every frame that produces symbols, 3,780 words a
+#               frame in the order of frames.mem. Only the headers case has it,
+#               and every soft symbol of its frames must decide to these levels
 #   trace.txt   the issue and stall lines of every transform of the case, in
 #               order, after one comment line starting with #. Every line has
 #               four lane fields, and a lane that is idle, stalled or absent
@@ -25,15 +30,22 @@
 # frame still in process, because the loader takes the next configuration word
 # when that frame releases the input store. Channel errors sit late in their
 # burst (after 3,700 bins), so their packets follow the previous frame's output.
-# A frame that is aborted on its sample link sends no channel burst and gets
-# the chn.mem index of the next burst. A descriptor error is placed where no
-# frame is in process.
+# A frame that is aborted on its sample link, or whose burst is lost, sends no
+# channel burst and gets the chn.mem index of the next burst. A burst whose
+# samples are lost comes in chn.mem ahead of the next frame's burst and belongs
+# to that frame's entry. A descriptor error is placed where no frame is in
+# process.
 #
 # Each good frame has its own channel of L taps: the main path at tap 0 and two
 # to five echoes, the last at tap L - 1, scaled for a received rms near 600.
 # Noise is added at the SNR that the case gives for antenna 0, and 2 dB lower at
-# antenna 1. The header symbols follow one PN sequence per mode from frame to
-# frame. --lanes sets the pass count of the PN420 workload frames and the trace.
+# antenna 1. Every frame is sent between two copies of the DTMB standard's
+# phase-0 header of its PN mode, at twice the body's average power for PN420
+# and PN945 and at the body's power for PN595, with the ideal amplitude rather
+# than the block's rounded word. The headers come from the standard's
+# polynomials, not from the model's taps, and the generator stops unless they
+# begin with the bytes of the standard's appendix. --lanes sets the pass count
+# of the PN420 workload frames and the trace.
 #
 # Cases:
 #   workload   three PN420 frames then two PN945 frames, different settings;
@@ -43,14 +55,19 @@
 #              the transform in every lane
 #   malformed  well-formed frames between frames with each error
 #   single     one frame, for the reset and back-pressure runs
+#   headers    PN595 4-QAM, PN420 32-QAM and PN945 16-QAM at 35 dB through 128
+#              taps, one pass each, with sent.mem
+#   pairing    frame 254, then frame 1 behind the stale bursts 255 and 0, then
+#              frame 2 whose burst is lost, so that burst 3 aborts it and opens
+#              frame 3, then frame 4
 #
-# --revision B writes revision B's expected outputs, into tests/cases/revb by
-# default, where a frame may end after a pass whose tail-change energy is below
-# 2**exit_exp. Each case keeps its own seed there, so a case does not change
-# with the list it is written in. workload and modes are the revision A frames;
-# the workload holds exit_exp at 0 so that no frame ends early and both figures
-# time full frames. exit holds the early-exit frames, several of them built
-# without noise so that the first pass's energy is an exact value.
+# Each case keeps its own seed, so a case does not change with the list it is
+# written in. --revision B writes revision B's expected outputs, into
+# tests/cases/revb by default, where a frame may end after a pass whose
+# tail-change energy is below 2**exit_exp. workload and modes are the revision A
+# frames; the workload holds exit_exp at 0 so that no frame ends early and both
+# figures time full frames. exit holds the early-exit frames, several of them
+# built without noise so that the first pass's energy is an exact value.
 
 import argparse
 import math
@@ -77,8 +94,62 @@ CHN_NOISE = 3
 TARGET_RMS = 600.0
 LATE_BINS = 3700
 
+# Standard frame headers: the delays of each polynomial's terms, the first
+# eight bytes of the appendix's header (most significant bit first), and the
+# header's power over the body's average power
+HEADER_POLYNOMIAL = {0: (1, 5, 6, 8), 1: (3, 10), 2: (2, 7, 8, 9)}
+HEADER_START = {0: "B0A5E9FEA1CF0D9A", 1: "004934D7CC7C8EFC", 2: "FB946DFF3259AD7E"}
+HEADER_POWER = {0: 2.0, 1: 1.0, 2: 2.0}
+
 # Revision whose rules the expected outputs follow, set by --revision
 REVISION = "A"
+
+
+# Standard headers
+
+def appendix_symbols(mode):
+    text = HEADER_START[mode]
+    value = int(text, 16)
+    count = 4 * len(text)
+    return [(value >> (count - 1 - i)) & 1 for i in range(count)]
+
+
+def standard_sequence(mode, count):
+    # Continue the appendix's first symbols with the polynomial's recurrence
+    delays = HEADER_POLYNOMIAL[mode]
+    symbols = appendix_symbols(mode)[:max(delays)]
+    while len(symbols) < count:
+        bit = 0
+        for delay in delays:
+            bit ^= symbols[-delay]
+        symbols.append(bit)
+    return np.array(symbols[:count], dtype=np.int64)
+
+
+def check_headers():
+    for mode in HEADER_POLYNOMIAL:
+        expected = appendix_symbols(mode)
+        got = standard_sequence(mode, len(expected)).tolist()
+        if got != expected:
+            first = next(i for i in range(len(expected)) if got[i] != expected[i])
+            raise SystemExit(f"gen_cases: PN mode {mode} header differs from the appendix at symbol {first}")
+
+
+HEADERS = {mode: standard_sequence(mode, model.PN_LENGTH[mode]) for mode in HEADER_POLYNOMIAL}
+
+
+def header_state(symbols, mode):
+    # Bit i of a generator state is the i-th symbol it sends
+    return sum(int(bit) << i for i, bit in enumerate(symbols[:max(HEADER_POLYNOMIAL[mode])]))
+
+
+def header_amplitude(mode, qam):
+    return math.sqrt(HEADER_POWER[mode] * symbol_energy(qam) / 2)
+
+
+def header_symbols(bits, amplitude):
+    value = amplitude * (1 - 2 * np.asarray(bits, dtype=float))
+    return np.stack((value, value), axis=-1)
 
 
 # Channel and noise
@@ -136,10 +207,14 @@ def convolve(taps, symbols):
     return np.stack((real, imag), axis=-1)
 
 
-def receive(rng, taps, transmitted, energy, snr_db):
+def received(taps, transmitted):
     # Received sample n sees transmitted[HEAD + n - l]
     exact = convolve(taps, transmitted)[model.HEAD:model.HEAD + model.SAMPLES]
-    clean = model.rnd(exact, 4)
+    return np.floor(exact / 16.0 + 0.5).astype(np.int64)
+
+
+def receive(rng, taps, transmitted, energy, snr_db):
+    clean = received(taps, transmitted)
     tap_power = float(model.power(taps).sum())
     sigma2 = energy * tap_power / 256.0 / 10 ** (snr_db / 10)
     noise = rng.normal(0.0, math.sqrt(sigma2 / 2), size=clean.shape)
@@ -150,18 +225,23 @@ def receive(rng, taps, transmitted, energy, snr_db):
 
 # Frames
 
-def pn_header(position, mode):
-    length = model.PN_LENGTH[mode]
-    start = position[mode]
-    position[mode] = model.pn_advance(start, mode, length)
-    tail = model.pn_advance(start, mode, length - model.HEAD)
-    return tail, position[mode]
+def transmitted_symbols(mode, qam, levels):
+    # The header's last 127 symbols, the body and the next header's first 128
+    header = HEADERS[mode]
+    amplitude = header_amplitude(mode, qam)
+    return np.concatenate((
+        header_symbols(header[len(header) - model.HEAD:], amplitude),
+        model.level_symbols(levels, qam).astype(float),
+        header_symbols(header[:model.TRAIL], amplitude),
+    ))
 
 
-def make_frame(rng, settings, position):
+def make_frame(rng, settings):
     mode = settings["pn_mode"]
     qam = settings["qam"]
-    pn_tail, pn_next = pn_header(position, mode)
+    header = HEADERS[mode]
+    pn_tail = header_state(header[len(header) - model.HEAD:], mode)
+    pn_next = header_state(header, mode)
     exit_exp = int(rng.integers(0, 32))
     config = {
         "frame": settings["frame"],
@@ -176,11 +256,7 @@ def make_frame(rng, settings, position):
     # Transmit the header end, the body and the next header start
     energy = symbol_energy(qam)
     levels = random_body(rng, qam)
-    transmitted = np.concatenate((
-        model.pn_symbols(model.pn_bits(pn_tail, mode, model.HEAD)),
-        model.level_symbols(levels, qam),
-        model.pn_symbols(model.pn_bits(pn_next, mode, model.TRAIL)),
-    ))
+    transmitted = transmitted_symbols(mode, qam, levels)
 
     taps = make_taps(rng, settings["taps"], energy)
     samples = []
@@ -251,6 +327,7 @@ def new_case():
         "pending": None,
         "summary": [],
         "notes": [],
+        "sent": [],
     }
 
 
@@ -329,15 +406,15 @@ def workload_plan(lanes):
     ]
 
 
-def workload_case(rng, lanes, position):
+def workload_case(rng, lanes):
     case = new_case()
     for entry in workload_plan(lanes):
-        add_good(case, make_frame(rng, entry, position))
+        add_good(case, make_frame(rng, entry))
     close_case(case)
     return case
 
 
-def modes_case(rng, lanes, position):
+def modes_case(rng, lanes):
     case = new_case()
     plan = [
         dict(settings(20, 1, 0, 1, 60, 10.0), overdrive=(328, 1019)),
@@ -345,14 +422,14 @@ def modes_case(rng, lanes, position):
         settings(22, 0, 2, 4, 128, 26.0),
     ]
     for entry in plan:
-        add_good(case, make_frame(rng, entry, position))
+        add_good(case, make_frame(rng, entry))
     close_case(case)
     return case
 
 
-def single_case(rng, lanes, position):
+def single_case(rng, lanes):
     case = new_case()
-    add_good(case, make_frame(rng, settings(30, 0, 1, 1, 50, 22.0), position))
+    add_good(case, make_frame(rng, settings(30, 0, 1, 1, 50, 22.0)))
     close_case(case)
     return case
 
@@ -365,13 +442,15 @@ def short_frame(config, body_words, last=None):
     return words
 
 
-def malformed_case(rng, lanes, position):
+def malformed_case(rng, lanes):
     case = new_case()
 
     def frame(number, pn_mode=0, qam=1, taps=64, snr_db=20.0):
-        return make_frame(rng, settings(number, pn_mode, qam, 1, taps, snr_db), position)
+        return make_frame(rng, settings(number, pn_mode, qam, 1, taps, snr_db))
 
-    # Descriptor errors, first in the case so that no frame is in process
+    # Descriptor errors, first in the case so that no frame is in process. The
+    # descriptor of frame 41 aborts frame 40 and stays in the link, where frame
+    # 42 finds it stale.
     bad = frame(40)
     descriptor = [(CHN_DESC, model.descriptor_word(41, 64))]
     add_channel_abort(case, 40, sample_words(bad), descriptor)
@@ -426,52 +505,109 @@ def malformed_case(rng, lanes, position):
     return case
 
 
+def headers_case(rng, lanes):
+    case = new_case()
+    plan = [
+        settings(70, 1, 0, 1, 128, 35.0),
+        settings(71, 0, 2, 1, 128, 35.0),
+        settings(72, 2, 1, 1, 128, 35.0),
+    ]
+    for entry in plan:
+        frame = make_frame(rng, entry)
+        add_good(case, frame)
+        case["sent"].append(frame["levels"])
+        if case["summary"][-1][1]:
+            raise ValueError(f"frame {entry['frame']}: the model decides {case['summary'][-1][1]} symbols wrongly")
+    close_case(case)
+    return case
+
+
+def pairing_case(rng, lanes):
+    case = new_case()
+
+    def frame(number):
+        return make_frame(rng, settings(number, 0, 0, 1, 8, 20.0))
+
+    # Bursts 255 and 0 lose their samples and come ahead of frame 1's, 2 and 1
+    # frames before it, after frame 254 has completed
+    first = frame(254)
+    stale = [frame(255), frame(0)]
+    second = frame(1)
+    add_good(case, first)
+    add_good(case, second, chn=channel_words(stale[0]) + channel_words(stale[1]) + channel_words(second))
+
+    # Frame 2's burst is lost, so burst 3 aborts frame 2 and opens frame 3
+    lost = frame(2)
+    add_channel_abort(case, 2, sample_words(lost), [])
+    add_good(case, frame(3))
+    add_good(case, frame(4))
+    close_case(case)
+    return case
+
+
+# Revision A cases and the seed offset of each
 CASES = {
-    "workload": workload_case,
-    "modes": modes_case,
-    "malformed": malformed_case,
-    "single": single_case,
+    "workload": (workload_case, 0),
+    "modes": (modes_case, 0),
+    "malformed": (malformed_case, 2),
+    "single": (single_case, 3),
+    "headers": (headers_case, 4),
+    "pairing": (pairing_case, 5),
 }
 
 
 # Revision B frames
 
-def transmitted_symbols(frame):
+def frame_symbols(frame):
     config = frame["config"]
-    mode = config["pn_mode"]
-    return np.concatenate((
-        model.pn_symbols(model.pn_bits(config["pn_tail"], mode, model.HEAD)),
-        model.level_symbols(frame["levels"], config["qam"]),
-        model.pn_symbols(model.pn_bits(config["pn_next"], mode, model.TRAIL)),
-    ))
+    return transmitted_symbols(config["pn_mode"], config["qam"], frame["levels"])
 
 
 def rebuild(frame, taps):
     # Receive the same symbols through new taps, without noise
-    symbols = transmitted_symbols(frame)
-    samples = []
-    for antenna in range(2):
-        exact = convolve(taps[antenna], symbols)[model.HEAD:model.HEAD + model.SAMPLES]
-        samples.append(model.sat(model.rnd(exact, 4), 12))
+    symbols = frame_symbols(frame)
+    samples = [model.sat(received(taps[antenna], symbols), 12) for antenna in range(2)]
     frame["taps"] = np.array(taps, dtype=np.int64)
     frame["samples"] = np.array(samples)
     frame["spectra"] = np.array([spectrum(taps[a]) for a in range(2)])
     return frame
 
 
-# Even taps turn every header product into a multiple of 16, so that the
-# rounding of a trailing sample splits exactly into header and body parts. The
-# first-pass echo then equals the regenerated one once the tail decisions are
-# right, and the first pass's energy is 0.
-def clean_frame(rng, settings, position):
-    frame = make_frame(rng, settings, position)
+# A clean frame is received without noise, with its headers at the block's own
+# amplitude word, and each trailing sample is the sum of its header part and its
+# body part, each rounded on its own. The first-pass echo then equals the
+# regenerated one once the tail decisions are right, and the first pass's
+# energy is exactly 0.
+def clean_frame(rng, settings):
+    frame = make_frame(rng, settings)
+    config = frame["config"]
+    mode = config["pn_mode"]
+    header = HEADERS[mode]
+    amplitude = model.PN_AMPLITUDE[mode][config["qam"]]
 
-    # Scale the taps by 0.75, which keeps the trailing samples clear of clipping, and make them even
-    taps = np.clip(2 * np.floor(0.75 * frame["taps"] / 2 + 0.5), -2048, 2046).astype(np.int64)
-    rebuild(frame, taps)
-    trailing = frame["samples"][:, model.BODY:model.BODY + model.HEAD]
-    if np.abs(trailing).max() >= 2047:
-        raise ValueError(f"frame {settings['frame']}: a trailing sample clips")
+    # Form every symbol times 32, so that all products are integers
+    body = 32 * model.level_symbols(frame["levels"], config["qam"])
+    head = amplitude * model.pn_symbols(header[len(header) - model.HEAD:])
+    next_header = amplitude * model.pn_symbols(header[:model.TRAIL])
+    header_only = np.concatenate((np.zeros_like(head), np.zeros_like(body), next_header))
+    symbols = np.concatenate((head, body, next_header))
+
+    # Scale the taps by 0.75, which keeps the trailing samples clear of clipping
+    taps = np.floor(0.75 * frame["taps"] + 0.5).astype(np.int64)
+    window = slice(model.HEAD, model.HEAD + model.SAMPLES)
+    samples = []
+    for antenna in range(2):
+        whole = convolve(taps[antenna], symbols)[window]
+        header_part = convolve(taps[antenna], header_only)[window]
+        r = model.rnd(whole, 9)
+        body_part = whole[model.BODY:] - header_part[model.BODY:]
+        r[model.BODY:] = model.rnd(header_part[model.BODY:], 9) + model.rnd(body_part, 9)
+        samples.append(model.sat(r, 12))
+        if np.abs(r[model.BODY:model.BODY + model.HEAD]).max() >= 2047:
+            raise ValueError(f"frame {settings['frame']}: a trailing sample clips")
+    frame["taps"] = taps
+    frame["samples"] = np.array(samples)
+    frame["spectra"] = np.array([spectrum(taps[a]) for a in range(2)])
     return frame
 
 
@@ -500,9 +636,9 @@ def add_energy(frame, target):
     return frame
 
 
-def saturated_frame(rng, settings, position):
+def saturated_frame(rng, settings):
     # Full-scale taps clip every received sample, so the echoes differ by far more than 2**32 allows
-    frame = make_frame(rng, settings, position)
+    frame = make_frame(rng, settings)
     taps = rng.integers(-2047, 2048, size=(2, settings["taps"], 2))
     return rebuild(frame, taps)
 
@@ -511,7 +647,7 @@ def threshold_settings(frame, pn_mode, qam, passes, taps, snr_db, exit_exp):
     return dict(settings(frame, pn_mode, qam, passes, taps, snr_db), exit_exp=exit_exp)
 
 
-def exit_case(rng, lanes, position):
+def exit_case(rng, lanes):
     case = new_case()
 
     # Frame, how it is built, first-pass energy wanted, passes expected
@@ -526,11 +662,11 @@ def exit_case(rng, lanes, position):
     frames = []
     for entry, build, energy, passes in plan:
         if build == "natural":
-            frame = make_frame(rng, entry, position)
+            frame = make_frame(rng, entry)
         elif build == "saturated":
-            frame = saturated_frame(rng, entry, position)
+            frame = saturated_frame(rng, entry)
         else:
-            frame = add_energy(clean_frame(rng, entry, position), energy)
+            frame = add_energy(clean_frame(rng, entry), energy)
         result = add_good(case, frame)
         first = result["energies"][0]
         if (energy is not None and first != energy) or result["passes_run"] != passes:
@@ -554,10 +690,10 @@ def exit_case(rng, lanes, position):
     return case
 
 
-def revb_workload_case(rng, lanes, position):
+def revb_workload_case(rng, lanes):
     case = new_case()
     for entry in workload_plan(lanes):
-        result = add_good(case, make_frame(rng, dict(entry, exit_exp=0), position))
+        result = add_good(case, make_frame(rng, dict(entry, exit_exp=0)))
         if result["passes_run"] != entry["passes"]:
             raise ValueError(f"workload frame {entry['frame']} ends early")
     close_case(case)
@@ -596,6 +732,12 @@ def write_case(root, name, case, lanes):
     write_mem(os.path.join(folder, "exp.mem"), [(s << 24) | d for s, d in case["exp"]], 7, note)
     indices = [index for entry in case["frames"] for index in entry]
     write_mem(os.path.join(folder, "frames.mem"), indices, 8, note)
+    sent_path = os.path.join(folder, "sent.mem")
+    if case["sent"]:
+        levels = np.concatenate(case["sent"])
+        write_mem(sent_path, [((i & 0xFF) << 8) | (q & 0xFF) for i, q in levels.tolist()], 4, note)
+    elif os.path.exists(sent_path):
+        os.remove(sent_path)
 
     with open(os.path.join(folder, "trace.txt"), "w") as out:
         out.write(f"# Generated by {GENERATOR}, {note}\n")
@@ -614,6 +756,7 @@ def main():
     args = parser.parse_args()
 
     REVISION = args.revision
+    check_headers()
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     if REVISION == "B":
         out = args.out or os.path.join(root, "revb")
@@ -626,15 +769,11 @@ def main():
     if unknown:
         parser.error(f"no revision {REVISION} case {', '.join(unknown)}")
 
-    for index, name in enumerate(names):
+    for name in names:
         started = time.time()
-        if REVISION == "B":
-            builder, offset = REVB_CASES[name]
-        else:
-            builder, offset = CASES[name], index
+        builder, offset = (REVB_CASES if REVISION == "B" else CASES)[name]
         rng = np.random.default_rng(args.seed + offset)
-        position = {0: 0x01, 1: 0x001, 2: 0x001}
-        case = builder(rng, args.lanes, position)
+        case = builder(rng, args.lanes)
         write_case(out, name, case, args.lanes)
         good = ", ".join(f"frame {f}: {e} errors, E {energies}" for f, e, energies, _ in case["summary"])
         print(f"{name}: {len(case['frames'])} frames, {len(case['smp'])} sample words, "

@@ -23,8 +23,12 @@ BANKS = 4
 
 PN_LENGTH = (420, 595, 945)
 PN_BITS = (8, 10, 9)
-PN_TAPS = ((0, 2, 3, 4), (0, 3), (0, 4))
-PN_AMPLITUDE = 8
+PN_TAPS = ((0, 2, 3, 7), (0, 7), (0, 1, 2, 7))
+
+# Header amplitude word A by PN mode and constellation, the header symbol
+# being p * (1 + j) * A / 32
+PN_AMPLITUDE = ((362, 405, 429), (256, 286, 304), (362, 405, 429))
+PN_SHIFT = 9
 
 QAM_GAIN = (8, 4, 3)
 QAM_MAX_LEVEL = (1, 3, 5)
@@ -80,6 +84,15 @@ def pn_step(state, mode):
     return bit, state
 
 
+def pn_back(state, mode):
+    # Recover the bit shifted out from the new top bit and the other taps, one place lower
+    top = PN_BITS[mode] - 1
+    bit = (state >> top) & 1
+    for tap in PN_TAPS[mode][1:]:
+        bit ^= (state >> (tap - 1)) & 1
+    return ((state << 1) | bit) & ((1 << PN_BITS[mode]) - 1)
+
+
 def pn_bits(state, mode, count):
     state &= (1 << PN_BITS[mode]) - 1
     bits = []
@@ -89,15 +102,8 @@ def pn_bits(state, mode, count):
     return np.array(bits, dtype=np.int64)
 
 
-def pn_advance(state, mode, steps):
-    state &= (1 << PN_BITS[mode]) - 1
-    for _ in range(steps):
-        _, state = pn_step(state, mode)
-    return state
-
-
 def pn_symbols(bits):
-    value = PN_AMPLITUDE * (1 - 2 * np.asarray(bits, dtype=np.int64))
+    value = 1 - 2 * np.asarray(bits, dtype=np.int64)
     return np.stack((value, value), axis=-1)
 
 
@@ -118,16 +124,16 @@ def echo_sum(taps, symbols, preceding):
     return terms.sum(axis=1)
 
 
-def header_echo(taps, pc_bits):
-    return rnd(echo_sum(taps, pn_symbols(pc_bits), True), 4)
+def header_echo(taps, pc_bits, amplitude):
+    return rnd(amplitude * echo_sum(taps, pn_symbols(pc_bits), True), PN_SHIFT)
 
 
 def head_rows(head, eh):
     return sat(np.asarray(head, dtype=np.int64) - eh, 16)
 
 
-def first_echo(taps, trailing, pn_bits_next):
-    header_part = rnd(echo_sum(taps, pn_symbols(pn_bits_next), False), 4)
+def first_echo(taps, trailing, pn_bits_next, amplitude):
+    header_part = rnd(amplitude * echo_sum(taps, pn_symbols(pn_bits_next), False), PN_SHIFT)
     return sat(np.asarray(trailing, dtype=np.int64)[:HEAD] - header_part, 16)
 
 
@@ -430,13 +436,14 @@ def status_packet(code, frame=0, passes=0, qam=0, pn_mode=0, energies=()):
 def prepare(config, samples, taps):
     pc = pn_bits(config["pn_tail"], config["pn_mode"], HEAD)
     pn = pn_bits(config["pn_next"], config["pn_mode"], HEAD)
+    amplitude = PN_AMPLITUDE[config["pn_mode"]][config["qam"]]
     hr = []
     e1 = []
     for antenna in range(2):
         r = np.asarray(samples[antenna], dtype=np.int64)
-        eh = header_echo(taps[antenna], pc)
+        eh = header_echo(taps[antenna], pc, amplitude)
         hr.append(head_rows(r[:HEAD], eh))
-        e1.append(first_echo(taps[antenna], r[BODY:BODY + HEAD], pn))
+        e1.append(first_echo(taps[antenna], r[BODY:BODY + HEAD], pn, amplitude))
     return hr, e1
 
 

@@ -11,6 +11,7 @@ module medano_tb;
   localparam int EXP_WORDS = 1 << 18;
   localparam int FRAME_WORDS = 1 << 12;
   localparam int MAX_FRAMES = FRAME_WORDS / 3;
+  localparam int SENT_WORDS = 1 << 16;
   localparam int MAX_TAGS = 4096;
   localparam int STATUS_WORDS = 5;
   localparam int SYMBOLS = 3780;
@@ -99,10 +100,12 @@ module medano_tb;
   logic [51:0] chn_mem [0:CHN_WORDS-1];
   logic [27:0] exp_mem [0:EXP_WORDS-1];
   logic [31:0] frames_mem [0:FRAME_WORDS-1];
+  logic [15:0] sent_mem [0:SENT_WORDS-1];
   int          smp_count = 0;
   int          chn_count = 0;
   int          exp_count = 0;
   int          frame_count = 0;
+  int          sent_count = 0;
   int          smp_start [MAX_FRAMES];
   int          smp_len [MAX_FRAMES];
   int          chn_start [MAX_FRAMES];
@@ -130,6 +133,13 @@ module medano_tb;
   bit          in_unit = 1'b0;
   int          unit_pos = 0;
   int          next_seq = 0;
+
+  // Decisions of the frames whose sent levels the case gives
+  int          sent_base [MAX_FRAMES];
+  int          wrong_levels = 0;
+  string       first_wrong;
+  int          held_mismatches = 0;
+  string       first_mismatch;
 
   // Link word queues
   typedef struct packed {
@@ -353,6 +363,8 @@ module medano_tb;
   task automatic load_case();
     string folder;
     int    words;
+    int    handle;
+    int    good;
     folder = {"tests/cases/", case_name, "/"};
     open_check({folder, "smp.mem"});
     open_check({folder, "chn.mem"});
@@ -414,8 +426,27 @@ module medano_tb;
         fail($sformatf("exp.mem word %0d starts an output that belongs to no frame", case_units[index].start));
       end
     end
-    $display("bench: read %0d frames, %0d sample, %0d channel and %0d expected words from %s",
-             frame_count, smp_count, chn_count, exp_count, folder);
+
+    // Give each frame that sends symbols its block of sent levels, where the case has them
+    handle = $fopen({folder, "sent.mem"}, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh({folder, "sent.mem"}, sent_mem);
+      sent_count = int'(sent_mem[0]);
+    end
+    good = 0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      sent_base[frame] = 0;
+      if (sent_count > 0 && well_formed(frame)) begin
+        sent_base[frame] = 1 + SYMBOLS * good;
+        good++;
+      end
+    end
+    if (sent_count != SYMBOLS * good || sent_count >= SENT_WORDS) begin
+      fail($sformatf("sent.mem holds %0d levels for %0d frames with symbols", sent_count, good));
+    end
+    $display("bench: read %0d frames, %0d sample, %0d channel and %0d expected words and %0d sent levels from %s",
+             frame_count, smp_count, chn_count, exp_count, sent_count, folder);
   endtask
 
   // Configuration fields of a case frame
@@ -855,10 +886,88 @@ module medano_tb;
     return count;
   endfunction
 
-  task automatic south_word(logic [24:0] word);
+  // Decide a soft symbol to the nearest odd level, level l lying near 32 g l
+  function automatic int nearest_level(logic [11:0] part, int qam);
+    int value;
+    int step;
+    int top;
+    int level;
+    value = int'($signed(part));
+    step = (qam == 0) ? 512 : (qam == 1) ? 256 : 192;
+    top = (qam == 0) ? 1 : (qam == 1) ? 3 : 5;
+    level = (value >= 0) ? 2 * (value / step) + 1 : 1 - 2 * ((step - 1 - value) / step);
+    if (level > top) begin
+      level = top;
+    end
+    if (level < -top) begin
+      level = -top;
+    end
+    return level;
+  endfunction
+
+  // Hold each soft symbol of a frame to the level sent, and judge the frame at its last symbol
+  task automatic judge_symbol(logic [23:0] data);
+    int          frame;
+    int          qam;
+    int          sent_i;
+    int          sent_q;
+    int          got_i;
+    int          got_q;
+    logic [15:0] sent;
+    logic [47:0] fields;
+    frame = tag_frame[current.tag];
+    fields = config_of(frame);
+    qam = int'(fields[14:13]);
+    sent = sent_mem[sent_base[frame] + unit_pos];
+    sent_i = int'($signed(sent[15:8]));
+    sent_q = int'($signed(sent[7:0]));
+    got_i = nearest_level(data[11:0], qam);
+    got_q = nearest_level(data[23:12], qam);
+    if (got_i != sent_i || got_q != sent_q) begin
+      if (wrong_levels == 0) begin
+        first_wrong = $sformatf("symbol %0d: soft %0d %0d, decided %0d %0d, sent %0d %0d", unit_pos,
+                                $signed(data[11:0]), $signed(data[23:12]), got_i, got_q, sent_i, sent_q);
+      end
+      wrong_levels++;
+    end
+    if (unit_pos == current.len - STATUS_WORDS - 1) begin
+      if (wrong_levels > 0) begin
+        fail($sformatf("frame %0d: %0d of %0d soft symbols decide to a level other than the one sent (first at %s)",
+                       tag_number[current.tag], wrong_levels, SYMBOLS, first_wrong));
+      end else if (held_mismatches > 0) begin
+        fail($sformatf("%s (%0d symbols of the frame differ from exp.mem)", first_mismatch, held_mismatches));
+      end else begin
+        $display("south: frame %0d, every soft symbol decides to the level sent", tag_number[current.tag]);
+      end
+    end
+  endtask
+
+  // Compare a word. In a frame with sent levels a mismatched symbol waits until the frame's
+  // decisions are judged, so that a wrong echo is reported by the check that does not use the model.
+  task automatic compare_word(int position, logic [24:0] word, longint number, bit hold);
     logic [24:0] expected;
     logic [24:0] mask;
     string       place;
+    string       message;
+    expected = unit_word(current, position);
+    mask = (position == 0) ? current.mask0 : '1;
+    if (((word ^ expected) & mask) != 0) begin
+      place = (current.start > 0) ? $sformatf("exp.mem word %0d after the count", current.start + position) : "bench-made packet";
+      message = $sformatf("south word %0d mismatch in %s, word %0d (%s): got status %0d data %06h, expected status %0d data %06h",
+                          number, unit_name(current), position, place, word[24], word[23:0], expected[24], expected[23:0]);
+      if (!hold) begin
+        fail(message);
+      end
+      if (held_mismatches == 0) begin
+        first_mismatch = message;
+      end
+      held_mismatches++;
+    end
+  endtask
+
+  task automatic south_word(logic [24:0] word);
+    logic [24:0] expected;
+    bit          judged;
     if (!in_unit) begin
       if (ordered_q.size() == 0 && abort_q.size() == 0) begin
         fail($sformatf("south word %0d is unexpected: status %0d data %06h", south_words, word[24], word[23:0]));
@@ -893,18 +1002,19 @@ module medano_tb;
       end
       in_unit = 1'b1;
       unit_pos = 0;
+      wrong_levels = 0;
+      held_mismatches = 0;
       if (current.kind == UNIT_FRAME) begin
         $display("south: %s starts at clk cycle %0d", unit_name(current), clk_cycles);
       end
     end
 
-    // Compare the word
-    expected = unit_word(current, unit_pos);
-    mask = (unit_pos == 0) ? current.mask0 : '1;
-    if (((word ^ expected) & mask) != 0) begin
-      place = (current.start > 0) ? $sformatf("exp.mem word %0d after the count", current.start + unit_pos) : "bench-made packet";
-      fail($sformatf("south word %0d mismatch in %s, word %0d (%s): got status %0d data %06h, expected status %0d data %06h",
-                     south_words, unit_name(current), unit_pos, place, word[24], word[23:0], expected[24], expected[23:0]));
+    // Compare the word, and decide it where the case gives the level sent
+    judged = current.kind == UNIT_FRAME && current.tag >= 0 && unit_pos < current.len - STATUS_WORDS &&
+             sent_base[tag_frame[current.tag]] > 0;
+    compare_word(unit_pos, word, south_words, judged);
+    if (judged) begin
+      judge_symbol(word[23:0]);
     end
     if (current.tag >= 0) begin
       words_out[current.tag]++;

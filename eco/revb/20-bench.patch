@@ -1,6 +1,6 @@
 --- a/tb/medano_tb.sv
 +++ b/tb/medano_tb.sv
-@@ -19,6 +19,11 @@
+@@ -20,6 +20,11 @@
    // intervals are timed at a later sample word, past the FIFO's depth.
    localparam int MARK_WORD = 32;
  
@@ -12,7 +12,7 @@
    // Minimum reset lengths from the interface
    localparam int RESET_CLK_CYCLES = 8;
    localparam int RESET_LINK_CYCLES = 4;
-@@ -153,6 +158,7 @@
+@@ -163,6 +168,7 @@
    bit          smp_offered [MAX_TAGS];
    longint      first_cycle [MAX_TAGS];
    longint      mark_cycle [MAX_TAGS];
@@ -20,7 +20,7 @@
    longint      loaded_cycle [MAX_TAGS];
    int          words_out [MAX_TAGS];
  
-@@ -173,6 +179,11 @@
+@@ -183,6 +189,11 @@
    bit          core_reset_seen = 1'b0;
    bit          hold_pending = 1'b0;
    logic [24:0] hold_word = '0;
@@ -32,7 +32,7 @@
    int          smp_gap = 0;
    int          chn_gap = 0;
    int          south_stall = 0;
-@@ -539,6 +550,7 @@
+@@ -570,6 +581,7 @@
      tag_dead[tag] = 1'b0;
      first_cycle[tag] = -1;
      mark_cycle[tag] = -1;
@@ -40,7 +40,7 @@
      loaded_cycle[tag] = -1;
      words_out[tag] = 0;
      return tag;
-@@ -766,6 +778,9 @@
+@@ -797,6 +809,9 @@
        end
        tag = int'(chn_q[0].tag);
        chn_taken[tag]++;
@@ -50,11 +50,10 @@
        if (tag_loaded(tag) && loaded_cycle[tag] < 0) begin
          loaded_cycle[tag] = clk_cycles;
          if (tag_full[tag]) begin
-@@ -855,10 +870,109 @@
-     return count;
-   endfunction
+@@ -942,6 +957,94 @@
+     end
+   endtask
  
--  task automatic south_word(logic [24:0] word);
 +  // Early exit, from the configuration alone
 +  function automatic int config_passes(int tag);
 +    logic [47:0] fields;
@@ -143,55 +142,39 @@
 +    end
 +  end
 +
-+  task automatic compare_word(int position, logic [24:0] word, longint number);
-     logic [24:0] expected;
-     logic [24:0] mask;
-     string       place;
-+    expected = unit_word(current, position);
-+    mask = (position == 0) ? current.mask0 : '1;
-+    if (((word ^ expected) & mask) != 0) begin
-+      place = (current.start > 0) ? $sformatf("exp.mem word %0d after the count", current.start + position) : "bench-made packet";
-+      fail($sformatf("south word %0d mismatch in %s, word %0d (%s): got status %0d data %06h, expected status %0d data %06h",
-+                     number, unit_name(current), position, place, word[24], word[23:0], expected[24], expected[23:0]));
-+    end
-+  endtask
-+
-+  task automatic south_word(logic [24:0] word);
-+    logic [24:0] expected;
-     if (!in_unit) begin
-       if (ordered_q.size() == 0 && abort_q.size() == 0) begin
-         fail($sformatf("south word %0d is unexpected: status %0d data %06h", south_words, word[24], word[23:0]));
-@@ -895,16 +1009,22 @@
-       unit_pos = 0;
+   // Compare a word. In a frame with sent levels a mismatched symbol waits until the frame's
+   // decisions are judged, so that a wrong echo is reported by the check that does not use the model.
+   task automatic compare_word(int position, logic [24:0] word, longint number, bit hold);
+@@ -1006,13 +1109,26 @@
+       held_mismatches = 0;
        if (current.kind == UNIT_FRAME) begin
          $display("south: %s starts at clk cycle %0d", unit_name(current), clk_cycles);
 +        watch_release(current);
        end
      end
  
--    // Compare the word
--    expected = unit_word(current, unit_pos);
--    mask = (unit_pos == 0) ? current.mask0 : '1;
--    if (((word ^ expected) & mask) != 0) begin
--      place = (current.start > 0) ? $sformatf("exp.mem word %0d after the count", current.start + unit_pos) : "bench-made packet";
--      fail($sformatf("south word %0d mismatch in %s, word %0d (%s): got status %0d data %06h, expected status %0d data %06h",
--                     south_words, unit_name(current), unit_pos, place, word[24], word[23:0], expected[24], expected[23:0]));
-+    // Hold a frame's whole status packet to its configuration before comparing it with the model
+-    // Compare the word, and decide it where the case gives the level sent
++    // Hold a frame's whole status packet to its configuration before comparing it with the model. Decide
++    // each symbol where the case gives the level sent.
+     judged = current.kind == UNIT_FRAME && current.tag >= 0 && unit_pos < current.len - STATUS_WORDS &&
+              sent_base[tag_frame[current.tag]] > 0;
+-    compare_word(unit_pos, word, south_words, judged);
 +    if (current.kind == UNIT_FRAME && unit_pos >= current.len - STATUS_WORDS) begin
 +      status_held[unit_pos - (current.len - STATUS_WORDS)] = word;
 +      if (unit_pos == current.len - 1) begin
 +        check_exit(current);
 +        for (int position = 0; position < STATUS_WORDS; position++) begin
 +          compare_word(current.len - STATUS_WORDS + position, status_held[position],
-+                       south_words - STATUS_WORDS + 1 + position);
++                       south_words - STATUS_WORDS + 1 + position, 1'b0);
 +        end
 +      end
 +    end else begin
-+      compare_word(unit_pos, word, south_words);
++      compare_word(unit_pos, word, south_words, judged);
++    end
+     if (judged) begin
+       judge_symbol(word[23:0]);
      end
-     if (current.tag >= 0) begin
-       words_out[current.tag]++;
-@@ -1017,7 +1137,8 @@
+@@ -1127,7 +1243,8 @@
    endtask
  
    task automatic pass();
@@ -201,7 +184,7 @@
      $display("BENCH PASS");
      $finish;
    endtask
-@@ -1068,7 +1189,7 @@
+@@ -1178,7 +1295,7 @@
      finish_run();
  
      // Measure the frame intervals of the workload behind the first frame, in steady state
