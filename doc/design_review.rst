@@ -5,7 +5,9 @@ The plan was reviewed against the requirements for faults in normal
 operation, at limits and mode changes, and against its budgets. Each row gives
 the failing case, its severity, the fix now in the specification and the test
 or run that covers it. Rows R1 to R12 come from the first review of the plan,
-rows C1 to C6 from a second one.
+rows C1 to C6 from a second one, and rows S1 to S5 from simulation of both
+revisions at ``LANES = 3`` and of revision B at ``LANES = 4`` against frames
+built to the DTMB standard and against lost frames and bursts.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +163,58 @@ rows C1 to C6 from a second one.
      - Both north readies are cleared at once by either reset and rise only
        after the core has left reset.
      - The bench's port checks in every reset run.
+   * - S1
+     - The PN generators' taps (0, 2, 3, 4; 0, 3; 0, 4) gave other
+       sequences than the standard's headers, so no ``pn_tail`` or
+       ``pn_next`` could match a real header. In the bench's headers case
+       the echo left in the body gives 51, 307 and 257 wrong decisions in
+       its three frames at 35 dB (the model with the previous taps and
+       amplitude; the previous RTL gave the first figure in simulation).
+     - Serious
+     - The standard's taps (0, 2, 3, 7; 0, 7; 0, 1, 2, 7), in both step
+       directions, in the specification, the model and the RTL.
+     - ``make model-check`` holds the generators to the standard's header
+       bytes. The bench's headers case sends the standard's headers and
+       holds every soft symbol to the level sent; the previous RTL gave
+       51 wrong decisions in its PN595 frame.
+   * - S2
+     - The header echo took the PN symbol at amplitude 8 in every mode,
+       while the standard sends the PN420 and PN945 headers at twice the
+       body's average power and PN595 at the body's. With the standard's
+       taps but amplitude 8, the headers case's PN420 32-QAM and PN945
+       16-QAM frames decide 143 and 52 symbols wrongly (model figures).
+     - Serious
+     - The header amplitude word ``A`` of each PN mode and constellation,
+       in the header echo and the first-pass body echo.
+     - The headers case's PN420 32-QAM and PN945 16-QAM frames; a frame
+       whose only fault was the amplitude decided 153 symbols wrongly on
+       the previous RTL.
+   * - S3
+     - A stale burst after a completed frame aborted the next good frame,
+       since the stale rule held only after an abort or a reset, and a
+       dropped stale descriptor left its burst's words to abort the frame.
+     - Serious
+     - The rule holds for every open frame until its descriptor matches,
+       and a stale descriptor sends the channel side to its search, which
+       drops the burst.
+     - The bench's pairing case, with stale bursts 1 and 2 frames back
+       across the frame number wrap.
+   * - S4
+     - One lost burst aborted every later frame, each open frame meeting
+       the next frame's descriptor and dropping it with its burst.
+     - Serious
+     - A descriptor numbered 1 to 128 frames after the open frame aborts it
+       and stays in the link for the next configuration word.
+     - The pairing case: the frame whose burst is lost is aborted and the
+       two after it complete.
+   * - S5
+     - The hand-off SDCs were read before the tree, so no port delay had a
+       ``-reference_pin`` and every budget counted from the clock pin,
+       2.741 ns (clk) and 1.887 ns (link_clk) before the budget reference
+       at the slow corner.
+     - Moderate
+     - The view script reads the SDC after the extraction with the tree
+       built, as sign-off does.
+     - ``make views`` fails on a port delay without a reference pin, and
+       ``make view-sdc-test`` shows that check failing on a three-buffer
+       tree read before its tree and passing after.

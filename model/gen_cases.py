@@ -57,9 +57,11 @@
 #   single     one frame, for the reset and back-pressure runs
 #   headers    PN595 4-QAM, PN420 32-QAM and PN945 16-QAM at 35 dB through 128
 #              taps, one pass each, with sent.mem
-#   pairing    frame 254, then frame 1 behind the stale bursts 255 and 0, then
-#              frame 2 whose burst is lost, so that burst 3 aborts it and opens
-#              frame 3, then frame 4
+#   pairing    frame 254, then the last 24 body words, the trailing words and
+#              the end word of frame 0 without its configuration word, then
+#              frame 1 behind the stale bursts 255 and 0, then frame 2 whose
+#              burst is lost, so that burst 3 aborts it and opens frame 3, then
+#              frame 4
 #
 # Each case keeps its own seed, so a case does not change with the list it is
 # written in. --revision B writes revision B's expected outputs, into
@@ -534,6 +536,10 @@ def pairing_case(rng, lanes):
     stale = [frame(255), frame(0)]
     second = frame(1)
     add_good(case, first)
+
+    # Send the end of frame 0 without its configuration word. The words join
+    # frame 254's entry, so frame 1's entry still opens with its own.
+    case["smp"] += sample_words(stale[1])[-(24 + model.TRAIL + 1):]
     add_good(case, second, chn=channel_words(stale[0]) + channel_words(stale[1]) + channel_words(second))
 
     # Frame 2's burst is lost, so burst 3 aborts frame 2 and opens frame 3
