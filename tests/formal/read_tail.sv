@@ -11,6 +11,7 @@ module miter (
   input  logic [9:0]       pn_tail,
   input  logic [9:0]       pn_next,
   input  logic [1:0]       qam,
+  input  logic [1:0]       prepare_qam,
   input  logic [7:0]       taps,
   input  logic             dec_valid,
   input  logic [2:0]       dec_i,
@@ -85,6 +86,7 @@ module miter (
     .pn_tail(pn_tail), \
     .pn_next(pn_next), \
     .qam(qam), \
+    .prepare_qam(prepare_qam), \
     .taps(taps), \
     .dec_valid(dec_valid), \
     .dec_i(dec_i), \

@@ -119,7 +119,7 @@ PROOFS = [
             "prove": {"expect": "PASS"},
             "control_no_grant": {
                 "expect": "FAIL",
-                "change": [("fde_loader.sv:167", "frame_open & cs_free & links_up", "frame_open & links_up")],
+                "change": [("fde_loader.sv:166", "frame_open & cs_free & links_up", "frame_open & links_up")],
             },
         },
     },
@@ -211,7 +211,7 @@ PROOFS = [
             "prove_work": {"expect": "PASS"},
             "control_input": {
                 "expect": "FAIL",
-                "change": [("fde_loader.sv:376", "assign is_en = is_bank;", "assign is_en = is_bank & 4'b1110;")],
+                "change": [("fde_loader.sv:369", "assign is_en = is_bank;", "assign is_en = is_bank & 4'b1110;")],
             },
             "control_work": {
                 "expect": "FAIL",

@@ -109,6 +109,7 @@ module tail_rules_check (
     .pn_tail(pn_tail),
     .pn_next(pn_next),
     .qam(cfg_qam),
+    .prepare_qam(cfg_qam),
     .taps(taps),
     .dec_valid(dec_valid),
     .dec_i(dec_i),

@@ -97,7 +97,11 @@ compile tb_loader "$rtl/fde_pkg.sv" "$rtl/fde_loader.sv" "$here/tb_loader.sv" &&
     run tb_loader "$seed" +test=malformed
     run tb_loader "$seed" +test=concurrent
     run tb_loader "$seed" +test=resets
+    run tb_loader "$seed" +test=stale
+    run tb_loader "$seed" +test=ahead
   done
+  run tb_loader 3 +test=stale +concurrent
+  run tb_loader 3 +test=ahead +concurrent
   run_wrong tb_loader 1 +test=malformed +fault=1
 }
 

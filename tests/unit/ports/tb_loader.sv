@@ -21,6 +21,7 @@ module tb_loader;
     logic [49:0] word;
     int          record;
     int          gate;
+    bit          stale;
   } chn_item_t;
 
   // What one configuration word on the sample link must lead to
@@ -33,6 +34,7 @@ module tb_loader;
     bit burst_whole;
     bit is_prefix;
     bit cs_prefix;
+    bit after_lost;
     logic [47:0] config_word;
     logic [7:0] taps;
     logic [23:0] noise0;
@@ -145,6 +147,11 @@ module tb_loader;
   int frames_good = 0;
   int down_abort_record = -1;
   int down_window = 0;
+  int lost_gate = -1;
+  int stale_planned = 0;
+  int stale_dropped = 0;
+  int kept_planned = 0;
+  int kept_paired = 0;
 
   task automatic fail(string message);
     errors++;
@@ -273,8 +280,21 @@ module tb_loader;
     end
   endfunction
 
+  // Whole burst of the frame numbered distance frames before this one, which the loader drops
+  function automatic void add_stale_burst(Record record, int distance, int gate);
+    logic [7:0] count;
+    count = 8'($urandom_range(MAX_TAPS, 1));
+    chn_stream.push_back('{{CHN_DESC, 32'($urandom), count, record.frame - 8'(distance)}, record.index, gate, 1'b1});
+    for (int index = 0; index < count + BODY; index++) begin
+      chn_stream.push_back('{{index < count ? CHN_TAP : CHN_BIN, random48()}, record.index, 0, 1'b0});
+    end
+
+    // Zero noise in a dropped burst raises no abort either
+    chn_stream.push_back('{{CHN_NOISE, $urandom_range(1, 0) == 0 ? 48'd0 : random48()}, record.index, 0, 1'b0});
+  endfunction
+
   // Channel burst: the words, the writes they should give and whether the frame survives
-  function automatic void add_burst(Record record, int kind, int gate);
+  function automatic void add_burst(Record record, int kind, int gate, int distance);
     logic [1:0] types [$];
     logic [47:0] datas [$];
     logic [1:0] expect_type;
@@ -290,9 +310,20 @@ module tb_loader;
     record.noise1 = 24'($urandom_range(24'hffffff, 1));
     label = record.frame;
     count = record.taps;
+
+    // Send nothing for a lost burst
+    if (kind == 1) begin
+      record.burst_whole = 1'b0;
+      return;
+    end
+
+    // Send a stale burst ahead of the frame's own
+    if (kind == 2) begin
+      add_stale_burst(record, distance, gate);
+      gate = 0;
+    end
+
     case (kind)
-      1: label = record.frame + 8'($urandom_range(128, 1));
-      2: label = record.frame - 8'($urandom_range(127, 1));
       3: begin
         count = (bad_taps % 2 == 0) ? 0 : $urandom_range(255, MAX_TAPS + 1);
         bad_taps++;
@@ -347,8 +378,8 @@ module tb_loader;
         break;
       end
     end
-    record.burst_whole = (kind == 0 || kind == 7) && (first_bad < 0);
-    writes = (kind == 1 || kind == 2 || kind == 3) ? 0 : (first_bad < 0 ? count + BODY : first_bad);
+    record.burst_whole = (kind == 0 || kind == 2 || kind == 7) && (first_bad < 0);
+    writes = (kind == 3) ? 0 : (first_bad < 0 ? count + BODY : first_bad);
     if (kind == 7 && previous_good) begin
       writes = 0;
       record.burst_whole = 1'b0;
@@ -365,27 +396,27 @@ module tb_loader;
     if (kind == 7) begin
       junk = $urandom_range(3, 1);
       for (int index = 0; index < junk; index++) begin
-        chn_stream.push_back('{{2'($urandom_range(3, 1)), random48()}, record.index, index == 0 ? gate : 0});
+        chn_stream.push_back('{{2'($urandom_range(3, 1)), random48()}, record.index, index == 0 ? gate : 0, 1'b0});
       end
       gate = 0;
     end
-    chn_stream.push_back('{{CHN_DESC, 32'($urandom), count[7:0], label}, record.index, gate});
+    chn_stream.push_back('{{CHN_DESC, 32'($urandom), count[7:0], label}, record.index, gate, 1'b0});
     for (int index = 0; index < types.size(); index++) begin
-      chn_stream.push_back('{{types[index], datas[index]}, record.index, 0});
+      chn_stream.push_back('{{types[index], datas[index]}, record.index, 0, 1'b0});
     end
 
     // A descriptor that restarts the burst, which the loader then drops
     if (kind == 5) begin
-      chn_stream.push_back('{{CHN_DESC, 32'($urandom), record.taps, record.frame}, record.index, 0});
+      chn_stream.push_back('{{CHN_DESC, 32'($urandom), record.taps, record.frame}, record.index, 0, 1'b0});
       for (int index = 0; index < record.taps + BODY; index++) begin
-        chn_stream.push_back('{{index < record.taps ? CHN_TAP : CHN_BIN, random48()}, record.index, 0});
+        chn_stream.push_back('{{index < record.taps ? CHN_TAP : CHN_BIN, random48()}, record.index, 0, 1'b0});
       end
-      chn_stream.push_back('{{CHN_NOISE, 48'h000001000001}, record.index, 0});
+      chn_stream.push_back('{{CHN_NOISE, 48'h000001000001}, record.index, 0, 1'b0});
     end
   endfunction
 
   // One frame of the scenario
-  task automatic add_frame(logic [7:0] frame, int smp_kind, int chn_kind);
+  task automatic add_frame(logic [7:0] frame, int smp_kind, int chn_kind, int distance);
     Record record;
     int first;
     int gate;
@@ -398,11 +429,17 @@ module tb_loader;
     // The burst follows the whole sample part, or in the concurrent run only its
     // configuration. A cut sample part ends only when the next configuration is taken.
     gate = concurrent ? first + 1 : smp_stream.size() + (smp_kind == 3 ? 1 : 0);
+
+    // After a lost burst the next descriptor comes once the samples of the first frame
+    // without a burst are in, since it must abort that frame before this one can open
+    if (lost_gate >= 0) begin
+      gate = lost_gate;
+    end
     if (smp_kind != 0) begin
       record.good = 1'b0;
       record.kind = $sformatf("samples %0d", smp_kind);
       if (chn_kind != 8) begin
-        add_burst(record, 0, gate);
+        add_burst(record, 0, gate, 0);
       end
       if (!concurrent || chn_kind == 8) begin
         record.cs_writes.delete();
@@ -410,11 +447,29 @@ module tb_loader;
       end
       record.cs_prefix = concurrent;
     end else begin
-      add_burst(record, chn_kind, gate);
-      record.good = (chn_kind == 0) || (chn_kind == 7 && !previous_good);
+      add_burst(record, chn_kind, gate, distance);
+      record.good = (chn_kind == 0) || (chn_kind == 2) || (chn_kind == 7 && !previous_good);
       record.kind = $sformatf("burst %0d", chn_kind);
+      if (chn_kind == 1 || chn_kind == 2) begin
+        record.kind = $sformatf("burst %0d at %0d", chn_kind, distance);
+      end
       record.is_prefix = concurrent && !record.good;
     end
+
+    // Keep the gate of the first frame without a burst. A later one in the same run opens
+    // while the waiting descriptor is numbered after it, so it is aborted at once.
+    if (chn_kind == 1) begin
+      if (lost_gate >= 0) begin
+        record.is_prefix = 1'b1;
+      end else begin
+        lost_gate = smp_stream.size();
+      end
+    end else begin
+      record.after_lost = lost_gate >= 0;
+      kept_planned += int'(record.after_lost);
+      lost_gate = -1;
+    end
+    stale_planned += int'(smp_kind == 0 && chn_kind == 2);
     previous_good = record.good;
     if (verbose) begin
       $display("frame %0d: %s, %s", record.frame, record.kind, record.good ? "whole" : "aborted");
@@ -448,6 +503,14 @@ module tb_loader;
     if (chn_valid && chn_pop) begin
       if (chn_fifo[0].word[49:48] == CHN_DESC && !cs_free) begin
         fail("descriptor taken while cs_free is low");
+      end
+
+      // Leave a descriptor numbered after the open frame in the link for the next frame
+      if (chn_fifo[0].word[49:48] == CHN_DESC && !all_records[chn_fifo[0].record].config_popped) begin
+        fail($sformatf("descriptor %0d taken before its frame's configuration word", chn_fifo[0].word[7:0]));
+      end
+      if (chn_fifo[0].stale) begin
+        stale_dropped++;
       end
       void'(chn_fifo.pop_front());
     end
@@ -529,6 +592,9 @@ module tb_loader;
           record.chn_seen = 1'b1;
           if (taps != record.taps || noise0 != record.noise0 || noise1 != record.noise1) begin
             fail($sformatf("frame %0d: taps or noise wrong", record.frame));
+          end
+          if (record.after_lost) begin
+            kept_paired++;
           end
         end
       end
@@ -629,25 +695,45 @@ module tb_loader;
     chn_down <= 1'b0;
   endtask
 
-  // Build the scenario for the chosen run. Each pair is a sample kind and a burst kind:
-  // samples 1 bad configuration, 2 wrong type, 3 cut short, 4 wrong count; bursts 1 and
-  // 2 wrong frame number ahead and behind, 3 bad tap count, 4 wrong type, 5 cut short
-  // by a new descriptor, 6 zero noise, 7 stray word before the descriptor, 8 not sent.
+  // Build the scenario for the chosen run. Each entry is a sample kind, a burst kind and a
+  // distance: samples 1 bad configuration, 2 wrong type, 3 cut short, 4 wrong count; bursts
+  // 1 lost, with the next frame numbered distance frames on, 2 preceded by a stale burst
+  // numbered distance frames back, 3 bad tap count, 4 wrong type, 5 cut short by a new
+  // descriptor, 6 zero noise, 7 stray word before the descriptor, 8 not sent. A distance
+  // of 0 is drawn at random.
   task automatic build(int frames);
-    int plan [][2] = '{
-      '{0, 0}, '{1, 0}, '{1, 8}, '{0, 0}, '{0, 1}, '{0, 0}, '{0, 2}, '{2, 0},
-      '{0, 7}, '{0, 0}, '{0, 7}, '{0, 3}, '{3, 0}, '{3, 8}, '{0, 0}, '{0, 4},
-      '{0, 5}, '{0, 0}, '{0, 6}, '{4, 0}, '{4, 8}, '{0, 0}, '{0, 2}, '{0, 1},
-      '{2, 8}, '{0, 4}, '{0, 5}, '{0, 3}, '{0, 6}, '{0, 6}, '{1, 0}, '{1, 0},
-      '{1, 0}, '{1, 0}, '{0, 0}, '{2, 0}, '{4, 0}, '{3, 0}, '{0, 0}, '{0, 0}
+    int malformed_plan [][3] = '{
+      '{0, 0, 0}, '{1, 0, 0}, '{1, 8, 0}, '{0, 0, 0}, '{0, 1, 1}, '{0, 0, 0}, '{0, 2, 1}, '{2, 0, 0},
+      '{0, 7, 0}, '{0, 0, 0}, '{0, 7, 0}, '{0, 3, 0}, '{3, 0, 0}, '{3, 8, 0}, '{0, 0, 0}, '{0, 4, 0},
+      '{0, 5, 0}, '{0, 0, 0}, '{0, 6, 0}, '{4, 0, 0}, '{4, 8, 0}, '{0, 0, 0}, '{0, 2, 127}, '{0, 1, 128},
+      '{0, 0, 0}, '{2, 8, 0}, '{0, 4, 0}, '{0, 5, 0}, '{0, 3, 0}, '{0, 6, 0}, '{0, 6, 0}, '{1, 0, 0},
+      '{0, 2, 0}, '{1, 0, 0}, '{0, 1, 0}, '{0, 1, 1}, '{0, 0, 0}, '{2, 0, 0}, '{0, 2, 0}, '{4, 0, 0},
+      '{3, 0, 0}, '{0, 0, 0}, '{0, 0, 0}
     };
+    int stale_plan [][3] = '{
+      '{0, 0, 0}, '{0, 2, 1}, '{0, 0, 0}, '{0, 2, 127}, '{0, 2, 0}, '{0, 2, 0}, '{1, 0, 0}, '{0, 2, 1},
+      '{0, 4, 0}, '{0, 2, 127}, '{0, 7, 0}, '{0, 2, 0}, '{0, 0, 0}, '{0, 2, 64}, '{0, 0, 0}, '{0, 0, 0}
+    };
+    int ahead_plan [][3] = '{
+      '{0, 0, 0}, '{0, 1, 1}, '{0, 0, 0}, '{0, 1, 128}, '{0, 0, 0}, '{0, 1, 0}, '{0, 0, 0}, '{1, 0, 0},
+      '{0, 1, 1}, '{0, 0, 0}, '{0, 1, 0}, '{0, 1, 1}, '{0, 0, 0}, '{0, 1, 127}, '{0, 1, 1}, '{0, 0, 0},
+      '{0, 0, 0}
+    };
+    int plan [][3];
     logic [7:0] frame;
     int smp_kind;
     int chn_kind;
+    int distance;
+    int previous_kind;
+    int ahead;
+    plan = test_name == "stale" ? stale_plan : test_name == "ahead" ? ahead_plan : malformed_plan;
     frame = 8'($urandom);
+    previous_kind = 0;
+    ahead = 0;
     for (int index = 0; index < frames; index++) begin
       smp_kind = 0;
       chn_kind = 0;
+      distance = 0;
       if (test_name == "resets") begin
         if (index > 0 && $urandom_range(99, 0) < 50) begin
           if ($urandom_range(1, 0) == 0) begin
@@ -661,9 +747,13 @@ module tb_loader;
       end else if (test_name != "good") begin
         smp_kind = plan[index % plan.size()][0];
         chn_kind = plan[index % plan.size()][1];
+        distance = plan[index % plan.size()][2];
       end
-      if (chn_kind == 2 && !previous_good) begin
-        chn_kind = 1;
+
+      // Follow a lost burst with a frame whose own burst comes, or with another lost one
+      if (previous_kind == 1 && !(smp_kind == 0 && (chn_kind == 0 || chn_kind == 1))) begin
+        smp_kind = 0;
+        chn_kind = 0;
       end
 
       // The last frame of a run is whole, so the run ends on a known state
@@ -671,8 +761,19 @@ module tb_loader;
         smp_kind = 0;
         chn_kind = 0;
       end
-      add_frame(frame, smp_kind, chn_kind);
-      frame = frame + 8'd1;
+      if (distance == 0) begin
+        distance = (chn_kind == 2) ? $urandom_range(127, 1) : $urandom_range(64, 1);
+      end
+
+      // Number the next frame after a lost burst so that the waiting descriptor matches it
+      ahead = (chn_kind == 1) ? ahead + distance : 0;
+      if (ahead > 128) begin
+        $display("BENCH FAIL: the plan puts a descriptor %0d frames after a lost burst", ahead);
+        $finish;
+      end
+      add_frame(frame, smp_kind, chn_kind, distance);
+      frame = frame + 8'((chn_kind == 1) ? distance : 1);
+      previous_kind = chn_kind;
     end
   endtask
 
@@ -702,9 +803,15 @@ module tb_loader;
     end
     void'($value$plusargs("fault=%d", fault));
     verbose = $test$plusargs("verbose");
-    concurrent = test_name == "concurrent";
+    concurrent = test_name == "concurrent" || $test$plusargs("concurrent");
     with_resets = test_name == "resets";
-    frames = test_name == "good" ? 4 : 40;
+    case (test_name)
+      "good": frames = 4;
+      "resets": frames = 40;
+      "stale": frames = 16;
+      "ahead": frames = 17;
+      default: frames = 43;
+    endcase
     build(frames);
     if (fault != 0) begin
       corrupt_one_word();
@@ -741,7 +848,16 @@ module tb_loader;
       end
     end
     repeat (20) @(posedge clk);
-    $display("%0d store writes and %0d aborts checked, %0d frames loaded whole", writes_checked, aborts_checked, frames_good);
+
+    // Count every stale burst dropped and every kept descriptor paired, where no reset lost them
+    if (!with_resets && stale_dropped != stale_planned) begin
+      fail($sformatf("%0d stale descriptors dropped, %0d sent", stale_dropped, stale_planned));
+    end
+    if (!with_resets && kept_paired != kept_planned) begin
+      fail($sformatf("%0d frames paired with a descriptor kept in the link, %0d expected", kept_paired, kept_planned));
+    end
+    $display("%0d store writes and %0d aborts checked, %0d frames loaded whole, %0d stale bursts dropped, %0d kept descriptors paired",
+             writes_checked, aborts_checked, frames_good, stale_dropped, kept_paired);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

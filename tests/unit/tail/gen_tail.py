@@ -2,6 +2,7 @@
 # Tail and slicer unit vectors from the reference model
 
 import argparse
+import math
 import pathlib
 import sys
 
@@ -17,6 +18,13 @@ IS_HEAD_ROW = 977
 CS_TAP_ROW = 945
 CS_ECHO_ROW = 977
 TRAIL_ROW = m.BODY // 4
+
+# PN generator taps and header amplitude words of the specification (PN generator,
+# Number formats), by PN mode and then constellation
+SPEC_PN_TAPS = ((0, 2, 3, 7), (0, 7), (0, 1, 2, 7))
+SPEC_AMPLITUDE = ((362, 405, 429), (256, 286, 304), (362, 405, 429))
+BODY_POWER = (128, 160, 180)
+HEADER_POWER = (2, 1, 2)
 
 # Rows that the tail reads or writes, by store
 IS_ROWS = list(range(0, 32)) + list(range(TRAIL_ROW, TRAIL_ROW + 32)) + list(range(IS_HEAD_ROW, IS_HEAD_ROW + 32))
@@ -71,7 +79,7 @@ def tail_case(rng, taps_count, pn_mode, qam, scale, bad):
             tap_word ^= 1 << 5
         cs_mem[l % 4][CS_TAP_ROW + (l >> 2)] = tap_word
 
-    config = {"pn_mode": pn_mode, "pn_tail": pn_tail, "pn_next": pn_next}
+    config = {"pn_mode": pn_mode, "qam": qam, "pn_tail": pn_tail, "pn_next": pn_next}
     hr, e1 = m.prepare(config, samples, taps)
     c1 = [m.corrected_head(hr[a], e1[a]) for a in range(2)]
 
@@ -167,6 +175,20 @@ def write_words(path, words, count):
     path.write_text("".join(lines))
 
 
+def check_model_tables():
+    """Stop unless the model's PN taps and amplitude words are the specification's."""
+    for mode in range(3):
+        for qam in range(3):
+            formula = math.floor(32 * math.sqrt(HEADER_POWER[mode] * BODY_POWER[qam] / 2) + 0.5)
+            if formula != SPEC_AMPLITUDE[mode][qam]:
+                sys.exit(f"gen_tail: amplitude table entry {mode},{qam} is {SPEC_AMPLITUDE[mode][qam]}, formula {formula}")
+    if tuple(map(tuple, m.PN_TAPS)) != SPEC_PN_TAPS:
+        sys.exit(f"gen_tail: the model's PN taps {m.PN_TAPS} are not the specification's {SPEC_PN_TAPS}")
+    amplitude = tuple(tuple(row) for row in np.broadcast_to(np.asarray(m.PN_AMPLITUDE), (3, 3)).tolist())
+    if amplitude != SPEC_AMPLITUDE:
+        sys.exit(f"gen_tail: the model's header amplitudes {m.PN_AMPLITUDE} are not the specification's {SPEC_AMPLITUDE}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -176,6 +198,7 @@ def main():
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(args.seed)
+    check_model_tables()
 
     # Every tap count, since group lengths follow it, with PN mode, constellation and
     # scale cycling; then all nine mode pairs at 128 taps

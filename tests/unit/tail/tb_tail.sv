@@ -24,6 +24,7 @@ module tb_tail;
   logic [9:0] pn_tail = '0;
   logic [9:0] pn_next = '0;
   logic [1:0] qam = '0;
+  logic [1:0] prepare_qam = '0;
   logic [7:0] taps = 8'd1;
   logic dec_valid = 1'b0;
   logic [2:0] dec_i = '0;
@@ -52,6 +53,13 @@ module tb_tail;
 
   // Operation under test: 0 prepare, 1 regenerate with head rows, 2 without
   int operation = -1;
+
+  // Settings of the case's frame
+  logic [1:0] frame_pn_mode;
+  logic [1:0] frame_qam;
+  logic [9:0] frame_pn_tail;
+  logic [9:0] frame_pn_next;
+
   int errors = 0;
   int cycle_count = 0;
 
@@ -68,6 +76,7 @@ module tb_tail;
     .pn_tail(pn_tail),
     .pn_next(pn_next),
     .qam(qam),
+    .prepare_qam(prepare_qam),
     .taps(taps),
     .dec_valid(dec_valid),
     .dec_i(dec_i),
@@ -239,6 +248,7 @@ module tb_tail;
   endtask
 
   task automatic push_decisions(int base);
+    frame_settings(1);
     for (int i = 0; i < HEAD; i++) begin
       @(negedge clk);
       dec_valid = 1'b1;
@@ -253,9 +263,34 @@ module tb_tail;
     dec_valid = 1'b0;
   endtask
 
+  // Drive the next frame's settings, which a regeneration must ignore
+  task automatic next_frame_settings();
+    pn_mode = 2'($urandom_range(2, 0));
+    prepare_qam = 2'($urandom_range(2, 0));
+    pn_tail = 10'($urandom);
+    pn_next = 10'($urandom);
+  endtask
+
+  // Set the inputs as the top does. The PN sums of a prepare take the loaded frame's
+  // constellation while qam still holds the frame before it. A regeneration takes the
+  // frame's own qam, and the loader may take the next frame's settings during it.
+  task automatic frame_settings(int op);
+    if (op == 0) begin
+      pn_mode = frame_pn_mode;
+      pn_tail = frame_pn_tail;
+      pn_next = frame_pn_next;
+      prepare_qam = frame_qam;
+      qam = 2'((frame_qam + $urandom_range(2, 1)) % 3);
+    end else begin
+      qam = frame_qam;
+      next_frame_settings();
+    end
+  endtask
+
   task automatic run_operation(int op, int base, string name, output int cycles);
     int start;
     operation = op;
+    frame_settings(op);
     load_expect(base);
     repeat ($urandom_range(3)) @(negedge clk);
     @(negedge clk);
@@ -269,6 +304,9 @@ module tb_tail;
     tail_head = $urandom_range(1) == 1;
     while (!tail_done) begin
       @(negedge clk);
+      if (op != 0 && $urandom_range(499, 0) == 0) begin
+        next_frame_settings();
+      end
       if (cycle_count - start > OP_LIMIT) begin
         fail($sformatf("%s: no tail_done", name));
         break;
@@ -303,13 +341,13 @@ module tb_tail;
     rst_n = 1'b1;
     for (int k = 0; k < cases; k++) begin
       base = 1 + k * CASE_WORDS;
-      pn_mode = vectors[base][1:0];
-      qam = vectors[base][3:2];
+      frame_pn_mode = vectors[base][1:0];
+      frame_qam = vectors[base][3:2];
       taps = vectors[base][11:4];
-      pn_tail = vectors[base][21:12];
-      pn_next = vectors[base][31:22];
+      frame_pn_tail = vectors[base][21:12];
+      frame_pn_next = vectors[base][31:22];
       load_image(base + 1);
-      name = $sformatf("case %0d (L %0d, PN mode %0d, QAM code %0d)", k, taps, pn_mode, qam);
+      name = $sformatf("case %0d (L %0d, PN mode %0d, QAM code %0d)", k, taps, frame_pn_mode, frame_qam);
       run_operation(0, base + 1 + IMAGE + 2 * HEAD, {name, " prepare"}, cycles[0]);
       push_decisions(base + 1 + IMAGE);
       run_operation(1, base + 1 + IMAGE + 2 * HEAD + (IMAGE + 1), {name, " regenerate"}, cycles[1]);
