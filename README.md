@@ -12,62 +12,36 @@ block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
 ## Targets and results
 
-Figures come from run 17 (runs/r17_signoff.rst), one `make signoff
-FLOW_THREADS=8 SIGNOFF_CORES=4` in a clean clone of commit `7c456ae`,
-from an empty build folder. It reached the stream in 2 h 2 min on eight
-threads, ran the timing ECO and revision B's ECO, and signed off revision
-A in 1 h 16 min and revision B in 1 h 12 min, each on four cores. Each figure of its flow, its ECOs and its
-sign-off equals that of runs 16 and 16b (runs/r16_signoff.rst,
-runs/r16b_signoff.rst), whose records give the closure work, so the flow
-repeats at a fixed thread count.
+The RTL changed after release 1.0: the PN generators take the standard's
+taps, the header echo the standard's header amplitude, and the loader the
+new frame pairing rules (faults S1 to S4 of doc/design_review.rst), and the
+hand-off SDCs now carry their budget references (S5). The sign-offs and the
+release of runs 16b and 17 judged the previous RTL and do not stand for
+this commit. **Neither revision of the current RTL is signed off yet.**
 
-Revision A is **signed off**: the verdict of `signoff run
-signoff/medano.toml` on the layout that `make signoff` hands over, the
-timing ECO's, was
+Run 18 (runs/r18_route.rst) builds the current RTL from an empty build
+folder: `make stages FLOW_THREADS=8 SIGNOFF_CORES=4` in a clean clone of
+`6e8091f`, whose flow inputs equal this commit's. It reached the stream in
+3 h 48 min with no overflow, no router violation and no net over the
+antenna ratio, and ran sign-off's extraction and the timing ECO.
+Its ECO ended with setup +0.367 ns and hold -0.018 ns in the flow's view
+of its own extraction, the hold miss on a link_clk path at the fast corner,
+and revision B's ECO on that layout added 138 cells, moved none and proved
+its 21 changed register pins equal to revision B. The sign-off command has
+not judged either layout: `make signoff` in run 18's build goes on from
+these stages by their stamps.
 
-    SIGNOFF PASS medano: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-with setup +0.283 ns at the slow corner, hold +0.016 ns at the fast
-corner, no pin over a slew, capacitance or fanout limit, and rtl, antenna,
-DRC, LVS and static drop passing. After it, on that layout, the project's
-checks (scan shift through all eight chains, four-state reset, outline,
-clock tree, leaf slots), `make trace` for both revisions and the clock
-figures of every corner passed.
-
-Revision B is **signed off** as well: the verdict of `signoff run
-signoff/medano_b.toml` on the layout of its ECO, made from revision A's
-handed-over layout, was
-
-    SIGNOFF PASS medano_b: 30 passed; not applicable: rebuilt, levels, faults, record
-
-with setup +0.273 ns at the slow corner, hold +0.016 ns at the fast
-corner, 132 cells added and none moved against the goals of 150 and 300,
-and no change to the clock tree, pins, pin order, outline or placement
-beyond the excepted cells. Its scan shift, reset, outline, clock-tree and
-leaf checks pass on that layout, and the views of both revisions were
-written.
-
-Release 1.0 is commit `36a39ec`. `make release` on run 17's build at that
-commit kept every flow stage and both sign-off verdicts by their stamps and
-ran `signoff run --release` for each revision (runs/r17_release.rst):
-
-    SIGNOFF PASS medano: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS medano_b: 31 passed; not applicable: rebuilt, levels, faults
-
-Each release run found nothing open and gave every figure of its sign-off
-run in runs/signoff.csv. The commits after `36a39ec` change documents, run
-records, the formal proofs of tests/formal/ and the CI script, none of
-which the flow or the sign-off command reads. After the release runs,
-`make signoff` at `f6f7bc6` kept every stage and verdict and passed the
-project's checks, the trace, the clock figures and the views of both
-revisions again.
+The table gives run 18's figures where it measured them. Rows marked
+"run 17" were measured on the previous RTL's layouts and wait for run 18's
+sign-off; the bench rows are this commit's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -1.134 ns, TNS -41.2 ns, with the wire estimates fitted to the extraction (runs 14 and 16) | runs 16 and 17, placed |
-| Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.523 ns, TNS -2.4 ns (placement parasitics, flow mode) | runs 16 and 17 |
-| Core clock, global routes | 10.0 ns, WNS 0 | -0.741 ns before the repair, -0.204 ns and TNS -0.7 ns after it (global-route parasitics, flow mode) | runs 16 and 17 |
-| Core clock, routed, extracted | 10.0 ns, WNS 0 | func +0.283 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.37 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 17 sign-off, ECO layout |
+| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -2.77 ns, TNS -333.5 ns, with the wire estimates fitted to the extraction (run 17 on the previous RTL: -1.134 ns) | run 18, placed |
+| Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.471 ns, TNS -5.2 ns, hold +0.044 ns (placement parasitics, flow mode) | run 18 |
+| Core clock, global routes | 10.0 ns, WNS 0 | -0.725 ns before the repair, -0.319 ns and TNS -0.9 ns after it (global-route parasitics, flow mode) | run 18 |
+| Core clock, routed, extracted, run 18 | 10.0 ns, WNS 0 | func and flow mode: -0.161 ns setup and -0.034 ns hold before the ECO on sign-off's extraction; after it +0.367 ns setup, -0.018 ns hold at the fast corner (link_clk) on the flow's extraction; not yet judged by sign-off | run 18, `make eco` |
+| Core clock, routed, extracted, run 17 | 10.0 ns, WNS 0 | func +0.283 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.37 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 17 sign-off, ECO layout |
 | Hold, routed, every corner | 0 | +0.016 ns at the fast corner in both modes (a channel receiver FIFO word); +0.143 ns typical, +0.227 ns slow | run 17 sign-off, ECO layout |
 | Link clock | 16.534 ns, WNS 0 | met at every corner | run 17 sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
@@ -79,9 +53,9 @@ revisions again.
 | Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 17 sign-off |
 | Slew, capacitance and fanout (sign-off electrical) | Liberty limits | no pin over at any corner; worst slew 0.510 ns against 0.595 at a bank input at the slow corner; run 16's net (`u_is_steer/_0404_`, 2.64 ns against 2.507) buffered by the ECO's net slew pass; no pin over 300 fF or over the fanout limit (diodes not counted as fanout) | run 17 sign-off |
 | Free slots on sequencer clock leaves | 2 on every leaf | met: 161 sequencer registers on 56 leaves, at most 6 sinks a leaf | run 17, `make check-leaves` on the handed-over layout |
-| Global routing overflow | 0 | 0 | runs 16 and 17, `make grt` and the incremental routes of both ECOs |
-| Detailed routing | no violation | 0 after 5 passes and after each of the three antenna rounds, and after each ECO's route; sign-off routing check passes | runs 16 and 17 |
-| Antennas | none | 0 nets over the ratio (sign-off antenna check passes), from 80 after routing, in three rounds and two more in the ECO | runs 16 and 17 flow, ECO and sign-off |
+| Global routing overflow | 0 | 0 | runs 16, 17 and 18, `make grt` and the incremental routes of the ECOs |
+| Detailed routing | no violation | run 18: 0 after 6 passes and after each of the two antenna rounds, and after the ECO's route (run 17: sign-off routing check passes) | runs 17 and 18 |
+| Antennas | none | run 18: 0 nets over the ratio by the flow's check, from 92 after routing in two rounds, and 4, then 0, in the ECO (run 17: sign-off antenna check passes) | runs 17 and 18 |
 | Power | none set | 155.5 mW in the workload at the typical corner (clock 41.8 mW, banks 33.3 mW) | run 17 sign-off |
 | Static IR drop | 2% per rail (the limits file) | 1.47 mV, 0.12% on the worse rail, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (signoff/power_sources.toml) | run 17 sign-off |
 | DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 17 sign-off |
@@ -93,11 +67,37 @@ revisions again.
 Closed:
 
 - Specification, interface and unit documents, and the design review table
-  (doc/design_review.rst) with both review rounds. The specification states
+  (doc/design_review.rst) with both review rounds and the faults S1 to S5
+  that simulation against standard frames and lost frames found. The specification states
   the planned size (155,000 logic cells) with its reason, and revision B's
   early exit beside revision A.
 - A bit-exact reference model of either revision and its vectors. The RTL
   matches it on every output word of every bench run.
+- DTMB headers (`6e8091f`, `ba876ce`): the PN generators take the
+  standard's taps in both step directions, and the header symbol its
+  standard amplitude relative to the body (a 9-bit word of the PN mode and
+  constellation) in the header echo and the first-pass body echo.
+  `make model-check` holds the model's generators to the standard's header
+  bytes, and the bench's headers case sends the standard's headers at
+  their standard power and holds every soft symbol to the level sent,
+  apart from the model. On the previous RTL that case gives 51 wrong
+  decisions in its PN595 frame, and a frame whose only fault is the
+  amplitude gives 153. tests/unit/tail and its new PN generator bench
+  fail on copies with one wrong tap or amplitude word.
+- Frame pairing (`6e8091f`): a descriptor 1 to 127 frames before the open
+  frame is dropped with its burst for every open frame, and one 1 to 128
+  frames after it aborts that frame and waits for the next configuration
+  word (interface, Frame pairing and errors). The bench's pairing case
+  (stale bursts after a completed frame across the number wrap, stray
+  words of a frame whose configuration word was lost, and a lost burst
+  that costs one frame) fails on the previous loader, and tb_loader covers
+  stale and lost bursts at 1 to 128 frames.
+- Budget references in the hand-off SDCs (`6e8091f`): the view script
+  reads the SDC after the extraction with the tree built, so every port
+  delay carries a `-reference_pin`, and `make views` fails where one does
+  not. `make view-sdc-test` (in CI) shows the check failing on a
+  three-buffer tree read before its tree, whose input hold then fails by
+  0.23 ns, and passing when read after.
 - The self-checking testbench and `signoff run --only
   lock,design,bench,coverage,mutants` pass. `make trace` matches the model's
   issue sequence cycle for cycle for both revisions. Line and branch
@@ -117,18 +117,23 @@ Closed:
   which run 17 repeats),
   port budgets, resets, the supply straps and the feed that the drop
   figure assumes, and how the revisions differ.
-- Revision A's sign-off: SIGNOFF PASS for signoff/medano.toml in run 17's
-  `make signoff` from a clean clone of `7c456ae`, on the timing ECO's
-  layout that it hands over (runs/r17_signoff.rst), as before in run 16b.
-- Revision B's sign-off: SIGNOFF PASS for signoff/medano_b.toml in run 17,
-  on its layout ECO of revision A's handed-over layout, within the goals
-  on cells added and moved and with the frozen items unchanged; its
-  project checks pass with revision B's scan and leaf bars.
-- The hand-off views of both revisions from run 17's signed-off layouts
-  (`make views`, `make revb-views`).
-- Release 1.0: `signoff run --release` passes for both revisions on the
-  layouts that `make signoff` hands over, with nothing pending, in 1 h 12
-  min for revision A and 1 h 19 min for revision B on four cores.
+- On the previous RTL (commit `cec4fe6` and earlier), which has the faults
+  S1 to S5, and its layouts of run 17:
+  - revision A's sign-off, SIGNOFF PASS for signoff/medano.toml in run 17's
+    `make signoff` from a clean clone of `7c456ae`, on the timing ECO's
+    layout (runs/r17_signoff.rst), as before in run 16b;
+  - revision B's sign-off, SIGNOFF PASS for signoff/medano_b.toml in run
+    17, on its layout ECO of revision A's handed-over layout, within the
+    goals on cells added and moved and with the frozen items unchanged,
+    and its project checks with revision B's scan and leaf bars;
+  - the hand-off views of both revisions (`make views`, `make
+    revb-views`), whose SDCs lack the budget references (S5);
+  - release 1.0 (`36a39ec`): `signoff run --release` passed for both
+    revisions with nothing pending, in 1 h 12 min for revision A and 1 h
+    19 min for revision B on four cores.
+
+  None of these stands for the current RTL. The items below that cite runs
+  16 and 17 were measured on those layouts too.
 - Electrical: no pin over a slew, capacitance or fanout limit at any
   corner in the sign-offs of runs 16b and 17. Run 16's last two pins, on one net of the
   in-store steering (a nor2_2, with no stronger nor2 in the kit, driving
@@ -163,8 +168,10 @@ Closed:
   leaf slots, on the handed-over layouts of runs 16b and 17 after their
   revision A sign-off, and `make trace` for both revisions there.
 - CI time and bench time. The parts of `make check` run side by side. The
-  local run of `.ci/run` on commit `0adba8f`, in a clean clone with an
-  empty HOME, took 716 s with the survivor proofs of both revisions (2
+  local run of `.ci/run` on commit `ccd814a`, in a clean clone with an
+  empty HOME, passed in 1,682 s, beside run 18's detailed routing on eight
+  threads (the survivor proofs 1,390 s and 291 s). On commit `0adba8f`,
+  with the machine otherwise idle, it took 716 s with the survivor proofs of both revisions (2
   tasks at a time), 839 s on commit `c24881c` with the four first proofs
   one task at a time, and 588 s on commit `9296060` without them. On this
   machine synthesis takes 3 to 5 min (11 min on the machine of the
@@ -189,6 +196,36 @@ Closed:
   netlist (runs/r13_revb_trial.rst).
 
 Open (each sign-off miss is in signoff/pending with its figure):
+
+- Sign-off of the current RTL. Run 18's layouts of both revisions are
+  routed and ECO'd (runs/r18_route.rst), but neither `signoff run
+  signoff/medano.toml` nor `signoff run signoff/medano_b.toml` has judged
+  them, nor have the project's layout checks, the clock figures or the
+  views (with the new budget references) been run on them. The flow's view
+  after the ECO shows a hold miss of 0.018 ns on a link_clk path at the
+  fast corner, which sign-off's timing must confirm or clear; the ECO
+  stage may need another pass. The release was not repeated.
+- The -0.5 ns placement target: run 18 placed at -2.77 ns (TNS -333.5 ns),
+  worse than run 17's -1.134 ns on the previous RTL, with its worst path
+  from the transform issue loop to lane 0; the tree's repair takes it to
+  -0.471 ns.
+- A tap, bin or noise word that arrives after a burst's noise word, while
+  the frame's samples are still loading, is dropped with no abort
+  (`rtl/fde_loader.sv`, the channel side in `CHANNEL_DONE`), where the
+  interface counts an extra channel word as a wrong count that aborts the
+  frame. The same word after the frame has closed is dropped as well, or
+  aborts the next frame if that one is already open, so the outcome depends
+  on timing. This was found by reading the RTL, is not simulated, predates
+  the pairing change and is left as it is.
+- The hand-off SDC carries one reference register for each budget, the one
+  nearest the mean arrival at the slow corner. Sign-off's sessions at the
+  typical and fast corners take the register nearest their own mean, which
+  can differ within the tree's spread.
+- Bench time. With the headers and pairing cases the sign-off bench's runs
+  took 54 to 58 s (CI and `--only` runs beside the flow), over the 40 s
+  that the command names for short gate simulation and mutant runs; it
+  notes this and passes. `make trace` compares the issue sequence of the
+  four earlier cases of each revision, not of the two new ones.
 
 - Placed timing: the -0.5 ns placement target is not held. Runs 14 and 16
   gave -1.134 ns with the fitted wire values, which read long nets slower
