@@ -153,10 +153,11 @@ order.
 
 While either reset is low, and until the core has left reset,
 ``n_smp_ready`` and ``n_chn_ready`` are low, so no north word is taken into
-logic that is in reset. While ``rst_n`` is low ``s_sym_valid`` is low, and it
-stays low through the fourth clk edge after ``rst_n`` rises. The first word
-sent south after that is a status packet with code 2 (reset), so the south
-neighbour can tell a frame cut short. A frame in progress when ``rst_n`` falls
+logic that is in reset. While ``rst_n`` is low ``s_sym_valid`` is low.
+``s_sym_valid`` is low at the first four clk edges after ``rst_n`` rises and
+can rise at the fourth. The first word sent south after that is a status
+packet with code 2 (reset), so the south neighbour can tell a frame cut
+short. A frame in progress when ``rst_n`` falls
 is lost without a status packet.
 
 When ``link_rst_n`` falls alone, the readies fall at once and the core flushes

@@ -118,13 +118,18 @@ occur:
 Between frames, after an abort and after either reset, the loader drops
 sample words until a configuration word, so the later words of a frame whose
 configuration word was lost raise no abort. After an abort and after either
-reset it also drops channel words until a descriptor. Frame numbers
-count modulo 256. For every open frame, until a descriptor matches it:
+reset it also drops channel words until a descriptor. A sample word after a
+frame's end-of-frame word, and a channel word after its noise word, is dropped
+with no abort until the next frame opens. A descriptor that arrives while no
+frame is open waits in the link, with ``n_chn_ready`` low, until a
+configuration word opens a frame. Frame numbers count modulo 256. For every
+open frame, until a descriptor matches it:
 
 - a descriptor numbered 1 to 127 frames before the open frame belongs to a
-  burst whose samples were lost. It is dropped with its burst, whose tap, bin
-  and noise words are dropped up to the next descriptor, and it raises no
-  abort. This holds after a completed frame as after an abort or a reset;
+  burst whose samples were lost. It is dropped with its burst whatever its tap
+  count, the burst's tap, bin and noise words up to the next descriptor, and
+  it raises no abort. This holds after a completed frame as after an abort or
+  a reset;
 - a descriptor numbered 1 to 128 frames after the open frame means that the
   open frame's burst was lost. It aborts the open frame and stays in the
   link, to be compared with the next configuration word, as a configuration
@@ -155,7 +160,7 @@ A status packet is five words with ``s_sym_status`` high:
 Word  Bits    Field
 ===== ======= ==================================================================
 0     3:0     code: 0 done, 1 aborted, 2 reset
-0     11:4    frame number (0 for a reset packet)
+0     11:4    frame number
 0     14:12   passes run
 0     16:15   qam
 0     18:17   pn_mode
@@ -164,9 +169,14 @@ Word  Bits    Field
               0 for a pass not run
 ===== ======= ==================================================================
 
-An aborted frame sends a status packet with code 1, its frame number, passes
-0 and zero energies, and no symbols. It waits until the frame being sent, if
-any, has sent its own status packet.
+A reset packet has code 2 and 0 in every other field. An aborted frame sends
+a status packet with code 1, its frame number and 0 in every other field, and
+no symbols. It waits until the frame being sent, if any, has sent its own
+status packet, and goes before the output of any frame loaded after it. The
+order has one exception: while an abort packet is being sent and others wait
+in the queue, a frame that finishes its passes meanwhile is sent before the
+waiting packets. That takes ``s_sym_ready`` low during the packet for as long
+as the frame's passes run, tens of thousands of clk cycles.
 
 Resets
 ------
@@ -184,10 +194,10 @@ synchronizer as a synchronous clear.
 - the link FIFOs are flushed;
 - ``s_sym_valid`` is low.
 
-After ``rst_n`` rises the core leaves reset on the second clk edge, and
-``s_sym_valid`` stays low through the fourth. The block then sends a status
-packet with code 2 first. The north readies rise only after the core has left
-reset.
+After ``rst_n`` rises the core leaves reset on the second clk edge.
+``s_sym_valid`` is low at the first four clk edges after ``rst_n`` rises and
+can rise at the fourth. The block then sends a status packet with code 2
+first. The north readies rise only after the core has left reset.
 
 ``link_rst_n`` low:
 

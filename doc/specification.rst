@@ -118,7 +118,8 @@ is 1 begins ``00 49 34 D7 CC 7C 8E FC``, each byte's most significant bit the
 earliest symbol. Stepping back inverts a step: bit ``s[0]`` is recovered as
 the XOR of the new top bit with the other tapped bits, each one place lower.
 
-The configuration packet gives two states. ``pn_tail`` is the state whose first
+The configuration packet gives two states in 10-bit fields. The state is the
+field's low ``D`` bits, and the bits above are ignored. ``pn_tail`` is the state whose first
 output is header symbol ``Lh - 127`` of the frame's own header, so 127 steps
 give the header's last 127 symbols ``pc[0..126]``. ``pn_next`` is the state
 whose first output is symbol 0 of the next frame's header, and 127 steps give
@@ -370,7 +371,9 @@ Shared resources
   frame only after the previous frame has released the store.
 - South link, symbols and status: a frame's status packet follows its last
   symbol. A status packet for an aborted frame, or the one sent after reset,
-  waits until the frame being sent has its own status packet out.
+  waits until the frame being sent has its own status packet out, and goes
+  before the output of any frame loaded after it, but for the exception that
+  the interface's South link states.
 
 Schedule and release rules
 --------------------------
