@@ -86,6 +86,7 @@ signoff:
 	spef=$$(ls build/signoff/medano/parasitics/slow_*.spef) || status=1; \
 	$(MAKE) -k -j 2 --output-sync=target signoff-checks trace CHECK_LAYOUT=$(HANDOFF) CHECK_SPEF=$$spef || status=1; \
 	$(MAKE) clock-corners CHECK_LAYOUT=$(HANDOFF) || status=1; \
+	$(MAKE) revb-frozen-check || status=1; \
 	$(STAGE_ENV) $(PYTHON) scripts/stage.py signoff_b -- $(REVB_SIGNOFF_COMMAND) || status=1; \
 	$(MAKE) revb-checks || status=1; \
 	$(MAKE) views VIEW_RESULTS=$(HANDOFF) || status=1; \

@@ -13,7 +13,7 @@ REVB_CONES = $(REVB_LAYOUT_RESULTS)/6_0_cones.tcl
 REVB_MAX_ADDED ?= 150
 REVB_MAX_MOVED ?= 300
 
-.PHONY: revb-eco revb-layout revb-signoff revb-checks revb-views
+.PHONY: revb-eco revb-layout revb-signoff revb-checks revb-views revb-frozen revb-frozen-check revb-frozen-test
 
 revb-eco: revb-synth
 	$(MAKE) --no-print-directory revb-layout
@@ -39,6 +39,27 @@ revb-layout:
 	grep '^eco: ' $(REVB_LAYOUT_LOGS)/6_0_revb.log
 	$(ORFS) FLOW_VARIANT=revb SKIP_REPORT_METRICS=1 do-6_report
 	$(ORFS) FLOW_VARIANT=revb do-gds
+
+# Revision B's frozen exceptions: write signoff/revb_frozen.toml from the
+# ECO's log (commit it after a new ECO), or hold the committed file to it
+REVB_ECO_LOG = $(REVB_LAYOUT_LOGS)/6_0_revb.log
+revb-frozen:
+	$(PYTHON) scripts/frozen_except.py $(REVB_ECO_LOG)
+
+revb-frozen-check:
+	$(PYTHON) scripts/frozen_except.py --check $(REVB_ECO_LOG)
+
+# The check on bad inputs: a log whose ECO did not end, a log whose swept
+# list is short of its count, and a list with a cell that the ECO does not
+# name. It must fail on each, and pass on eco.txt, the lines of the ECO's
+# log that the script reads, from the ECO that the committed list comes from.
+FROZEN_CASES = tests/cases/frozen
+revb-frozen-test:
+	if $(PYTHON) scripts/frozen_except.py --check $(FROZEN_CASES)/unfinished.txt; then exit 1; fi
+	if $(PYTHON) scripts/frozen_except.py --check $(FROZEN_CASES)/short.txt; then exit 1; fi
+	if $(PYTHON) scripts/frozen_except.py --check --out $(FROZEN_CASES)/extra.toml $(FROZEN_CASES)/eco.txt; then exit 1; fi
+	$(PYTHON) scripts/frozen_except.py --check $(FROZEN_CASES)/eco.txt
+	@echo "revb-frozen-test: the check failed on the three bad inputs and passed on the ECO's log"
 
 # Judge revision B's layout against revision B's RTL and revision A's database
 REVB_SIGNOFF_OUT ?= build/signoff/medano_b

@@ -46,6 +46,7 @@ declare -A title=(
   [overflow]="overflow check"
   [pins]="pin table"
   [views]="view SDC check"
+  [frozen]="frozen list check"
   [proofs]="survivor proofs"
 )
 declare -A heading=(
@@ -58,6 +59,7 @@ declare -A heading=(
   [overflow]="global-route overflow check against bad reports"
   [pins]="integration note's pin table against the pin order"
   [views]="hand-off SDC budget references on a three-buffer tree"
+  [frozen]="revision B's frozen exceptions against bad ECO logs"
   [proofs]="formal proofs of the surviving mutants, with their controls, on both revisions"
 )
 
@@ -127,6 +129,13 @@ views_show() {
   tail -n 1 build/check-views.log
 }
 
+frozen_run() {
+  make -s revb-frozen-test > build/check-frozen.log 2>&1
+}
+frozen_show() {
+  tail -n 1 build/check-frozen.log
+}
+
 # Run revision B's proofs after revision A's, on a copy of revision B's
 # sources of their own, since the trace writes build/revb at the same time
 proofs_run() {
@@ -165,6 +174,7 @@ start model
 start overflow
 start pins
 start views
+start frozen
 start proofs
 
 # Collect the parts as they end

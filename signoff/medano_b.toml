@@ -1,6 +1,6 @@
 # Medano-FDE revision B: sign-off configuration
 
-include = ["signoff/medano.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/medano.limits.toml", "signoff/power_sources.toml", "signoff/revb_frozen.toml"]
 design = "design_b.json"
 patience = 4
 
@@ -20,14 +20,16 @@ odb = "$build/results/ihp-sg13g2/medano/revb/6_final.odb"
 gds = "$build/results/ihp-sg13g2/medano/revb/6_final.gds"
 
 # Clock tree, pins, outline and placement stay as revision A left them,
-# but for the five threshold flops, which join the sequencer's clock leaves,
-# and the sequencer's next-state gates that the ECO replaces and removes.
-# The goals below bound the cells that the ECO adds and moves.
+# but for the cells that signoff/revb_frozen.toml names by their full
+# names: the five threshold flops, which join the sequencer's clock leaves,
+# and the sequencer's next-pass gates that the ECO removes. That list is
+# generated from the ECO's log, and make signoff holds it to the layout's
+# ECO before this sign-off runs. The goals below bound the cells that the
+# ECO adds and moves.
 [frozen]
 start = "$build/results/ihp-sg13g2/medano/$start/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["u_loader/cfg_exit_exp*", "u_seq.*"]
-reason = "revision B stores the exit threshold in five new flops on the sequencer's clock leaves and replaces the sequencer's next-pass logic, whose old gates are removed"
+reason = "revision B stores the exit threshold in five new flops on the sequencer's clock leaves and replaces the sequencer's next-pass logic, whose old gates are removed; each such cell is named in signoff/revb_frozen.toml"
 
 # The kit's extra DRC rules are left out as for revision A (signoff/medano.toml)
 [decks]
