@@ -177,12 +177,24 @@ extract:
 
 # Timing and antenna ECO on the final layout, in the flow variant 'eco':
 # repair on sign-off's extraction of that layout, legalise and route again
-# only what the repair touched, then the final report and GDS of that
-# variant. The step fails on missing extraction, the script's status, a
-# missing database or missing figures.
+# only what the repair touched, then a hold round on the ECO's own
+# extraction of its route (flow/eco_hold.tcl), then the final report and
+# GDS of that variant. The step fails on missing extraction, the script's
+# status, a missing database or missing figures of either script.
 ECO_RESULTS = $(MEDANO_BUILD)/results/ihp-sg13g2/medano/eco
 ECO_LOGS = $(MEDANO_BUILD)/logs/ihp-sg13g2/medano/eco
 ECO_SPEF_DIR ?= $(EXTRACT_OUT)/parasitics
+# The hold round runs where the ECO's extraction of its route reads any hold
+# slack under 50 ps, the flow's hold margin. On run 18's routed ECO the flow
+# read its eight link FIFO endpoints at -0.018 to -0.007 ns, where sign-off
+# read five of them at -0.0067 to -0.0004 ns.
+ECO_ROUTED_HOLD_FLOOR = 0.05
+# Each such endpoint takes the kit's shortest delay cell, where it has 1 ns
+# of setup slack to give, and at most 200 endpoints may take one: more
+# would mean a fault that a delay cell should not hide.
+ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+ECO_HOLD_SETUP_ROOM = 1.0
+ECO_HOLD_MAX_CELLS = 200
 .PHONY: eco
 eco:
 	ls $(ECO_SPEF_DIR)/slow_*.spef $(ECO_SPEF_DIR)/fast_*.spef
@@ -194,6 +206,19 @@ eco:
 	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	grep '^figures eco_' $(ECO_LOGS)/6_0_eco.log
+	$(MAKE) --no-print-directory eco-hold
+
+# The ECO's hold round, its final report and its GDS, on the ECO's routed
+# database and extraction
+.PHONY: eco-hold
+eco-hold:
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	FDE_ECO_ROUTED_HOLD_FLOOR=$(ECO_ROUTED_HOLD_FLOOR) FDE_ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+	FDE_ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) FDE_ECO_HOLD_MAX_CELLS=$(ECO_HOLD_MAX_CELLS) \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=6_0_eco_hold run
+	grep -E '^eco: hold WNS .*; no hold round$$|^figures eco_hold_end: ' $(ECO_LOGS)/6_0_eco_hold.log \
+	  || { tail -n 20 $(ECO_LOGS)/6_0_eco_hold.log; exit 1; }
+	grep -E '^eco: hold WNS|^figures eco_hold' $(ECO_LOGS)/6_0_eco_hold.log
 	$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 

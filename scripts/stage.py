@@ -106,7 +106,7 @@ def stage_inputs(index, sections, substitute=None):
     for pattern in globs:
         files |= set(ROOT.glob(pattern))
     if name == "eco":
-        files |= referenced_files("$(FDE_FLOW)/eco.tcl")
+        files |= referenced_files("$(FDE_FLOW)/eco.tcl $(FDE_FLOW)/eco_hold.tcl")
     files = {path for path in files if path.is_file()}
     for path in sorted(files):
         relative = path.relative_to(ROOT)
