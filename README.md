@@ -8,7 +8,7 @@ transforms the sum back, and sends 3,780 soft symbols and a status packet south.
 Between passes it slices the symbols and regenerates the body's own echo. The
 block holds 16 SRAM macros and, at `LANES = 3`, about 153,000 logic cells.
 
-![Routed layout that make signoff hands over, runs 16b and 17](runs/r16b_route.png)
+![Run 18's routed layout of the current RTL, before its ECOs](runs/r18_route.png)
 
 ## Targets and results
 
@@ -17,50 +17,59 @@ taps, the header echo the standard's header amplitude, and the loader the
 new frame pairing rules (faults S1 to S4 of doc/design_review.rst), and the
 hand-off SDCs now carry their budget references (S5). The sign-offs and the
 release of runs 16b and 17 judged the previous RTL and do not stand for
-this commit. **Neither revision of the current RTL is signed off yet.**
+this commit.
 
 Run 18 (runs/r18_route.rst) builds the current RTL from an empty build
-folder: `make stages FLOW_THREADS=8 SIGNOFF_CORES=4` in a clean clone of
-`6e8091f`, whose flow inputs equal this commit's. It reached the stream in
-3 h 48 min with no overflow, no router violation and no net over the
-antenna ratio, and ran sign-off's extraction and the timing ECO.
-Its ECO ended with setup +0.367 ns and hold -0.018 ns in the flow's view
-of its own extraction, the hold miss on a link_clk path at the fast corner,
-and revision B's ECO on that layout added 138 cells, moved none and proved
-its 21 changed register pins equal to revision B. The sign-off command has
-not judged either layout: `make signoff` in run 18's build goes on from
-these stages by their stamps.
+folder with `make stages FLOW_THREADS=8 SIGNOFF_CORES=4`, and
+runs/r18_signoff.rst records what followed in the same folder. Revision
+A's sign-off of run 18's timing ECO layout, at `cd73550`, gave **SIGNOFF
+FAIL** on two checks, every other check passing:
 
-The table gives run 18's figures where it measured them. Rows marked
-"run 17" were measured on the previous RTL's layouts and wait for run 18's
-sign-off; the bench rows are this commit's.
+- slack: hold -0.0067 ns at the fast corner, both modes, on five words of
+  the channel link FIFO (bit 43), which the ECO's repair had seen at
+  +0.05 ns. The timing ECO now ends with a hold round on its own
+  extraction of the routed change (`flow/eco_hold.tcl`). On run 18 it put
+  a delay cell ahead of each of the eight FIFO words of bit 43, and
+  sign-off's timing groups alone (`--only parasitics,slack`) then read
+  hold +0.064 ns at the fast corner in both modes and setup +0.356 ns,
+  every item passing. The whole sign-off of that layout has not run.
+- rtl: the check's fallback reading of the RTL, about 95 minutes into the
+  whole run, could not pair its registers. The same layout passed the rtl
+  check run alone (1,099 s), as run 14's did.
+
+Revision B's frozen check now excepts only the 32 cells that its ECO adds
+on clock leaves or removes, named in signoff/revb_frozen.toml, and passes
+with that list on run 18's revision B layout (`--only frozen`). Revision
+B's full sign-off has not run on run 18. **Neither revision of the current
+RTL is signed off.** The table gives run 18's figures where it measured
+them; rows marked "run 17" were measured on the previous RTL's layouts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -2.77 ns, TNS -333.5 ns, with the wire estimates fitted to the extraction (run 17 on the previous RTL: -1.134 ns) | run 18, placed |
 | Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.471 ns, TNS -5.2 ns, hold +0.044 ns (placement parasitics, flow mode) | run 18 |
 | Core clock, global routes | 10.0 ns, WNS 0 | -0.725 ns before the repair, -0.319 ns and TNS -0.9 ns after it (global-route parasitics, flow mode) | run 18 |
-| Core clock, routed, extracted, run 18 | 10.0 ns, WNS 0 | func and flow mode: -0.161 ns setup and -0.034 ns hold before the ECO on sign-off's extraction; after it +0.367 ns setup, -0.018 ns hold at the fast corner (link_clk) on the flow's extraction; not yet judged by sign-off | run 18, `make eco` |
+| Core clock, routed, extracted, run 18 | 10.0 ns, WNS 0 | func +0.356 ns at the slow corner (lane 0's pair flag to its partial-product register); flow mode before the ECO -0.161 ns setup and -0.034 ns hold on sign-off's extraction | run 18, revision A's sign-off of the ECO layout |
 | Core clock, routed, extracted, run 17 | 10.0 ns, WNS 0 | func +0.283 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.37 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 17 sign-off, ECO layout |
-| Hold, routed, every corner | 0 | +0.016 ns at the fast corner in both modes (a channel receiver FIFO word); +0.143 ns typical, +0.227 ns slow | run 17 sign-off, ECO layout |
-| Link clock | 16.534 ns, WNS 0 | met at every corner | run 17 sign-off |
-| PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run |
-| PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run |
+| Hold, routed, every corner | 0 | missed: -0.0067 ns at the fast corner in both modes, five channel link FIFO words (bit 43); +0.168 ns typical, +0.300 ns slow. After the ECO's hold round: +0.064 ns at the fast corner in both modes, by sign-off's timing groups alone (run 17: +0.016 ns fast) | run 18, revision A's sign-off of the ECO layout; `signoff --only parasitics,slack` after the hold round |
+| Link clock | 16.534 ns, WNS 0 | setup met at every corner; hold as above | run 18 sign-off |
+| PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run, run 18 sign-off |
+| PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run, run 18 sign-off |
 | Transform issue sequence | equal to the model | equal, all 57 transforms of revision A's four cases and 72 of revision B's five | `make trace` |
-| Planned size | 155,000 cells (limit 310,000) | 153,429 logic cells by the size check (passes) | run 17 sign-off |
+| Planned size | 155,000 cells (limit 310,000) | size check passes; 168,751 synthesized cells with buffers and ties (run 17: 153,429 logic cells) | run 18 sign-off |
 | Outline | at most 11,988,768 um2 (goal), 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | run 17, `make check-outline` on the handed-over layout |
 | Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.449 and 2.916 ns; link_clk 0.058 and 2.000 ns (sign-off's slow extraction) | run 17, `make check-clock-tree` on the handed-over layout |
-| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 17 sign-off |
-| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | no pin over at any corner; worst slew 0.510 ns against 0.595 at a bank input at the slow corner; run 16's net (`u_is_steer/_0404_`, 2.64 ns against 2.507) buffered by the ECO's net slew pass; no pin over 300 fF or over the fanout limit (diodes not counted as fanout) | run 17 sign-off |
+| Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 18 sign-off |
+| Slew, capacitance and fanout (sign-off electrical) | Liberty limits | no pin over at any corner; worst slew 0.573 ns against 0.595 at a bank address input at the slow corner; worst capacitance 17.8 fF against 64 at a bank output; fanout at most 8 | run 18 sign-off |
 | Free slots on sequencer clock leaves | 2 on every leaf | met: 161 sequencer registers on 56 leaves, at most 6 sinks a leaf | run 17, `make check-leaves` on the handed-over layout |
 | Global routing overflow | 0 | 0 | runs 16, 17 and 18, `make grt` and the incremental routes of the ECOs |
-| Detailed routing | no violation | run 18: 0 after 6 passes and after each of the two antenna rounds, and after the ECO's route (run 17: sign-off routing check passes) | runs 17 and 18 |
-| Antennas | none | run 18: 0 nets over the ratio by the flow's check, from 92 after routing in two rounds, and 4, then 0, in the ECO (run 17: sign-off antenna check passes) | runs 17 and 18 |
-| Power | none set | 155.5 mW in the workload at the typical corner (clock 41.8 mW, banks 33.3 mW) | run 17 sign-off |
-| Static IR drop | 2% per rail (the limits file) | 1.47 mV, 0.12% on the worse rail, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (signoff/power_sources.toml) | run 17 sign-off |
-| DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 17 sign-off |
+| Detailed routing | no violation | 0 after 6 passes, after each of the two antenna rounds and after the ECO's route; sign-off routing check passes | run 18 |
+| Antennas | none | 0 nets over the ratio by the flow's check, from 92 after routing in two rounds, and 4, then 0, in the ECO; sign-off antenna check passes | run 18 |
+| Power | none set | 156.5 mW in the workload at the typical corner (run 17: 155.5 mW) | run 18 sign-off |
+| Static IR drop | 2% per rail (the limits file) | 1.69 mV, 0.14% on VDD, the worse rail, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (signoff/power_sources.toml) | run 18 sign-off |
+| DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 18 sign-off |
 | Revision B, routed, extracted | 10.0 ns, WNS 0; hold 0 | func setup +0.273 ns at the slow corner, hold +0.016 ns at the fast corner; every other sign-off figure as revision A's (drop 1.47 mV, power 155.5 mW) | run 17, revision B's sign-off |
-| Revision B's change | at most 150 cells added, 300 moved; clock tree, pins, outline and placement frozen | 132 added, 0 moved, 27 removed; 0 frozen changes beyond the excepted cells; the five threshold flops on sequencer leaves of 7 and 8 sinks and in scan chain 3 (1,624 flops) | run 17, revision B's ECO and sign-off |
+| Revision B's change | at most 150 cells added, 300 moved; clock tree, pins, outline and placement frozen | run 18: 138 added, 0 moved, 27 removed; frozen passes with 32 cells excepted by name (5 flops added on clock leaves, 27 gates removed); the five threshold flops on sequencer leaves of 7 and 8 sinks (run 17: 132 added, in scan chain 3 of 1,624 flops) | run 18, revision B's ECO and `signoff --only frozen`; run 17 |
 
 ## What is closed and what is open
 
@@ -97,7 +106,25 @@ Closed:
   delay carries a `-reference_pin`, and `make views` fails where one does
   not. `make view-sdc-test` (in CI) shows the check failing on a
   three-buffer tree read before its tree, whose input hold then fails by
-  0.23 ns, and passing when read after.
+  0.23 ns, and passing when read after. On run 18's revision A layout,
+  `make views` wrote both modes' SDCs with all 300 port delays of each
+  carrying a reference pin (runs/r18_signoff.rst); revision B's views wait
+  for its sign-off extraction.
+- Revision B's frozen check names each cell that it excepts: the five
+  threshold flops that the ECO adds on clock leaves and the 27 gates that
+  it removes, written to signoff/revb_frozen.toml by
+  `scripts/frozen_except.py` from the ECO's log. `make signoff` holds the
+  committed list to the layout's ECO before revision B's sign-off, and
+  `make revb-frozen-test` (in CI) shows that check failing on an
+  unfinished log, a short list and an extra name. On run 18's revision B
+  layout the frozen check failed with one cell excepted and passed with
+  the list.
+- The interface and specification state the reset timing of
+  `s_sym_valid`, the fields of reset and abort packets, the order of abort
+  packets against later frames, stray words after a frame, a descriptor
+  that arrives with no frame open, stale descriptors whatever their tap
+  count, and which bits of `pn_tail` and `pn_next` a shorter generator
+  takes.
 - The self-checking testbench and `signoff run --only
   lock,design,bench,coverage,mutants` pass. `make trace` matches the model's
   issue sequence cycle for cycle for both revisions. Line and branch
@@ -168,9 +195,10 @@ Closed:
   leaf slots, on the handed-over layouts of runs 16b and 17 after their
   revision A sign-off, and `make trace` for both revisions there.
 - CI time and bench time. The parts of `make check` run side by side. The
-  local run of `.ci/run` on commit `ccd814a`, in a clean clone with an
-  empty HOME, passed in 1,682 s, beside run 18's detailed routing on eight
-  threads (the survivor proofs 1,390 s and 291 s). On commit `0adba8f`,
+  local run of `.ci/run` on commit `043a5dc`, in a clean clone with an
+  empty HOME, passed its 11 parts in 2,076 s, beside run 18's hold round
+  on eight threads (the survivor proofs last; the flow to global placement
+  1,216 s), and on `ccd814a` in 1,682 s beside run 18's detailed routing. On commit `0adba8f`,
   with the machine otherwise idle, it took 716 s with the survivor proofs of both revisions (2
   tasks at a time), 839 s on commit `c24881c` with the four first proofs
   one task at a time, and 588 s on commit `9296060` without them. On this
@@ -195,28 +223,38 @@ Closed:
   moved none, routed clean and proved the layout equal to revision B's
   netlist (runs/r13_revb_trial.rst).
 
-Open (each sign-off miss is in signoff/pending with its figure):
+Open (signoff/pending is empty):
 
-- Sign-off of the current RTL. Run 18's layouts of both revisions are
-  routed and ECO'd (runs/r18_route.rst), but neither `signoff run
-  signoff/medano.toml` nor `signoff run signoff/medano_b.toml` has judged
-  them, nor have the project's layout checks, the clock figures or the
-  views (with the new budget references) been run on them. The flow's view
-  after the ECO shows a hold miss of 0.018 ns on a link_clk path at the
-  fast corner, which sign-off's timing must confirm or clear; the ECO
-  stage may need another pass. The release was not repeated.
+- Sign-off of the current RTL. Revision A's sign-off of run 18's ECO
+  layout failed on hold (-0.0067 ns at the fast corner, five link FIFO
+  words) and on the rtl check (its fallback reading, in the whole run
+  only). After the ECO's hold round, sign-off's timing groups alone pass
+  on the new layout, which no whole sign-off has judged. Revision B's ECO
+  on that layout had not finished when these figures were taken; `make
+  signoff` runs it again from its stage. Both sign-offs, the project's
+  layout checks, the clock figures and revision B's views on the results
+  have not run. The release was not
+  repeated.
+- The rtl check in a whole sign-off run. In runs 14 and 18 it turned to a
+  second reading of the RTL after about 90 minutes, beside the mutant and
+  gate simulations of the same run, and that reading could not pair the
+  registers; the same layouts passed the check alone (run 18: 1,099 s).
+  Revision B's configuration now gives the command's tools eight times
+  their time-out. Revision A's keeps four, since the extraction stage reads
+  that file; if its next whole run fails the check again while the layout
+  passes alone, the check goes to signoff/pending as a `tool:` row with
+  both figures.
 - The -0.5 ns placement target: run 18 placed at -2.77 ns (TNS -333.5 ns),
   worse than run 17's -1.134 ns on the previous RTL, with its worst path
   from the transform issue loop to lane 0; the tree's repair takes it to
   -0.471 ns.
-- A tap, bin or noise word that arrives after a burst's noise word, while
-  the frame's samples are still loading, is dropped with no abort
-  (`rtl/fde_loader.sv`, the channel side in `CHANNEL_DONE`), where the
-  interface counts an extra channel word as a wrong count that aborts the
-  frame. The same word after the frame has closed is dropped as well, or
-  aborts the next frame if that one is already open, so the outcome depends
-  on timing. This was found by reading the RTL, is not simulated, predates
-  the pairing change and is left as it is.
+- Abort packet order (interface, South link): while an abort packet
+  stalls on the south link and others wait behind it, a frame that ends
+  its passes meanwhile is sent before the waiting packets
+  (`rtl/fde_output.sv` gives a finished frame priority over queued abort
+  packets). It needs `s_sym_ready` low for about a frame's passes. This
+  was found by reading the RTL, is not simulated, and is stated in the
+  interface as the rule's exception.
 - The hand-off SDC carries one reference register for each budget, the one
   nearest the mean arrival at the slow corner. Sign-off's sessions at the
   typical and fast corners take the register nearest their own mean, which
@@ -325,7 +363,7 @@ Open (each sign-off miss is in signoff/pending with its figure):
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing checks: sign-off function groups, model checks, trace, flow to global placement, early sign-off, floorplan rules, survivor proofs of both revisions |
+| `make check` | the landing checks: sign-off function groups, model checks, trace, flow to global placement, early sign-off, floorplan rules, overflow, pin table, view SDC and frozen list checks on bad inputs, survivor proofs of both revisions |
 | `make vectors` | writes the test vectors from the reference model |
 | `make model-check` | model against numpy, vectors against the model, decision error rate |
 | `make trace` | compares every transform's issue and stall sequence with the model |
@@ -334,13 +372,14 @@ Open (each sign-off miss is in signoff/pending with its figure):
 | `make cts`, `make route`, `make final`, `make gds` | the later flow stages, each on the stored result of the one before |
 | `make grt`, `make droute` | the two halves of `make route`; `make grt` stops on any global-route overflow |
 | `make extract` | sign-off's extraction of the routed layout (`signoff run --only parasitics -D layout=base`), into build/signoff/extract |
-| `make eco` | the timing and antenna ECO on the routed layout, as the flow variant `eco`, with its own final report and GDS; it reads the extraction of `make extract` (`ECO_SPEF_DIR`), and `signoff run signoff/medano.toml` judges its layout by default |
+| `make eco` | the timing and antenna ECO on the routed layout, as the flow variant `eco`, then its hold round on its own extraction of the routed change (`make eco-hold`), with its own final report and GDS; it reads the extraction of `make extract` (`ECO_SPEF_DIR`), and `signoff run signoff/medano.toml` judges its layout by default |
 | `make views` | the hand-off views of the final layout, after a sign-off run: GDS, LEF, netlist, an SDC per mode, and a Liberty model and SPEF per corner |
 | `make pin-table`, `make pin-table-check` | writes the integration note's pin table (doc/pin_table.rst) from the flow's pin scripts, or fails where the committed one differs |
 | `make layer-rc` | fits the flow's wire estimates (flow/layer_rc.tcl) to the final layout's sign-off extraction |
 | `make signoff` | rebuilds the design to GDS, extracts it, runs the timing ECO and revision B's ECO on the timing ECO's layout, then the sign-off command on the timing ECO's layout (on `SIGNOFF_CORES`, default 4) and after it the project's checks, the trace and the clock figures of every corner; then revision B's sign-off and checks, and the views of both. Each stage runs again only when the content of its inputs, or an earlier stage's, has changed (scripts/stage.py, stamps in build/medano/stamps), so a stopped run goes on from the stage it reached. The two sign-off runs are such stages: a verdict is kept while the layout it judged, the files the command reads (its configuration, the design's JSON, RTL, bench, test cases, model, specification, constraints and flow settings), the command's version and its command line are unchanged and `signoff lock` passes; the project's checks and the views run again each time |
 | `make release` | after `make signoff`: the sign-off command's release run (`signoff run --release`) for each revision on the layout that `make signoff` hands over, as the stages `release` and `release_b`, which compare their figures with the committed runs/signoff.csv; the flow stages and both sign-off runs are kept or run again first |
 | `make revb-eco`, `make revb-signoff`, `make revb-checks`, `make revb-views` | revision B's layout ECO on revision A's handed-over layout, its sign-off (signoff/medano_b.toml), the project's checks with revision B's scan and leaf settings, and its views |
+| `make revb-frozen`, `make revb-frozen-check`, `make revb-frozen-test` | writes signoff/revb_frozen.toml, the cells that revision B's frozen check excepts, from the ECO's log; holds the committed file to that log; shows that check failing on bad logs and lists |
 | `make power-sources` | writes sign-off's supply feed points (signoff/power_sources.toml) from the floorplan; the file is committed |
 | `make revb-src`, `make revb-synth` | revision B's sources (revision A's with the patches in eco/revb applied, in build/revb/src) and their synthesis with revision A's settings |
 | `make revb-seq-test`, `make revb-equiv`, `make revb-equiv-test`, `make revb-bench-test` | revision B's sequencer tests, the proof that revision B equals A wherever no exit can fire, that proof failing on a wrong compare, and revision B's bench and trace failing on broken copies |
