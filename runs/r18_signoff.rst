@@ -212,21 +212,29 @@ checks of the whole run have not judged this layout.
 Revision B's ECO again
 ----------------------
 
-The stage ``revb`` started at 20:10 on the layout after the hold round,
-beside the timing groups above. Its log had reached the same change as
-before (129 cells added, 0 moved, 27 removed before routing, 21 register
-pins proved equal to revision B, 4 of the change's nets over the antenna
-ratio after detailed routing, and its antenna round) and was routing that
-round when this record was written; it has no result here. Its swept list
-in the log equals signoff/revb_frozen.toml (``scripts/frozen_except.py
---check`` on the log's lines so far, with the end line added by hand; the
-check proper runs in ``make signoff`` on the finished log).
+The stage ``revb`` ran from 20:10 to 21:23 on the layout after the hold
+round, beside the timing groups above, and made the same change as
+before:
+
+::
+
+   eco: 21 register pins proved equal to revision B, over 79 inputs and 371 cells
+   eco: 129 cells added, 0 cells moved, 27 removed
+   eco: 4 of the change's nets over the antenna ratio after detailed routing: {smp_rd_data\[15\]} revb_split_net revb_buffer_net_4 revb_buffer_net_5
+   eco: 0 of the change's nets over the antenna ratio after antenna round 1
+   eco: done, 138 cells added, 0 moved, 27 removed, 0 of the change's nets over the antenna ratio
+
+``make revb-frozen-check`` on its log then passed:
+
+::
+
+   frozen_except: signoff/revb_frozen.toml names the ECO's 32 cells
 
 Not run
 -------
 
 - Revision A's whole sign-off of the layout after the hold round, and
-  revision B's ECO to its end, sign-off, checks and views. Both sign-offs
+  revision B's sign-off, checks and views. Both sign-offs
   take over two hours each at this size and cannot run side by side
   (revision B's peaks at about 38 GB).
 - The project's layout checks (``signoff-checks``, ``trace``,

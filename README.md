@@ -230,10 +230,10 @@ Open (signoff/pending is empty):
   words) and on the rtl check (its fallback reading, in the whole run
   only). After the ECO's hold round, sign-off's timing groups alone pass
   on the new layout, which no whole sign-off has judged. Revision B's ECO
-  on that layout had not finished when these figures were taken; `make
-  signoff` runs it again from its stage. Both sign-offs, the project's
-  layout checks, the clock figures and revision B's views on the results
-  have not run. The release was not
+  on that layout made the same change (138 cells added, 0 moved, 27
+  removed) and matches signoff/revb_frozen.toml. Both sign-offs, the
+  project's layout checks, the clock figures and revision B's views on
+  these layouts have not run. The release was not
   repeated.
 - The rtl check in a whole sign-off run. In runs 14 and 18 it turned to a
   second reading of the RTL after about 90 minutes, beside the mutant and
