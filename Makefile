@@ -6,7 +6,7 @@ LANES ?= 3
 BUILD := build
 SIGNOFF := signoff run signoff/medano.toml
 
-.PHONY: all check vectors model-check trace pin-table pin-table-check power-sources stages signoff release clean
+.PHONY: all check vectors model-check trace pin-table pin-table-check power-sources stages signoff rtl-alone rtl-alone-verdict release clean
 
 all: check
 
@@ -62,9 +62,10 @@ include tests/formal/formal.mk
 # (signoff lock), so a run stopped after revision A's sign-off goes on with
 # revision B's.
 # Every check runs, so that one report lists every miss, and the target
-# fails if any failed. The sign-off command runs alone: in run 14 the
-# project's checks and the trace ran beside it, and its rtl check failed
-# where the same layout alone passes. The clock-tree check reads sign-off's
+# fails if any failed. In the whole runs of runs 14 and 18 the command's rtl
+# check failed on a second reading of the RTL where the same layout passes
+# the check in a run of its own (signoff/pending), so make rtl-alone runs it
+# that way after the whole run. The clock-tree check reads sign-off's
 # extraction of the slow corner.
 FLOW_STAGES := synth floorplan place cts grt droute final gds extract eco revb
 HANDOFF := build/medano/results/ihp-sg13g2/medano/eco
@@ -74,6 +75,16 @@ STAGE_ENV = FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES)
 # ECO stages
 SIGNOFF_COMMAND = signoff run signoff/medano.toml -D layout=eco -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 REVB_SIGNOFF_COMMAND = signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF_OUT)
+# The rtl check alone on the handed-over layout, in a folder of its own;
+# rtl-alone-verdict reads its status from a report (RTL_ALONE_REPORT)
+RTL_ALONE_OUT := build/signoff/rtl_alone
+RTL_ALONE_REPORT ?= $(RTL_ALONE_OUT)/report.json
+rtl-alone:
+	signoff run signoff/medano.toml --only rtl -D layout=eco -j $(SIGNOFF_CORES) --out $(RTL_ALONE_OUT)
+	$(MAKE) --no-print-directory rtl-alone-verdict RTL_ALONE_REPORT=$(RTL_ALONE_OUT)/report.json
+rtl-alone-verdict:
+	$(PYTHON) -c "import json, sys; status = json.load(open(sys.argv[1]))['checks']['rtl']['status']; \
+	  print('rtl-alone:', sys.argv[1], 'rtl', status); sys.exit(status != 'pass')" $(RTL_ALONE_REPORT)
 # The flow's stages in order, each kept or run again
 stages:
 	for stage in $(FLOW_STAGES); do \
@@ -83,6 +94,7 @@ signoff:
 	$(MAKE) --no-print-directory stages
 	status=0; \
 	$(STAGE_ENV) $(PYTHON) scripts/stage.py signoff -- $(SIGNOFF_COMMAND) || status=1; \
+	$(MAKE) rtl-alone || status=1; \
 	spef=$$(ls build/signoff/medano/parasitics/slow_*.spef) || status=1; \
 	$(MAKE) -k -j 2 --output-sync=target signoff-checks trace CHECK_LAYOUT=$(HANDOFF) CHECK_SPEF=$$spef || status=1; \
 	$(MAKE) clock-corners CHECK_LAYOUT=$(HANDOFF) || status=1; \
