@@ -65,7 +65,7 @@ include tests/formal/formal.mk
 # fails if any failed. In the whole runs of runs 14 and 18 the command's rtl
 # check failed on a second reading of the RTL where the same layout passes
 # the check in a run of its own (signoff/pending), so make rtl-alone runs it
-# that way after the whole run. The clock-tree check reads sign-off's
+# that way after each revision's whole run. The clock-tree check reads sign-off's
 # extraction of the slow corner.
 FLOW_STAGES := synth floorplan place cts grt droute final gds extract eco revb
 HANDOFF := build/medano/results/ihp-sg13g2/medano/eco
@@ -75,12 +75,14 @@ STAGE_ENV = FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES)
 # ECO stages
 SIGNOFF_COMMAND = signoff run signoff/medano.toml -D layout=eco -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 REVB_SIGNOFF_COMMAND = signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF_OUT)
-# The rtl check alone on the handed-over layout, in a folder of its own;
+# The rtl check alone on a handed-over layout, in a folder of its own;
 # rtl-alone-verdict reads its status from a report (RTL_ALONE_REPORT)
-RTL_ALONE_OUT := build/signoff/rtl_alone
+RTL_ALONE_CONFIG ?= signoff/medano.toml
+RTL_ALONE_ARGS ?= -D layout=eco
+RTL_ALONE_OUT ?= build/signoff/rtl_alone
 RTL_ALONE_REPORT ?= $(RTL_ALONE_OUT)/report.json
 rtl-alone:
-	signoff run signoff/medano.toml --only rtl -D layout=eco -j $(SIGNOFF_CORES) --out $(RTL_ALONE_OUT)
+	signoff run $(RTL_ALONE_CONFIG) --only rtl $(RTL_ALONE_ARGS) -j $(SIGNOFF_CORES) --out $(RTL_ALONE_OUT)
 	$(MAKE) --no-print-directory rtl-alone-verdict RTL_ALONE_REPORT=$(RTL_ALONE_OUT)/report.json
 rtl-alone-verdict:
 	$(PYTHON) -c "import json, sys; status = json.load(open(sys.argv[1]))['checks']['rtl']['status']; \
@@ -100,6 +102,7 @@ signoff:
 	$(MAKE) clock-corners CHECK_LAYOUT=$(HANDOFF) || status=1; \
 	$(MAKE) revb-frozen-check || status=1; \
 	$(STAGE_ENV) $(PYTHON) scripts/stage.py signoff_b -- $(REVB_SIGNOFF_COMMAND) || status=1; \
+	$(MAKE) rtl-alone RTL_ALONE_CONFIG=signoff/medano_b.toml RTL_ALONE_ARGS= RTL_ALONE_OUT=build/signoff/rtl_alone_b || status=1; \
 	$(MAKE) revb-checks || status=1; \
 	$(MAKE) views VIEW_RESULTS=$(HANDOFF) || status=1; \
 	$(MAKE) revb-views || status=1; \
