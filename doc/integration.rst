@@ -5,11 +5,13 @@ Medano-FDE is a hard block of 6,924.96 by 1,731.24 um, placed with its long
 edges north and south. The synchronization and channel-estimation partition
 connects to its north edge, the deinterleaver and LDPC partition to its south
 edge, and clocks, resets and test controls enter on the west edge. Its
-figures come from run 16b, whose ``make signoff`` gave SIGNOFF PASS for
-revision A on the layout that it hands over, as the README records. Run 17
-repeated that layout exactly and signed off both revisions, and their
-release runs for release 1.0 passed. Run 16b keeps run 14's floorplan, pins
-and power grid, so the figures that name run 14 hold for it.
+clock and supply figures come from run 18, the layout of the current RTL:
+revision A's timing ECO layout, whose whole sign-off passed every check but
+the rtl check, which the same layout passes in a run of its own (the
+README gives the sign-off state of both revisions). Figures that name runs
+14, 16b or 17 were measured on the previous RTL's layouts. Runs 16b, 17 and
+18 keep run 14's floorplan, pins and power grid, so the figures that name
+run 14 hold for them.
 
 Outline and layers
 ------------------
@@ -71,7 +73,7 @@ asynchronous, and every crossing between them is synchronized inside the
 block, so the top needs no phase relation between them.
 
 The table gives the late arrival from each clock pin to every register's
-clock pin on run 16b's handed-over layout, with sign-off's extraction of each
+clock pin on run 18's revision A layout, with sign-off's extraction of each
 corner, propagated clocks and the 5% late derate. The budget reference is
 sign-off's mean arrival at the same registers, each register taken midway
 between its early and late arrival. It is the point from which the port
@@ -81,21 +83,21 @@ budgets count.
 Clock     Corner                 Registers  Mean late    Spread    Budget
                                             arrival                reference
 ========= ====================== ========== ============ ========= ==========
-clk       slow, 1.08 V, 125 C    11,333     2.916 ns     0.449 ns  2.741 ns
-clk       typical, 1.20 V, 25 C  11,333     1.999 ns     0.294 ns  1.873 ns
-clk       fast, 1.32 V, -40 C    11,333     1.462 ns     0.253 ns  1.364 ns
-link_clk  slow, 1.08 V, 125 C    954        2.000 ns     0.058 ns  1.887 ns
-link_clk  typical, 1.20 V, 25 C  954        1.355 ns     0.047 ns  1.275 ns
-link_clk  fast, 1.32 V, -40 C    954        0.977 ns     0.041 ns  0.917 ns
+clk       slow, 1.08 V, 125 C    11,332     2.914 ns     0.414 ns  2.740 ns
+clk       typical, 1.20 V, 25 C  11,332     1.993 ns     0.294 ns  1.869 ns
+clk       fast, 1.32 V, -40 C    11,332     1.458 ns     0.267 ns  1.361 ns
+link_clk  slow, 1.08 V, 125 C    954        2.047 ns     0.035 ns  1.932 ns
+link_clk  typical, 1.20 V, 25 C  954        1.409 ns     0.034 ns  1.327 ns
+link_clk  fast, 1.32 V, -40 C    954        1.027 ns     0.033 ns  0.964 ns
 ========= ====================== ========== ============ ========= ==========
 
-The arrivals were measured by ``make clock-corners`` inside run 16b's ``make
-signoff``, which runs the clock-tree check once for each corner, each in a
+The arrivals were measured by ``make clock-corners`` after run 18's revision
+A sign-off, which runs the clock-tree check once for each corner, each in a
 session of its own, since with several corners loaded a corner takes another
 corner's delays. The budget references are the sign-off clocks check's mean
-arrivals (``clock_arrival_*`` in its report). The banks' clock pins lead the
-registers' mean by 0.71 to 1.26 ns at the slow corner, 0.40 to 0.83 ns at the
-typical and 0.24 to 0.59 ns at the fast corner, and are not counted.
+arrivals (``clock_arrival_*`` in its report). The banks' 24 clock pins lead
+the registers' mean by 0.71 to 1.25 ns at the slow corner, 0.40 to 0.82 ns
+at the typical and 0.24 to 0.58 ns at the fast corner, and are not counted.
 
 The tree's top is a trunk from the pin to the band's centre and two spines
 along the band (commit ``2edba3a``, :doc:`clocking`). It meets the project's
@@ -180,9 +182,9 @@ The specification's limit on static drop is 2% per rail. Sign-off feeds
 each rail only where the top's TopMetal2 pairs cross its straps, assumed every
 200 um across the block (see :doc:`floorplan`), at nine heights from y = 65.62
 um. ``make power-sources`` writes those 828 VDD and 819 VSS feed points from
-the floorplan into ``signoff/power_sources.toml``. On run 16b's handed-over
-layout, at 155.5 mW, the workload's power at the typical corner, fed so, VSS
-drops 1.46 mV (0.12%) and VDD 1.47 mV (0.12%) in its sign-off. On run 14's
+the floorplan into ``signoff/power_sources.toml``. On run 18's revision A
+layout, at 156.5 mW, the workload's power at the typical corner, fed so, VSS
+drops 1.59 mV (0.13%) and VDD 1.69 mV (0.14%) in its sign-off. On run 14's
 layout the same feed gave 1.94 and 1.64 mV, against 1.89 and 1.57 mV with
 every strap held at the supply over its whole length. Your own drop down to the straps
 adds to the block's, so the chip's budget for each rail must cover both.
@@ -191,10 +193,11 @@ Test
 ----
 
 Full scan has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``.
-Chains 0 to 6 shift on ``clk`` with 1,619 flops each, and chain 7 on
-``link_clk`` with 954 flops (the scan shift simulation of runs 14, 16b and
-17). In revision B, chain 3 holds 1,624 flops, because the layout ECO puts
-the five threshold flops into the sequencer's part of it.
+Chains 0 to 6 shift on ``clk`` with 1,618 to 1,619 flops each (11,332 in
+all), and chain 7 on ``link_clk`` with 954 flops (the scan shift simulation
+of run 18's revision A layout). In revision B, chain 3 holds 1,624 flops,
+because the layout ECO puts the five threshold flops into the sequencer's
+part of it (run 18's revision B layout).
 
 ====== ============ ================= =========== =============
 Mode   clk period   link_clk period   ``scan_en`` ``test_mode``
@@ -272,7 +275,9 @@ the kit's own Liberty views of the SRAM macros, so every figure of a model
 that passes through a bank is an estimate to that extent. The models leave
 the source latency to you.
 
-Run 17 wrote both revisions' views from their signed-off layouts, revision
-A's with ``make views VIEW_RESULTS=build/medano/results/ihp-sg13g2/medano/eco``
-in 4 min and revision B's with ``make revb-views`` in 3 min, each corner's
-model and each mode's SDC in a session of its own.
+Run 18 wrote both revisions' views from its layouts of the current RTL,
+revision A's with ``make views
+VIEW_RESULTS=build/medano/results/ihp-sg13g2/medano/eco`` in 13 min and
+revision B's with ``make revb-views``, each corner's model and each mode's
+SDC in a session of its own, with all 300 port delays of each SDC carrying
+a reference pin. Neither layout is signed off (see the README).

@@ -20,55 +20,63 @@ release of runs 16b and 17 judged the previous RTL and do not stand for
 this commit.
 
 Run 18 (runs/r18_route.rst) builds the current RTL from an empty build
-folder with `make stages FLOW_THREADS=8 SIGNOFF_CORES=4`, and
-runs/r18_signoff.rst records what followed in the same folder. Revision
-A's sign-off of run 18's timing ECO layout, at `cd73550`, gave **SIGNOFF
-FAIL** on two checks, every other check passing:
+folder with `make stages FLOW_THREADS=8 SIGNOFF_CORES=4`;
+runs/r18_signoff.rst and runs/r18_signoff2.rst record what followed in
+the same folder. The figures below come from commit `4798240` for
+revision A and `cf64b38` for revision B, whose flow inputs are equal.
 
-- slack: hold -0.0067 ns at the fast corner, both modes, on five words of
-  the channel link FIFO (bit 43), which the ECO's repair had seen at
-  +0.05 ns. The timing ECO now ends with a hold round on its own
-  extraction of the routed change (`flow/eco_hold.tcl`). On run 18 it put
-  a delay cell ahead of each of the eight FIFO words of bit 43, and
-  sign-off's timing groups alone (`--only parasitics,slack`) then read
-  hold +0.064 ns at the fast corner in both modes and setup +0.356 ns,
-  every item passing. The whole sign-off of that layout has not run.
-- rtl: the check's fallback reading of the RTL, about 95 minutes into the
-  whole run, could not pair its registers. The same layout passed the rtl
-  check run alone (1,099 s), as run 14's did.
+- Revision A: the first sign-off of the timing ECO's layout missed hold by
+  0.0067 ns at the fast corner on five channel link FIFO words. The timing
+  ECO now ends with a hold round on its own extraction of the routed
+  change (`flow/eco_hold.tcl`), which put eight delay cells there. The
+  second whole sign-off, of the layout after that round, gave **SIGNOFF
+  FAIL** on the rtl check alone, its other 28 checks passing (setup
+  +0.356 ns, hold +0.064 ns). In both whole runs the rtl check turned,
+  after about 95 minutes, to a second reading of the RTL that cannot pair
+  its registers, while the same layout passes the check in a run of its
+  own (1,099 s and 1,244 s). The check now stands in signoff/pending as a
+  `tool:` row, and `make rtl-alone`, which `make signoff` runs after the
+  whole run, stands in for it. With the row, a whole run reads SIGNOFF
+  OPEN at best; the run with the row has not been made. The project's
+  checks, the trace, the clock figures of every corner and the views
+  passed on this layout.
+- Revision B: its ECO on that layout (138 cells added, 0 moved, 27
+  removed) gave SIGNOFF FAIL in its whole run on the rtl check alone, the
+  same way, with `patience = 8`; its other 29 checks passed, frozen with
+  the 32 cells of signoff/revb_frozen.toml among them (setup +0.356 ns,
+  hold +0.064 ns). The same layout passes the rtl check alone (973 s),
+  and the check stands in signoff/pending as a `tool:` row too. Its
+  project checks and views passed.
 
-Revision B's frozen check now excepts only the 32 cells that its ECO adds
-on clock leaves or removes, named in signoff/revb_frozen.toml, and passes
-with that list on run 18's revision B layout (`--only frozen`). Revision
-B's full sign-off has not run on run 18. **Neither revision of the current
-RTL is signed off.** The table gives run 18's figures where it measured
-them; rows marked "run 17" were measured on the previous RTL's layouts.
+**Neither revision of the current RTL is signed off.** The table gives run
+18's figures where it measured them; rows marked "run 17" were measured on
+the previous RTL's layouts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -2.77 ns, TNS -333.5 ns, with the wire estimates fitted to the extraction (run 17 on the previous RTL: -1.134 ns) | run 18, placed |
 | Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.471 ns, TNS -5.2 ns, hold +0.044 ns (placement parasitics, flow mode) | run 18 |
 | Core clock, global routes | 10.0 ns, WNS 0 | -0.725 ns before the repair, -0.319 ns and TNS -0.9 ns after it (global-route parasitics, flow mode) | run 18 |
-| Core clock, routed, extracted, run 18 | 10.0 ns, WNS 0 | func +0.356 ns at the slow corner (lane 0's pair flag to its partial-product register); flow mode before the ECO -0.161 ns setup and -0.034 ns hold on sign-off's extraction | run 18, revision A's sign-off of the ECO layout |
+| Core clock, routed, extracted, run 18 | 10.0 ns, WNS 0 | func +0.356 ns at the slow corner (lane 0's pair flag to its partial-product register), shift +2.889 ns; flow mode before the ECO -0.161 ns setup and -0.034 ns hold on sign-off's extraction | run 18, revision A's second sign-off (runs/r18_signoff2.rst) |
 | Core clock, routed, extracted, run 17 | 10.0 ns, WNS 0 | func +0.283 ns at the slow corner (lane 2's coefficient copy to its accumulator output), +2.71 ns typical; shift +1.37 ns slow; before the ECO -0.080 ns in the flow's view of the same extraction | run 17 sign-off, ECO layout |
-| Hold, routed, every corner | 0 | missed: -0.0067 ns at the fast corner in both modes, five channel link FIFO words (bit 43); +0.168 ns typical, +0.300 ns slow. After the ECO's hold round: +0.064 ns at the fast corner in both modes, by sign-off's timing groups alone (run 17: +0.016 ns fast) | run 18, revision A's sign-off of the ECO layout; `signoff --only parasitics,slack` after the hold round |
-| Link clock | 16.534 ns, WNS 0 | setup met at every corner; hold as above | run 18 sign-off |
+| Hold, routed, every corner | 0 | +0.064 ns at the fast corner in both modes (link clock capture registers), +0.168 ns typical, +0.300 ns slow; output hold +0.100 ns fast. The first sign-off of run 18, before the ECO's hold round, missed by -0.0067 ns on five link FIFO words (run 17: +0.016 ns fast) | run 18, revision A's second sign-off |
+| Link clock | 16.534 ns, WNS 0 | setup and hold met at every corner | run 18, revision A's second sign-off |
 | PN420 frame interval (`frame_cycles`) | 55,556 cycles | 33,093 | bench workload run, run 18 sign-off |
 | PN945 frame interval (`frame945_cycles`) | 62,500 cycles | 59,494 | bench workload run, run 18 sign-off |
 | Transform issue sequence | equal to the model | equal, all 57 transforms of revision A's four cases and 72 of revision B's five | `make trace` |
 | Planned size | 155,000 cells (limit 310,000) | size check passes; 168,751 synthesized cells with buffers and ties (run 17: 153,429 logic cells) | run 18 sign-off |
-| Outline | at most 11,988,768 um2 (goal), 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.71% | run 17, `make check-outline` on the handed-over layout |
-| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.449 and 2.916 ns; link_clk 0.058 and 2.000 ns (sign-off's slow extraction) | run 17, `make check-clock-tree` on the handed-over layout |
+| Outline | at most 11,988,768 um2 (goal), 4:1 at 52% starting utilization | 6,924.96 x 1,731.24 um, 52.97% | run 18, `make check-outline` on revision A's ECO layout |
+| Clock tree spread and insertion | 0.5 ns and 3.0 ns (doc/clocking.rst) | clk 0.414 and 2.914 ns; link_clk 0.035 and 2.047 ns (sign-off's slow extraction); typical and fast corners below both | run 18, `make clock-corners` on revision A's ECO layout |
 | Port skew, clock slew (sign-off clocks) | 0.5 ns, 150 ps | met (sign-off clocks check passes) | run 18 sign-off |
 | Slew, capacitance and fanout (sign-off electrical) | Liberty limits | no pin over at any corner; worst slew 0.573 ns against 0.595 at a bank address input at the slow corner; worst capacitance 17.8 fF against 64 at a bank output; fanout at most 8 | run 18 sign-off |
-| Free slots on sequencer clock leaves | 2 on every leaf | met: 161 sequencer registers on 56 leaves, at most 6 sinks a leaf | run 17, `make check-leaves` on the handed-over layout |
+| Free slots on sequencer clock leaves | 2 on every leaf | met: 161 sequencer registers on 50 leaves, at most 6 sinks a leaf | run 18, `make check-leaves` on revision A's ECO layout |
 | Global routing overflow | 0 | 0 | runs 16, 17 and 18, `make grt` and the incremental routes of the ECOs |
 | Detailed routing | no violation | 0 after 6 passes, after each of the two antenna rounds and after the ECO's route; sign-off routing check passes | run 18 |
 | Antennas | none | 0 nets over the ratio by the flow's check, from 92 after routing in two rounds, and 4, then 0, in the ECO; sign-off antenna check passes | run 18 |
 | Power | none set | 156.5 mW in the workload at the typical corner (run 17: 155.5 mW) | run 18 sign-off |
 | Static IR drop | 2% per rail (the limits file) | 1.69 mV, 0.14% on VDD, the worse rail, fed only where the top's TopMetal2 pairs cross the TopMetal1 straps every 200 um (signoff/power_sources.toml) | run 18 sign-off |
 | DRC, LVS | clean | DRC with the main rules and LVS pass, the banks as the kit's black boxes; the extra rules left out | run 18 sign-off |
-| Revision B, routed, extracted | 10.0 ns, WNS 0; hold 0 | func setup +0.273 ns at the slow corner, hold +0.016 ns at the fast corner; every other sign-off figure as revision A's (drop 1.47 mV, power 155.5 mW) | run 17, revision B's sign-off |
+| Revision B, routed, extracted | 10.0 ns, WNS 0; hold 0 | func setup +0.356 ns at the slow corner, hold +0.064 ns at the fast corner; drop 1.70 mV, power 156.6 mW; every check but rtl passes | run 18, revision B's sign-off (runs/r18_signoff2.rst) |
 | Revision B's change | at most 150 cells added, 300 moved; clock tree, pins, outline and placement frozen | run 18: 138 added, 0 moved, 27 removed; frozen passes with 32 cells excepted by name (5 flops added on clock leaves, 27 gates removed); the five threshold flops on sequencer leaves of 7 and 8 sinks (run 17: 132 added, in scan chain 3 of 1,624 flops) | run 18, revision B's ECO and `signoff --only frozen`; run 17 |
 
 ## What is closed and what is open
@@ -106,10 +114,10 @@ Closed:
   delay carries a `-reference_pin`, and `make views` fails where one does
   not. `make view-sdc-test` (in CI) shows the check failing on a
   three-buffer tree read before its tree, whose input hold then fails by
-  0.23 ns, and passing when read after. On run 18's revision A layout,
-  `make views` wrote both modes' SDCs with all 300 port delays of each
-  carrying a reference pin (runs/r18_signoff.rst); revision B's views wait
-  for its sign-off extraction.
+  0.23 ns, and passing when read after. On run 18's revision A layout
+  after the hold round, `make views` wrote both modes' SDCs with all 300
+  port delays of each carrying a reference pin (runs/r18_signoff2.rst).
+  Revision B's views, from its own sign-off extraction, carry them too.
 - Revision B's frozen check names each cell that it excepts: the five
   threshold flops that the ECO adds on clock leaves and the 27 gates that
   it removes, written to signoff/revb_frozen.toml by
@@ -193,7 +201,9 @@ Closed:
 - The scan shift simulation through all eight chains, the four-state reset
   simulation, the outline and pin rules, the clock tree and the sequencer's
   leaf slots, on the handed-over layouts of runs 16b and 17 after their
-  revision A sign-off, and `make trace` for both revisions there.
+  revision A sign-off, and `make trace` for both revisions there; on run
+  18's revision A layout after the hold round, beside the end of its
+  second sign-off (runs/r18_signoff2.rst). Revision B's checks passed on its run 18 layout.
 - CI time and bench time. The parts of `make check` run side by side. The
   local run of `.ci/run` on commit `043a5dc`, in a clean clone with an
   empty HOME, passed its 11 parts in 2,076 s, beside run 18's hold round
@@ -223,27 +233,23 @@ Closed:
   moved none, routed clean and proved the layout equal to revision B's
   netlist (runs/r13_revb_trial.rst).
 
-Open (signoff/pending is empty):
+Open (signoff/pending lists revision A's rtl check as a `tool:` row):
 
-- Sign-off of the current RTL. Revision A's sign-off of run 18's ECO
-  layout failed on hold (-0.0067 ns at the fast corner, five link FIFO
-  words) and on the rtl check (its fallback reading, in the whole run
-  only). After the ECO's hold round, sign-off's timing groups alone pass
-  on the new layout, which no whole sign-off has judged. Revision B's ECO
-  on that layout made the same change (138 cells added, 0 moved, 27
-  removed) and matches signoff/revb_frozen.toml. Both sign-offs, the
-  project's layout checks, the clock figures and revision B's views on
-  these layouts have not run. The release was not
-  repeated.
-- The rtl check in a whole sign-off run. In runs 14 and 18 it turned to a
-  second reading of the RTL after about 90 minutes, beside the mutant and
-  gate simulations of the same run, and that reading could not pair the
-  registers; the same layouts passed the check alone (run 18: 1,099 s).
-  Revision B's configuration now gives the command's tools eight times
-  their time-out. Revision A's keeps four, since the extraction stage reads
-  that file; if its next whole run fails the check again while the layout
-  passes alone, the check goes to signoff/pending as a `tool:` row with
-  both figures.
+- Sign-off of the current RTL. Revision A's second whole sign-off of run
+  18's layout failed only on the rtl check (below); no whole run with the
+  pending row has been made, and it would read SIGNOFF OPEN, not PASS.
+  Revision B's whole sign-off failed likewise only on the rtl check. The release was not repeated.
+- The rtl check in a whole sign-off run (signoff/pending, `tool:`). In
+  runs 14 and 18 (twice) it turned to a second reading of the RTL after
+  90 to 98 minutes, and that reading could not pair 196 of the RTL's
+  registers; the same layouts passed the check in a run of its own (run
+  18: 1,099 s and 1,244 s, 7 of 7 items). The second whole run of run 18
+  had the machine at a load of 3 to 4 of its 15 cores, so load is not the
+  cause. Revision B's whole run, whose configuration gives the command's
+  tools eight times their time-out (`patience = 8`, against revision A's
+  four), turned after about 70 minutes and failed the same way, so that
+  setting does not govern it; its layout passed alone in 973 s. `make
+  rtl-alone` stands in for both revisions (signoff/pending).
 - The -0.5 ns placement target: run 18 placed at -2.77 ns (TNS -333.5 ns),
   worse than run 17's -1.134 ns on the previous RTL, with its worst path
   from the transform issue loop to lane 0; the tree's repair takes it to
@@ -260,7 +266,7 @@ Open (signoff/pending is empty):
   typical and fast corners take the register nearest their own mean, which
   can differ within the tree's spread.
 - Bench time. With the headers and pairing cases the sign-off bench's runs
-  took 54 to 58 s (CI and `--only` runs beside the flow), over the 40 s
+  took 52 to 64 s (CI, `--only` runs and the sign-offs of run 18), over the 40 s
   that the command names for short gate simulation and mutant runs; it
   notes this and passes. `make trace` compares the issue sequence of the
   four earlier cases of each revision, not of the two new ones.
