@@ -233,7 +233,7 @@ Closed:
   moved none, routed clean and proved the layout equal to revision B's
   netlist (runs/r13_revb_trial.rst).
 
-Open (signoff/pending lists revision A's rtl check as a `tool:` row):
+Open (signoff/pending lists both revisions' rtl checks as `tool:` rows):
 
 - Sign-off of the current RTL. Revision A's second whole sign-off of run
   18's layout failed only on the rtl check (below); no whole run with the
