@@ -145,7 +145,7 @@ proofs_run() {
   return $status
 }
 proofs_show() {
-  grep -E '^survivor-proofs: (PASS|FAIL) in' build/check-proofs.log || tail -n 3 build/check-proofs.log
+  grep -E '^survivor-proofs: (PASS|FAIL) in|UNEXPECTED|^survivor-proofs:   ' build/check-proofs.log || tail -n 3 build/check-proofs.log
 }
 
 # Start a part in the background

@@ -14,6 +14,8 @@ FORMAL = Path("tests/formal")
 RTL = Path("rtl")
 SEQUENCER = "fde_sequencer.sv"
 REVISION_PORTS = {"REVB": {"cfg_exit_exp"}}
+# Lines of a task's log shown after an unexpected verdict
+LOG_LINES = 12
 APART = ["--free", "*"]
 BOUNDED = APART + ["--unpaired", "*"]
 LANE_MUTANT = [
@@ -372,8 +374,13 @@ def prove_task(args, proof, task, setting):
     seconds = time.monotonic() - start
     ok = verdict == setting["expect"]
     word = "ok" if ok else "UNEXPECTED"
-    return (f"survivor-proofs: {name} {task}: {verdict} (expected {setting['expect']}) in {seconds:.0f} s, {word}",
-            ok)
+    line = f"survivor-proofs: {name} {task}: {verdict} (expected {setting['expect']}) in {seconds:.0f} s, {word}"
+    # Show why an unexpected verdict came, from the end of the task's log
+    if not ok:
+        log = work / f"{task}_sby.log"
+        tail = log.read_text(errors="replace").splitlines()[-LOG_LINES:] if log.exists() else ["(no log)"]
+        line += "".join(f"\nsurvivor-proofs:   {name} {task} log: {text}" for text in tail)
+    return line, ok
 
 
 def main():
