@@ -58,6 +58,7 @@ r18_signoff, A, FAIL        sign-off   +0.356    0         -0.0067  0          0
 r18 hold round, timing only ECO        +0.356    0         +0.064   0          0        6,942,693 um2
 r18_signoff2, A, FAIL (rtl) sign-off   +0.356    0         +0.064   0          0        see rec.
 r18_signoff2, B, FAIL (rtl) sign-off   +0.356    0         +0.064   0          0        see rec.
+r19_signoff, A, OPEN (rtl)  sign-off   +0.356    0         +0.064   0          0        see rec.
 =========================== ========== ========= ========= ======== ========== ======== ===============
 
 The placed rows of runs 06, 07 and 09 give the overflow of a global route
@@ -78,6 +79,6 @@ routes on run 11's floorplan (runs/r12b_trial.rst). The r12_eco row is
 routing, where run 12's layout gives -1.004 ns, -24.8 ns and -0.083 ns
 (runs/r12_eco.rst). Trial r13b is the flow
 with fitted wire values and setup repair on global routes, from run 13's
-placement to that repair (runs/r13b_trial.rst). Run 14's routed row gives its sign-off timer's func setup at the slow corner and hold at the fast corner (runs/r14_route.rst), whose verdict was SIGNOFF FAIL. Trial r14r ran the rtl check alone on run 14's database after each stage, and the routed layout passes it (runs/r14r_rtl_check.rst). Trial r14e ran the ECO stage on run 14's layout, and its row gives sign-off's func setup at the slow corner and hold at the fast corner (runs/r14e_eco_trial.rst). Run 16 is the first whole run with the ECO stages and revision B (runs/r16_signoff.rst); its placed, tree and global-route rows are the flow's own figures in its mode, and its ECO row gives sign-off's func setup at the slow corner and hold at the fast corner on the layout that ``make signoff`` hands over; runs/r16_route.png is its routed layout before the ECO (``scripts/place_image.tcl`` with ``PLACE_VIEW=route``). Run 16b takes run 16's stages to the extraction, by their stamps, and runs the ECO and revision B stages again with the ECO's slew repair of ``9dd8dce``; its row gives its sign-off, whose verdict was SIGNOFF PASS (runs/r16b_signoff.rst). Run 17 is a whole ``make signoff`` from a clean clone of ``7c456ae``, after run 16b's build was lost; its rows give the sign-offs of both revisions, whose verdicts were SIGNOFF PASS (runs/r17_signoff.rst). Its release rows give the release runs of both revisions on the same layouts, whose verdicts were SIGNOFF PASS (runs/r17_release.rst). Run 18 builds the current RTL (the standard's headers and the new frame pairing) from an empty build folder; its rows are the flow's own figures in its mode, the routed row at the start of ``make eco`` on sign-off's extraction (runs/r18_route.rst). Its sign-off row gives revision A's sign-off of the ECO layout, func setup at the slow corner and hold at the fast corner, whose verdict was SIGNOFF FAIL on hold and on the rtl check of the whole run (runs/r18_signoff.rst). Its hold-round row gives sign-off's timing groups alone (``--only parasitics,slack``) on the layout after the ECO's hold round, on which a whole sign-off ran next. Its second sign-off row gives revision A's whole sign-off of that layout, whose verdict was SIGNOFF FAIL on the rtl check alone, which the same layout passes in a run of its own; its revision B row gives revision B's whole sign-off, which failed the same way (runs/r18_signoff2.rst). Run 15 repeated run 14 up to global routing and was stopped there. Runs 05 and 05c went on into global routing, which ended with the overflow
+placement to that repair (runs/r13b_trial.rst). Run 14's routed row gives its sign-off timer's func setup at the slow corner and hold at the fast corner (runs/r14_route.rst), whose verdict was SIGNOFF FAIL. Trial r14r ran the rtl check alone on run 14's database after each stage, and the routed layout passes it (runs/r14r_rtl_check.rst). Trial r14e ran the ECO stage on run 14's layout, and its row gives sign-off's func setup at the slow corner and hold at the fast corner (runs/r14e_eco_trial.rst). Run 16 is the first whole run with the ECO stages and revision B (runs/r16_signoff.rst); its placed, tree and global-route rows are the flow's own figures in its mode, and its ECO row gives sign-off's func setup at the slow corner and hold at the fast corner on the layout that ``make signoff`` hands over; runs/r16_route.png is its routed layout before the ECO (``scripts/place_image.tcl`` with ``PLACE_VIEW=route``). Run 16b takes run 16's stages to the extraction, by their stamps, and runs the ECO and revision B stages again with the ECO's slew repair of ``9dd8dce``; its row gives its sign-off, whose verdict was SIGNOFF PASS (runs/r16b_signoff.rst). Run 17 is a whole ``make signoff`` from a clean clone of ``7c456ae``, after run 16b's build was lost; its rows give the sign-offs of both revisions, whose verdicts were SIGNOFF PASS (runs/r17_signoff.rst). Its release rows give the release runs of both revisions on the same layouts, whose verdicts were SIGNOFF PASS (runs/r17_release.rst). Run 18 builds the current RTL (the standard's headers and the new frame pairing) from an empty build folder; its rows are the flow's own figures in its mode, the routed row at the start of ``make eco`` on sign-off's extraction (runs/r18_route.rst). Its sign-off row gives revision A's sign-off of the ECO layout, func setup at the slow corner and hold at the fast corner, whose verdict was SIGNOFF FAIL on hold and on the rtl check of the whole run (runs/r18_signoff.rst). Its hold-round row gives sign-off's timing groups alone (``--only parasitics,slack``) on the layout after the ECO's hold round, on which a whole sign-off ran next. Its second sign-off row gives revision A's whole sign-off of that layout, whose verdict was SIGNOFF FAIL on the rtl check alone, which the same layout passes in a run of its own; its revision B row gives revision B's whole sign-off, which failed the same way (runs/r18_signoff2.rst). Run 19 judged the same layout of revision A again with the rtl check as a pending ``tool:`` row; its row gives that whole sign-off, whose verdict was SIGNOFF OPEN on the rtl row alone (runs/r19_signoff.rst). Run 15 repeated run 14 up to global routing and was stopped there. Runs 05 and 05c went on into global routing, which ended with the overflow
 shown and was stopped during antenna repair. Their timing figures are from
 the tree's own repair, with placement parasitics.
