@@ -24,6 +24,16 @@ folder with `make stages FLOW_THREADS=8 SIGNOFF_CORES=4`;
 runs/r18_signoff.rst and runs/r18_signoff2.rst record what followed in
 the same folder. The figures below come from commit `4798240` for
 revision A and `cf64b38` for revision B, whose flow inputs are equal.
+Run 19 (runs/r19_signoff.rst) judged revision A's same layout again at
+`6bb0d9a`, with the rtl check as a pending row. After the machine and
+its build folder were replaced, run 20 (runs/r20_route.rst) built the
+layout again from an empty folder at `b429ce2` with the same command.
+Every flow figure that it reached equals run 18's: placement, tree,
+global route, each pass of detailed routing, the antenna rounds, and the
+ECO's figures before its hold round. Run 19's verdict thus judged, as far
+as these figures show, the layout that `make stages` rebuilds. The
+session ended during revision B's ECO, with no sign-off run on run 20's
+layouts.
 
 - Revision A: the first sign-off of the timing ECO's layout missed hold by
   0.0067 ns at the fast corner on five channel link FIFO words. The timing
@@ -36,8 +46,10 @@ revision A and `cf64b38` for revision B, whose flow inputs are equal.
   its registers, while the same layout passes the check in a run of its
   own (1,099 s and 1,244 s). The check now stands in signoff/pending as a
   `tool:` row, and `make rtl-alone`, which `make signoff` runs after the
-  whole run, stands in for it. With the row, a whole run reads SIGNOFF
-  OPEN at best; the run with the row has not been made. The project's
+  whole run, stands in for it. Run 19's whole run of the same layout,
+  with the row, read **SIGNOFF OPEN**: the rtl check turned and failed as
+  before (at 6,073 s), and the other 28 checks passed with the same
+  figures. The project's
   checks, the trace, the clock figures of every corner and the views
   passed on this layout.
 - Revision B: its ECO on that layout (138 cells added, 0 moved, 27
@@ -235,10 +247,11 @@ Closed:
 
 Open (signoff/pending lists both revisions' rtl checks as `tool:` rows):
 
-- Sign-off of the current RTL. Revision A's second whole sign-off of run
-  18's layout failed only on the rtl check (below); no whole run with the
-  pending row has been made, and it would read SIGNOFF OPEN, not PASS.
-  Revision B's whole sign-off failed likewise only on the rtl check. The release was not repeated.
+- Sign-off of the current RTL. Revision A's whole sign-off of run 18's
+  layout reads SIGNOFF OPEN with the pending row (run 19), not PASS.
+  Revision B's whole sign-off of run 18 failed only on the rtl check,
+  before its row was added; run 19's whole run of revision B was not read
+  to its end. The release was not repeated.
 - The rtl check in a whole sign-off run (signoff/pending, `tool:`). In
   runs 14 and 18 (twice) it turned to a second reading of the RTL after
   90 to 98 minutes, and that reading could not pair 196 of the RTL's
@@ -248,8 +261,18 @@ Open (signoff/pending lists both revisions' rtl checks as `tool:` rows):
   cause. Revision B's whole run, whose configuration gives the command's
   tools eight times their time-out (`patience = 8`, against revision A's
   four), turned after about 70 minutes and failed the same way, so that
-  setting does not govern it; its layout passed alone in 973 s. `make
-  rtl-alone` stands in for both revisions (signoff/pending).
+  setting does not govern it; its layout passed alone in 973 s. Run 19's
+  whole run of revision A turned at about 98 minutes, a minute after its
+  mutants check ended, and failed the same way. On run 20's synthesized
+  netlist the check passed alone in 805 s and beside the mutants check in
+  970 s (runs/r20_route.rst), so the mutants check beside it does not
+  cause the turn either. Run 20 reproduced the failure with three checks:
+  `--only rtl,lvs,drc -j 2` on the routed layout. There the rtl check's
+  steps waited behind the two DRC decks, which held both of the command's
+  tool slots, and the check turned and failed the same way at 6,920 s. Its
+  result thus depends on how long its steps wait in the command's shared
+  `-j` pool. `make rtl-alone` stands in for both revisions
+  (signoff/pending).
 - The -0.5 ns placement target: run 18 placed at -2.77 ns (TNS -333.5 ns),
   worse than run 17's -1.134 ns on the previous RTL, with its worst path
   from the transform issue loop to lane 0; the tree's repair takes it to
@@ -270,6 +293,16 @@ Open (signoff/pending lists both revisions' rtl checks as `tool:` rows):
   that the command names for short gate simulation and mutant runs; it
   notes this and passes. `make trace` compares the issue sequence of the
   four earlier cases of each revision, not of the two new ones.
+- A survivor proof's control in CI. One landing's CI run failed in the
+  survivor proofs of revision A: the control task `issue_rules
+  control_start`, which must find a counterexample, gave another verdict.
+  Here that task finds its counterexample in 2 to 3 s, and `make
+  survivor-proofs` in a clean clone passed, and so did a local `.ci/run`
+  (1,967 s) and the landing CI of `b429ce2`, which changes only what the
+  proofs print. The cause was not found.
+  Since `b429ce2` a task with an unexpected verdict prints the last 12
+  lines of its SymbiYosys log, and `make check` shows them, so a repeat
+  will show its cause.
 
 - Placed timing: the -0.5 ns placement target is not held. Runs 14 and 16
   gave -1.134 ns with the fitted wire values, which read long nets slower
