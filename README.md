@@ -66,7 +66,7 @@ the previous RTL's layouts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -2.77 ns, TNS -333.5 ns, with the wire estimates fitted to the extraction (run 17 on the previous RTL: -1.134 ns) | run 18, placed |
+| Core clock, slow corner, placed | 10.0 ns, WNS 0 (placement target -0.5 ns) | WNS -2.77 ns, TNS -333.5 ns, with the wire estimates fitted to the extraction | run 18, placed |
 | Core clock after the tree and its repair | 10.0 ns, WNS 0 | -0.471 ns, TNS -5.2 ns, hold +0.044 ns (placement parasitics, flow mode) | run 18 |
 | Core clock, global routes | 10.0 ns, WNS 0 | -0.725 ns before the repair, -0.319 ns and TNS -0.9 ns after it (global-route parasitics, flow mode) | run 18 |
 | Core clock, routed, extracted, run 18 | 10.0 ns, WNS 0 | func +0.356 ns at the slow corner (lane 0's pair flag to its partial-product register), shift +2.889 ns; flow mode before the ECO -0.161 ns setup and -0.034 ns hold on sign-off's extraction | run 18, revision A's second sign-off (runs/r18_signoff2.rst) |
@@ -273,17 +273,14 @@ Open (signoff/pending lists both revisions' rtl checks as `tool:` rows):
   result thus depends on how long its steps wait in the command's shared
   `-j` pool. `make rtl-alone` stands in for both revisions
   (signoff/pending).
-- The -0.5 ns placement target: run 18 placed at -2.77 ns (TNS -333.5 ns),
-  worse than run 17's -1.134 ns on the previous RTL, with its worst path
-  from the transform issue loop to lane 0; the tree's repair takes it to
-  -0.471 ns.
-- Abort packet order (interface, South link): while an abort packet
-  stalls on the south link and others wait behind it, a frame that ends
-  its passes meanwhile is sent before the waiting packets
-  (`rtl/fde_output.sv` gives a finished frame priority over queued abort
-  packets). It needs `s_sym_ready` low for about a frame's passes. This
-  was found by reading the RTL, is not simulated, and is stated in the
-  interface as the rule's exception.
+- The -0.5 ns placement target: run 18 placed at -2.77 ns (TNS -333.5
+  ns), with the wire estimates fitted to the extraction, which read long
+  nets slower than the platform's own; the worst path runs from the
+  transform issue loop to lane 0. The tree's repair takes it to -0.471 ns,
+  and the routed and extracted layout meets setup at every corner.
+- Abort packet order: a frame that ends its passes while abort packets
+  wait on a stalled south link goes out before them, the one exception
+  that the interface states (South link). No bench case covers it.
 - The hand-off SDC carries one reference register for each budget, the one
   nearest the mean arrival at the slow corner. Sign-off's sessions at the
   typical and fast corners take the register nearest their own mean, which
@@ -304,16 +301,6 @@ Open (signoff/pending lists both revisions' rtl checks as `tool:` rows):
   lines of its SymbiYosys log, and `make check` shows them, so a repeat
   will show its cause.
 
-- Placed timing: the -0.5 ns placement target is not held. Runs 14 and 16
-  gave -1.134 ns with the fitted wire values, which read long nets slower
-  than run 13's estimates (-0.63 ns), in single-strength fan-out buffers of
-  lane 2's coefficient multiplier. The later repairs take these paths in.
-  Run 10 held the target at -0.35 ns under the platform's own wire
-  estimates (runs/r10_signoff.rst), which read long nets faster than the
-  extraction does. The changes that runs 03 to 10 record
-  (runs/index.rst) took the placed figure from -2.75 to -0.35 ns, and the
-  routed and extracted layout meets setup at every corner, so the target
-  stays open with its best figure under the fitted estimates, -1.134 ns.
 - Mutants. The benches catch enough mutants to pass, but six survive
   (commit `7e02fd7`). `make survivor-proofs` (tests/formal/, SymbiYosys,
   19 min one task at a time, two tasks at a time in `make check`) proves each
