@@ -2,11 +2,7 @@
 
 include = ["signoff/medano.limits.toml", "signoff/power_sources.toml", "signoff/revb_frozen.toml"]
 design = "design_b.json"
-# Each tool's time-out, eight times the command's own. At four, the rtl
-# check in revision A's whole sign-off of run 18 turned from its first
-# reading of the RTL to a second after about 95 minutes, beside the mutant
-# and gate simulations, and the second could not pair 2,281 registers;
-# alone, the same layout passed the check in 18 minutes (as in run 14).
+# Each tool's time-out, eight times the command's own
 patience = 8
 
 # Where the layouts lie: revision A's final database, the start of the ECO
