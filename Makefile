@@ -62,19 +62,22 @@ include tests/formal/formal.mk
 # (signoff lock), so a run stopped after revision A's sign-off goes on with
 # revision B's.
 # Every check runs, so that one report lists every miss, and the target
-# fails if any failed. In the whole runs of runs 14 and 18 the command's rtl
-# check failed on a second reading of the RTL where the same layout passes
-# the check in a run of its own (signoff/pending), so make rtl-alone runs it
-# that way after each revision's whole run. The clock-tree check reads sign-off's
+# fails if any failed. In a whole run the command's rtl check can fail on a
+# second reading of the RTL where the same layout passes the check in a run
+# of its own (signoff/pending), so make rtl-alone runs it that way after
+# each revision's whole run. The clock-tree check reads sign-off's
 # extraction of the slow corner.
 FLOW_STAGES := synth floorplan place cts grt droute final gds extract eco revb
 HANDOFF := build/medano/results/ihp-sg13g2/medano/eco
 STAGE_ENV = FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES)
 # The commands of make signoff-run and make revb-signoff, which stay in
 # flow/flow.mk and eco/revb_layout.mk, since those files are inputs of the
-# ECO stages
-SIGNOFF_COMMAND = signoff run signoff/medano.toml -D layout=eco -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
-REVB_SIGNOFF_COMMAND = signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF_OUT)
+# ECO stages. SIGNOFF_JOBS is the command's -j in the whole runs and the
+# release: the number of tools that run at once, shared by all checks. It
+# is not a stage setting, so it changes only the sign-off stages' stamps.
+SIGNOFF_JOBS ?= $(SIGNOFF_CORES)
+SIGNOFF_COMMAND = signoff run signoff/medano.toml -D layout=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+REVB_SIGNOFF_COMMAND = signoff run signoff/medano_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF_OUT)
 # The rtl check alone on a handed-over layout, in a folder of its own;
 # rtl-alone-verdict reads its status from a report (RTL_ALONE_REPORT)
 RTL_ALONE_CONFIG ?= signoff/medano.toml
@@ -114,8 +117,8 @@ signoff:
 # with runs/signoff.csv, which make signoff's runs write: commit that file
 # first. The flow stages and both sign-off runs are kept, or run again here
 # if their inputs have changed; the project's checks and views are not run.
-RELEASE_COMMAND = signoff run signoff/medano.toml -D layout=eco -j $(SIGNOFF_CORES) --release --out build/signoff/release
-REVB_RELEASE_COMMAND = signoff run signoff/medano_b.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_b
+RELEASE_COMMAND = signoff run signoff/medano.toml -D layout=eco -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+REVB_RELEASE_COMMAND = signoff run signoff/medano_b.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_b
 release:
 	$(MAKE) --no-print-directory stages
 	$(STAGE_ENV) $(PYTHON) scripts/stage.py signoff -- $(SIGNOFF_COMMAND)
